@@ -184,7 +184,9 @@ The slice takes one lookup per clock. Lookups are served in the order below.
    behind it that can issue pass it. A request to a line that the replay
    queue holds joins the queue behind it, so requests to one line are issued
    in the order in which they arrived.
-3. Requests in the replay queue are retried in order, ahead of new requests.
+3. The replay queue is retried from its head, ahead of new requests. Entries
+   behind a waiting head wait with it, and new requests to other lines pass
+   them all.
 
 The operations and their results at the east edge are listed below.
 
