@@ -1,0 +1,40 @@
+# ============================================================================
+# strand_bank.toml : sign-off configuration of the data bank partition
+# ============================================================================
+include = "signoff/strand_bank.limits.toml"
+design  = "designs/strand_bank.json"
+
+[files]
+synth = "build/strand_bank/synth.v"
+def   = "build/strand_bank/final.def"
+gds   = "build/strand_bank/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/strand_bank.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/strand_bank.shift.sdc"]
+
+# Memories
+[[macro]]
+name  = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+# Scan
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched by location after global placement"
+
+# Power estimates of the SRAMs at 1.125 GHz, in mW per instance
+[power]
+macro_mw.fakeram_256x128 = 4.0
+macro_mw.fakeram_256x64  = 2.5
