@@ -1,0 +1,2599 @@
+// ============================================================================
+// strand_slice_tb.sv : self-checking testbench of the slice
+// ============================================================================
+`timescale 1ns / 1ps
+
+module strand_slice_tb;
+
+  import strand_model::*;
+  import strand_tb_pkg::*;
+
+  // ==========================================================================
+  // Ports of the slice
+  // ==========================================================================
+  logic          clk;
+  logic          rst_n;
+  logic          ring_clk;
+  logic          ring_rst_n;
+  logic          scan_en;
+  logic [20:0]   scan_in;
+  logic [20:0]   scan_out;
+
+  logic          in_valid;
+  logic [95:0]   in_hdr;
+  logic [511:0]  in_data;
+  logic [63:0]   in_be;
+  logic          in_link;
+  logic          in_crd_req;
+  logic          in_crd_fill;
+  logic          in_crd_link;
+  logic          ring_in_valid;
+  logic [15:0]   ring_in_data;
+
+  logic          out_valid;
+  logic [47:0]   out_hdr;
+  logic [511:0]  out_data;
+  logic          out_link;
+  logic          out_crd;
+  logic          out_crd_link;
+  logic          ring_out_valid;
+  logic [15:0]   ring_out_data;
+
+  strand_slice dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .in_valid       (in_valid),
+    .in_hdr         (in_hdr),
+    .in_data        (in_data),
+    .in_be          (in_be),
+    .in_link        (in_link),
+    .in_crd_req     (in_crd_req),
+    .in_crd_fill    (in_crd_fill),
+    .in_crd_link    (in_crd_link),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .out_valid      (out_valid),
+    .out_hdr        (out_hdr),
+    .out_data       (out_data),
+    .out_link       (out_link),
+    .out_crd        (out_crd),
+    .out_crd_link   (out_crd_link),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data)
+  );
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+  localparam int ITEM_READ    = 0;
+  localparam int ITEM_WRITE   = 1;
+  localparam int ITEM_PARTIAL = 2;
+  localparam int ITEM_GAP     = 3;
+  localparam int ITEM_FILL    = 4;
+
+  localparam int EXPECT_ANY   = 0;
+  localparam int EXPECT_MISS  = 1;
+  localparam int EXPECT_HIT   = 2;
+
+  localparam int DOWN_AT_ONCE    = 0;
+  localparam int DOWN_WITHHOLD   = 1;
+  localparam int DOWN_RANDOM     = 2;
+  localparam int DOWN_FILLS_FIRST = 3;
+
+  localparam int DOWN_SLOTS   = 8;
+  localparam int MAX_ERRORS   = 8;
+
+  typedef struct packed {
+    int          kind;
+    bit          io;
+    line_t       line;
+    data_t       data;
+    enable_t     enables;
+    logic [15:0] id;
+    logic [5:0]  tag;
+    int          count;
+  } item_t;
+
+  typedef struct packed {
+    line_t       line;
+    bit          io;
+    version_t    expected;
+    longint      sent;
+    bit          missed;
+    int          outcome;
+  } read_t;
+
+  typedef struct packed {
+    line_t       line;
+    logic [15:0] id;
+    logic [5:0]  tag;
+    bit          io;
+    bit          ownership;
+    data_t       data;
+    longint      ready;
+    bit          held;
+  } fill_t;
+
+  typedef struct packed {
+    line_t       line;
+    logic [5:0]  tag;
+    logic [15:0] id;
+    longint      cycle;
+  } request_record_t;
+
+  typedef struct packed {
+    line_t       line;
+    bit          err;
+    longint      cycle;
+  } writeback_record_t;
+
+  typedef struct packed {
+    logic [15:0] header;
+    logic [15:0] data;
+    longint      cycle;
+  } packet_t;
+
+  // Run settings
+  string                test_name;
+  int                   seed;
+  real                  period_ns;
+  real                  ring_period_ns;
+  longint               cycle_limit;
+  strand_random         rng;
+  strand_line_model     lines;
+  strand_register_model registers;
+
+  // Time and verdict
+  longint  cycle;
+  longint  ring_cycle;
+  int      errors;
+  bit      checks_on;
+  bit      ring_checks_on;
+  bit      finished;
+  event    cycle_done;
+  event    ring_done;
+
+  // Resets and links as driven
+  bit      rst_n_drive;
+  bit      ring_rst_n_drive;
+  bit      in_link_drive;
+  bit      out_crd_link_drive;
+  bit      core_reset_active;
+  longint  core_reset_at;
+  longint  core_release_at;
+  bit      ring_reset_active;
+  longint  ring_reset_at;
+  longint  ring_release_at;
+
+  // Upstream sender
+  item_t   requests[$];
+  item_t   probes[$];
+  fill_t   fills_ready[$];
+  int      request_credits;
+  int      fill_credits;
+  int      blocked_requests;
+  bit      in_loop;
+  bit      in_loop_before;
+  longint  in_up_since;
+  longint  request_credit_log[$];
+  longint  fill_credit_log[$];
+  bit      noise;
+  bit      accept_logging;
+  longint  accept_log[$];
+  longint  last_accept;
+  logic [7:0] inject_words;
+  bit      inject_armed;
+  logic [15:0] next_id;
+
+  // Reads in flight and their results
+  read_t   reads[logic [15:0]];
+  longint  sent_at[logic [15:0]];
+  longint  completed_at[logic [15:0]];
+  logic [15:0] completion_order[$];
+
+  // Memory side
+  fill_t   memory_pending[$];
+  bit      memory_hold;
+  int      memory_delay_min;
+  int      memory_delay_max;
+  bit      miss_tag_busy[4];
+  bit      ownership_tag_busy[16];
+  bit      ownership_io[line_t];
+  request_record_t miss_log[$];
+  request_record_t ownership_log[$];
+  writeback_record_t writeback_log[$];
+  bit      writeback_strict;
+
+  // Downstream receiver
+  int      down_mode;
+  int      down_chance;
+  int      down_granted;
+  bit      out_loop;
+  longint  messages_seen;
+  longint  last_message;
+
+  // Register ring
+  logic [16:0] ring_transmit[$];
+  packet_t     ring_received[$];
+  bit          ring_header_seen;
+  logic [15:0] ring_header_hold;
+  longint      ring_header_cycle;
+  longint      ring_header_sent;
+  bit          ring_busy;
+
+  // Set policy tracking
+  strand_set_model set_models[int];
+  line_t   expected_victims[int][$];
+  int      io_ways_now;
+  int      unread_evictions;
+
+  // ==========================================================================
+  // Errors and verdict
+  // ==========================================================================
+  function automatic void error(string text);
+    errors++;
+    $display("ERROR cycle %0d (%0t): %s", cycle, $realtime, text);
+    if (errors >= MAX_ERRORS && !finished) begin
+      finished = 1;
+      $display("BENCH FAIL %s: %0d errors", test_name, errors);
+      $finish;
+    end
+  endfunction
+
+  task automatic finish_run();
+    if (ring_received.size() != 0)
+      error($sformatf("%0d ring packets nobody asked for", ring_received.size()));
+    if (reads.size() != 0)
+      error($sformatf("%0d reads never returned", reads.size()));
+    finished = 1;
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %s: %0d errors", test_name, errors);
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+  initial begin
+    clk = 1'b0;
+    #(period_ns / 4.0);
+    forever begin
+      #(period_ns / 2.0) clk = 1'b1;
+      #(period_ns - period_ns / 2.0) clk = 1'b0;
+    end
+  end
+
+  initial begin
+    ring_clk = 1'b0;
+    #(1.3);
+    forever begin
+      #(ring_period_ns / 2.0) ring_clk = 1'b1;
+      #(ring_period_ns / 2.0) ring_clk = 1'b0;
+    end
+  end
+
+  // ==========================================================================
+  // Core clock side: drive at the falling edge, sample at three quarters
+  // ==========================================================================
+  function automatic bit credit_allowed();
+    case (down_mode)
+      DOWN_AT_ONCE:     return 1;
+      DOWN_WITHHOLD:    return 0;
+      DOWN_RANDOM:      return rng.chance(down_chance);
+      DOWN_FILLS_FIRST: return memory_pending.size() == 0 && fills_ready.size() == 0;
+      default:          return 1;
+    endcase
+  endfunction
+
+  function automatic void present(item_t item, bit forced);
+    logic [5:0]  offset;
+    logic [63:0] junk;
+    offset = noise ? rng.next() : 0;
+    junk = rng.next();
+    in_valid = 1'b1;
+    in_data = item.data;
+    in_be = item.enables;
+    case (item.kind)
+      ITEM_READ: begin
+        in_hdr = ingress_header(OP_READ, item.io, item.line, item.id, noise ? junk[10:5] : 6'd0, offset);
+        in_data = noise ? rng.line_data() : '0;
+        in_be = noise ? rng.next() : '0;
+      end
+      ITEM_WRITE: begin
+        in_hdr = ingress_header(OP_WRITE, item.io, item.line, noise ? junk[31:16] : 16'd0, 6'd0, offset);
+        in_be = noise ? rng.next() : '1;
+      end
+      ITEM_PARTIAL:
+        in_hdr = ingress_header(OP_PARTIAL, item.io, item.line, noise ? junk[31:16] : 16'd0, 6'd0, offset);
+      default: begin
+        in_hdr = ingress_header(OP_FILL, item.io, item.line, item.id, item.tag, offset);
+        in_be = noise ? rng.next() : '0;
+      end
+    endcase
+    if (noise)
+      in_hdr = with_spare_bits(in_hdr, rng.next());
+    if (forced)
+      return;
+    if (item.kind == ITEM_FILL)
+      return;
+    last_accept = cycle;
+    if (accept_logging)
+      accept_log.push_back(cycle);
+    accept(item);
+  endfunction
+
+  // The model takes each request in the cycle in which the slice accepts it.
+  function automatic void accept(item_t item);
+    read_t entry;
+    case (item.kind)
+      ITEM_READ: begin
+        entry = reads[item.id];
+        entry.expected = lines.current(item.line);
+        entry.sent = cycle;
+        reads[item.id] = entry;
+        sent_at[item.id] = cycle;
+      end
+      ITEM_WRITE: begin
+        lines.write(item.line, item.data, '1);
+        if (inject_armed) begin
+          lines.lose_words(item.line, inject_words);
+          inject_armed = 0;
+        end
+      end
+      ITEM_PARTIAL: begin
+        lines.write(item.line, item.data, item.enables);
+        if (!ownership_io.exists(item.line))
+          ownership_io[item.line] = item.io;
+      end
+      default: ;
+    endcase
+  endfunction
+
+  function automatic void drive_core();
+    fill_t fill;
+    item_t item;
+    bit    link_now;
+    bit    gap_now;
+    rst_n = rst_n_drive;
+    in_link = in_link_drive;
+    out_crd_link = out_crd_link_drive;
+    in_valid = 1'b0;
+    in_hdr = '0;
+    in_data = '0;
+    in_be = '0;
+    out_crd = 1'b0;
+
+    // Ingress message
+    link_now = in_link_drive && in_crd_link === 1'b1;
+    gap_now = 0;
+    if (requests.size() != 0 && requests[0].kind == ITEM_GAP) begin
+      gap_now = 1;
+      if (requests[0].count <= 1)
+        void'(requests.pop_front());
+      else
+        requests[0].count--;
+    end
+    if (!link_now && probes.size() != 0) begin
+      present(probes.pop_front(), 1);
+    end else if (link_now && fills_ready.size() != 0 && fill_credits > 0) begin
+      fill = fills_ready.pop_front();
+      item = '0;
+      item.kind = ITEM_FILL;
+      item.io = fill.io;
+      item.line = fill.line;
+      item.data = fill.data;
+      item.id = fill.id;
+      item.tag = fill.tag;
+      fill_credits--;
+      present(item, 0);
+      if (fill.ownership)
+        ownership_tag_busy[fill.tag[3:0]] = 0;
+      else
+        miss_tag_busy[fill.tag[1:0]] = 0;
+    end else if (link_now && !gap_now && requests.size() != 0 && request_credits > 0) begin
+      request_credits--;
+      present(requests.pop_front(), 0);
+    end
+
+    // Downstream credit
+    if (out_link === 1'b1 && out_crd_link_drive && down_granted < DOWN_SLOTS && credit_allowed())
+      out_crd = 1'b1;
+  endfunction
+
+  function automatic void take_read_data();
+    logic [15:0] id;
+    read_t entry;
+    string why;
+    id = out_hdr[19:4];
+    if (out_hdr[47:21] != 0)
+      error($sformatf("read data header has unused bits set: %h", out_hdr));
+    if (!reads.exists(id)) begin
+      error($sformatf("read data for id %h, which no read is waiting for", id));
+      return;
+    end
+    entry = reads[id];
+    if (out_hdr[20] != entry.missed)
+      error($sformatf("read %h of line %h: filled is %b but a miss request was %0s", id, entry.line,
+                      out_hdr[20], entry.missed ? "sent" : "not sent"));
+    if (entry.outcome == EXPECT_MISS && !entry.missed)
+      error($sformatf("read %h of line %h hit, the line should be absent", id, entry.line));
+    if (entry.outcome == EXPECT_HIT && entry.missed)
+      error($sformatf("read %h of line %h missed, the line should be present", id, entry.line));
+    why = compare_version(entry.expected, out_data, out_hdr[3]);
+    if (why != "")
+      error($sformatf("read %h of line %h sent in cycle %0d: %s\n  expected %h\n  received %h", id, entry.line,
+                      entry.sent, why, entry.expected.data, out_data));
+    completed_at[id] = cycle;
+    completion_order.push_back(id);
+    reads.delete(id);
+  endfunction
+
+  function automatic void take_miss();
+    line_t       line;
+    logic [5:0]  tag;
+    logic [15:0] id;
+    read_t       entry;
+    fill_t       fill;
+    request_record_t record;
+    string       why;
+    line = out_hdr[41:4];
+    tag = out_hdr[47:42];
+    id = out_data[15:0];
+    if (out_hdr[3] != 0 || out_data[511:16] != 0)
+      error($sformatf("miss request of line %h has unused bits set", line));
+    if (tag[5:2] != 0 || miss_tag_busy[tag[1:0]])
+      error($sformatf("miss request of line %h has tag %h, which is not a free miss-table entry", line, tag));
+    miss_tag_busy[tag[1:0]] = 1;
+    record = '{line: line, tag: tag, id: id, cycle: cycle};
+    miss_log.push_back(record);
+    if (!reads.exists(id) || reads[id].line != line || reads[id].missed) begin
+      error($sformatf("miss request of line %h for id %h, which no read of that line is waiting for", line, id));
+      return;
+    end
+    entry = reads[id];
+    entry.missed = 1;
+    reads[id] = entry;
+    why = lines.check_miss(line, entry.expected);
+    if (why != "")
+      error($sformatf("miss request of line %h: %s", line, why));
+    fill = '0;
+    fill.line = line;
+    fill.id = id;
+    fill.tag = tag;
+    fill.io = entry.io;
+    fill.data = lines.memory_data(line);
+    fill.ready = cycle + rng.range(memory_delay_min, memory_delay_max);
+    fill.held = memory_hold;
+    memory_pending.push_back(fill);
+  endfunction
+
+  function automatic void take_ownership();
+    line_t      line;
+    logic [5:0] tag;
+    fill_t      fill;
+    request_record_t record;
+    line = out_hdr[41:4];
+    tag = out_hdr[47:42];
+    if (out_hdr[3] != 0 || out_data != 0)
+      error($sformatf("read for ownership of line %h has unused bits set", line));
+    if (tag[5] != 1'b1 || tag[4] != 1'b0 || tag[3:2] != bank_of(line))
+      error($sformatf("read for ownership of line %h has tag %h, not 1 0 bank entry", line, tag));
+    if (ownership_tag_busy[tag[3:0]])
+      error($sformatf("read for ownership of line %h uses merge entry %h, which is still waiting", line, tag));
+    ownership_tag_busy[tag[3:0]] = 1;
+    record = '{line: line, tag: tag, id: 16'd0, cycle: cycle};
+    ownership_log.push_back(record);
+    fill = '0;
+    fill.line = line;
+    fill.tag = tag;
+    fill.ownership = 1;
+    fill.io = ownership_io.exists(line) ? ownership_io[line] : 1'b0;
+    ownership_io.delete(line);
+    fill.data = lines.memory_data(line);
+    fill.ready = cycle + rng.range(memory_delay_min, memory_delay_max);
+    fill.held = memory_hold;
+    memory_pending.push_back(fill);
+  endfunction
+
+  function automatic void take_writeback();
+    line_t line;
+    string why;
+    writeback_record_t record;
+    line = out_hdr[41:4];
+    if (out_hdr[47:42] != 0)
+      error($sformatf("writeback of line %h has unused bits set", line));
+    record = '{line: line, err: out_hdr[3], cycle: cycle};
+    writeback_log.push_back(record);
+    why = lines.writeback(line, out_data, out_hdr[3], writeback_strict);
+    if (why != "")
+      error(why);
+  endfunction
+
+  function automatic void take_message();
+    messages_seen++;
+    last_message = cycle;
+    case (out_hdr[2:0])
+      OUT_READ_DATA: take_read_data();
+      OUT_MISS:      take_miss();
+      OUT_OWNERSHIP: take_ownership();
+      OUT_WRITEBACK: take_writeback();
+      default:       error($sformatf("message with opcode %0d", out_hdr[2:0]));
+    endcase
+  endfunction
+
+  function automatic void sample_core();
+    int kept;
+    if (!checks_on)
+      return;
+    if ($isunknown({in_crd_req, in_crd_fill, in_crd_link, out_valid, out_link}))
+      error("an ingress credit, link or egress valid output is unknown");
+
+    // Ingress credits
+    in_loop = in_link && in_crd_link;
+    if (!in_loop) begin
+      if (in_crd_req || in_crd_fill)
+        error("credit returned while the ingress loop is down");
+      request_credits = 0;
+      fill_credits = 0;
+      in_loop_before = 0;
+    end else begin
+      if (!in_loop_before) begin
+        in_up_since = cycle;
+        request_credit_log.delete();
+        fill_credit_log.delete();
+      end
+      in_loop_before = 1;
+      if (in_crd_req) begin
+        request_credits++;
+        request_credit_log.push_back(cycle);
+      end
+      if (in_crd_fill) begin
+        fill_credits++;
+        fill_credit_log.push_back(cycle);
+      end
+      if (request_credits > REQUEST_SLOTS - blocked_requests)
+        error($sformatf("%0d request credits held while %0d of %0d slots are taken", request_credits,
+                        blocked_requests, REQUEST_SLOTS));
+      if (fill_credits > FILL_SLOTS)
+        error($sformatf("%0d fill credits held, more than %0d slots", fill_credits, FILL_SLOTS));
+    end
+
+    // Core reset as seen at the ports
+    if (core_reset_active && cycle >= core_reset_at + 3 && (in_crd_link || out_link))
+      error("in_crd_link or out_link is high during the core reset");
+    if (!core_reset_active && core_release_at > 0 && in_crd_link && cycle - core_release_at < WALK_CYCLES)
+      error($sformatf("in_crd_link rose %0d cycles after the core reset ended, before the tag walk", cycle - core_release_at));
+    if (!core_reset_active && core_release_at > 0 && cycle > core_release_at + 8 && !out_link)
+      error("out_link is low after the core reset ended");
+
+    // Egress
+    out_loop = out_link && out_crd_link;
+    if (out_valid) begin
+      if (!out_loop)
+        error("message sent while the egress loop is down");
+      else if (down_granted == 0)
+        error("message sent without a credit");
+      else begin
+        down_granted--;
+        take_message();
+      end
+    end
+    if (!out_loop)
+      down_granted = 0;
+    else if (out_crd)
+      down_granted++;
+
+    // Fills whose delay has passed
+    kept = 0;
+    foreach (memory_pending[index]) begin
+      if (!memory_pending[index].held && memory_pending[index].ready <= cycle)
+        fills_ready.push_back(memory_pending[index]);
+      else
+        memory_pending[kept++] = memory_pending[index];
+    end
+    while (memory_pending.size() > kept)
+      void'(memory_pending.pop_back());
+  endfunction
+
+  initial begin
+    forever begin
+      @(negedge clk);
+      cycle++;
+      drive_core();
+      #(period_ns / 4.0);
+      sample_core();
+      -> cycle_done;
+    end
+  end
+
+  // ==========================================================================
+  // Ring clock side
+  // ==========================================================================
+  initial begin
+    logic [16:0] flit;
+    forever begin
+      @(negedge ring_clk);
+      ring_cycle++;
+      ring_rst_n = ring_rst_n_drive;
+      ring_in_valid = 1'b0;
+      ring_in_data = '0;
+      if (ring_transmit.size() != 0) begin
+        flit = ring_transmit.pop_front();
+        ring_in_valid = flit[16];
+        ring_in_data = flit[15:0];
+        if (ring_transmit.size() == 1)
+          ring_header_sent = ring_cycle;
+      end
+      #(ring_period_ns / 4.0);
+      if (ring_checks_on) begin
+        if ($isunknown(ring_out_valid))
+          error("ring_out_valid is unknown");
+        if (ring_reset_active) begin
+          if (ring_cycle >= ring_reset_at + 3 && ring_out_valid)
+            error("ring_out_valid is high during the ring reset");
+          ring_header_seen = 0;
+        end else if (ring_out_valid) begin
+          if (!ring_header_seen) begin
+            ring_header_seen = 1;
+            ring_header_hold = ring_out_data;
+            ring_header_cycle = ring_cycle;
+          end else begin
+            ring_received.push_back('{header: ring_header_hold, data: ring_out_data, cycle: ring_header_cycle});
+            ring_header_seen = 0;
+          end
+        end else if (ring_header_seen) begin
+          error($sformatf("ring packet with header %h has no data flit", ring_header_hold));
+          ring_header_seen = 0;
+        end
+      end
+      -> ring_done;
+    end
+  end
+
+  // ==========================================================================
+  // Watchdog
+  // ==========================================================================
+  initial begin
+    wait (cycle_limit > 0);
+    wait (cycle >= cycle_limit);
+    if (!finished) begin
+      $display("ERROR watchdog: %s still running after %0d cycles", test_name, cycle);
+      $display("BENCH FAIL %s: watchdog", test_name);
+      finished = 1;
+      $finish;
+    end
+  end
+
+  // ==========================================================================
+  // Core-side helpers
+  // ==========================================================================
+  task automatic wait_cycles(int count);
+    repeat (count) @(cycle_done);
+  endtask
+
+  task automatic wait_ring_cycles(int count);
+    repeat (count) @(ring_done);
+  endtask
+
+  function automatic logic [15:0] take_id();
+    while (reads.exists(next_id) || next_id == 16'hFFFF)
+      next_id++;
+    return next_id++;
+  endfunction
+
+  function automatic logic [15:0] read_line(line_t line, bit io, int outcome = EXPECT_ANY);
+    item_t item;
+    read_t entry;
+    item = '0;
+    item.kind = ITEM_READ;
+    item.io = io;
+    item.line = line;
+    item.id = take_id();
+    entry = '0;
+    entry.line = line;
+    entry.io = io;
+    entry.outcome = outcome;
+    entry.sent = -1;
+    reads[item.id] = entry;
+    completed_at.delete(item.id);
+    requests.push_back(item);
+    return item.id;
+  endfunction
+
+  function automatic void write_line(line_t line, bit io, data_t data);
+    item_t item;
+    item = '0;
+    item.kind = ITEM_WRITE;
+    item.io = io;
+    item.line = line;
+    item.data = data;
+    item.enables = '1;
+    requests.push_back(item);
+  endfunction
+
+  function automatic void partial_line(line_t line, bit io, data_t data, enable_t enables);
+    item_t item;
+    item = '0;
+    item.kind = ITEM_PARTIAL;
+    item.io = io;
+    item.line = line;
+    item.data = data;
+    item.enables = enables;
+    requests.push_back(item);
+  endfunction
+
+  function automatic void gap(int count);
+    item_t item;
+    item = '0;
+    item.kind = ITEM_GAP;
+    item.count = count;
+    requests.push_back(item);
+  endfunction
+
+  // A message presented while the ingress loop is down; it must be dropped.
+  function automatic logic [15:0] probe_read(line_t line);
+    item_t item;
+    item = '0;
+    item.kind = ITEM_READ;
+    item.line = line;
+    item.id = 16'hFFFF;
+    probes.push_back(item);
+    return item.id;
+  endfunction
+
+  function automatic void probe_write(line_t line, data_t data);
+    item_t item;
+    item = '0;
+    item.kind = ITEM_WRITE;
+    item.line = line;
+    item.data = data;
+    item.enables = '1;
+    probes.push_back(item);
+  endfunction
+
+  function automatic void probe_fill(line_t line, logic [5:0] tag, data_t data);
+    item_t item;
+    item = '0;
+    item.kind = ITEM_FILL;
+    item.line = line;
+    item.tag = tag;
+    item.data = data;
+    probes.push_back(item);
+  endfunction
+
+  task automatic wait_sent(int limit = 4000);
+    for (int count = 0; count < limit; count++) begin
+      if (requests.size() == 0)
+        return;
+      @(cycle_done);
+    end
+    error($sformatf("%0d requests still unsent after %0d cycles", requests.size(), limit));
+  endtask
+
+  task automatic wait_read(logic [15:0] id, int limit = 2000);
+    for (int count = 0; count < limit; count++) begin
+      if (!reads.exists(id))
+        return;
+      @(cycle_done);
+    end
+    error($sformatf("read %h of line %h has not returned after %0d cycles", id, reads[id].line, limit));
+  endtask
+
+  function automatic bit busy();
+    return requests.size() != 0 || reads.size() != 0 || memory_pending.size() != 0 || fills_ready.size() != 0;
+  endfunction
+
+  // Wait until everything asked has been answered and the slice has given
+  // back every credit; then nothing may be left inside it.
+  task automatic settle(int limit = 6000, string where = "");
+    int quiet;
+    quiet = 0;
+    for (int count = 0; count < limit; count++) begin
+      @(cycle_done);
+      if (busy() || cycle - last_message < 24 || request_credits != REQUEST_SLOTS - blocked_requests ||
+          fill_credits != FILL_SLOTS)
+        quiet = 0;
+      else
+        quiet++;
+      if (quiet >= 16)
+        return;
+    end
+    error($sformatf("not settled %s after %0d cycles: %0d queued, %0d reads, %0d fills held or waiting, %0d ready, credits %0d and %0d",
+                    where, limit, requests.size(), reads.size(), memory_pending.size(), fills_ready.size(),
+                    request_credits, fill_credits));
+    foreach (reads[id])
+      $display("  read %h of line %h sent in cycle %0d, missed %b", id, reads[id].line, reads[id].sent, reads[id].missed);
+  endtask
+
+  task automatic wait_until_up(int limit, string where);
+    for (int count = 0; count < limit; count++) begin
+      @(cycle_done);
+      if (in_loop)
+        return;
+    end
+    error($sformatf("ingress loop not up %s after %0d cycles", where, limit));
+  endtask
+
+  // Credits after a loop comes up: one a cycle from its first cycle, one for
+  // each free slot. Slots that requests sent meanwhile give back come on top.
+  task automatic check_ramp(int expected_requests, int expected_fills, string where, int refilled = 0);
+    longint start;
+    int     count;
+    start = in_up_since;
+    while (cycle < start + 32)
+      @(cycle_done);
+    count = 0;
+    foreach (request_credit_log[index])
+      if (request_credit_log[index] < start + 32) begin
+        if (count < expected_requests && request_credit_log[index] != start + count)
+          error($sformatf("%s: request credit in cycle %0d of the loop, expected %0d", where,
+                          request_credit_log[index] - start, count));
+        count++;
+      end
+    if (count != expected_requests + refilled)
+      error($sformatf("%s: %0d request credits granted, %0d slots free", where, count, expected_requests + refilled));
+    count = 0;
+    foreach (fill_credit_log[index])
+      if (fill_credit_log[index] < start + 32) begin
+        if (fill_credit_log[index] != start + count)
+          error($sformatf("%s: fill credit in cycle %0d of the loop, expected %0d", where,
+                          fill_credit_log[index] - start, count));
+        count++;
+      end
+    if (count != expected_fills)
+      error($sformatf("%s: %0d fill credits granted, %0d slots free", where, count, expected_fills));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Memory side
+  // --------------------------------------------------------------------------
+  function automatic int held_fills();
+    int count;
+    count = 0;
+    foreach (memory_pending[index])
+      count += memory_pending[index].held;
+    return count;
+  endfunction
+
+  function automatic void release_at(int index);
+    fills_ready.push_back(memory_pending[index]);
+    memory_pending.delete(index);
+  endfunction
+
+  function automatic bit release_line(line_t line);
+    foreach (memory_pending[index])
+      if (memory_pending[index].held && memory_pending[index].line == line) begin
+        release_at(index);
+        return 1;
+      end
+    error($sformatf("no held fill of line %h to release", line));
+    return 0;
+  endfunction
+
+  function automatic bit release_id(logic [15:0] id);
+    foreach (memory_pending[index])
+      if (memory_pending[index].held && !memory_pending[index].ownership && memory_pending[index].id == id) begin
+        release_at(index);
+        return 1;
+      end
+    error($sformatf("no held fill for read %h to release", id));
+    return 0;
+  endfunction
+
+  function automatic void release_all();
+    while (held_fills() != 0)
+      foreach (memory_pending[index])
+        if (memory_pending[index].held) begin
+          release_at(index);
+          break;
+        end
+  endfunction
+
+  function automatic int ownership_count(line_t line);
+    int count;
+    count = 0;
+    foreach (ownership_log[index])
+      count += ownership_log[index].line == line;
+    return count;
+  endfunction
+
+  function automatic int miss_count(line_t line);
+    int count;
+    count = 0;
+    foreach (miss_log[index])
+      count += miss_log[index].line == line;
+    return count;
+  endfunction
+
+  task automatic wait_ownership(line_t line, int limit = 400);
+    for (int count = 0; count < limit; count++) begin
+      if (ownership_count(line) != 0)
+        return;
+      @(cycle_done);
+    end
+    error($sformatf("no read for ownership of line %h after %0d cycles", line, limit));
+  endtask
+
+  task automatic wait_miss(line_t line, int limit = 400);
+    for (int count = 0; count < limit; count++) begin
+      if (miss_count(line) != 0)
+        return;
+      @(cycle_done);
+    end
+    error($sformatf("no miss request of line %h after %0d cycles", line, limit));
+  endtask
+
+  function automatic bit written_back(line_t line);
+    foreach (writeback_log[index])
+      if (writeback_log[index].line == line)
+        return 1;
+    return 0;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Resets
+  // --------------------------------------------------------------------------
+  task automatic start_up();
+    rst_n_drive = 0;
+    ring_rst_n_drive = 0;
+    in_link_drive = 0;
+    out_crd_link_drive = 1;
+    core_reset_active = 1;
+    ring_reset_active = 1;
+    core_reset_at = 0;
+    ring_reset_at = 0;
+
+    // Outputs are judged once each reset has acted for eight cycles
+    wait_cycles(8);
+    checks_on = 1;
+    while (ring_cycle < 8)
+      @(ring_done);
+    ring_checks_on = 1;
+    wait_cycles(48);
+    while (ring_cycle < 12)
+      @(ring_done);
+
+    @(ring_done);
+    ring_rst_n_drive = 1;
+    @(ring_done);
+    ring_reset_active = 0;
+    ring_release_at = ring_cycle;
+
+    @(cycle_done);
+    rst_n_drive = 1;
+    in_link_drive = 1;
+    @(cycle_done);
+    core_reset_active = 0;
+    core_release_at = cycle;
+    wait_until_up(2000, "after reset");
+    check_ramp(REQUEST_SLOTS, FILL_SLOTS, "first link-up");
+  endtask
+
+  // Clears what the slice forgets in a core reset
+  function automatic void forget_core_state();
+    requests.delete();
+    fills_ready.delete();
+    memory_pending.delete();
+    reads.delete();
+    ownership_io.delete();
+    for (int entry = 0; entry < 4; entry++)
+      miss_tag_busy[entry] = 0;
+    for (int entry = 0; entry < 16; entry++)
+      ownership_tag_busy[entry] = 0;
+    blocked_requests = 0;
+    inject_armed = 0;
+    lines.reset_core();
+    registers.reset_core();
+    foreach (set_models[set])
+      set_models[set] = new();
+    io_ways_now = 4;
+  endfunction
+
+  task automatic core_reset_assert();
+    rst_n_drive = 0;
+    @(cycle_done);
+    core_reset_active = 1;
+    core_reset_at = cycle;
+    core_release_at = 0;
+    wait_cycles(3);
+    forget_core_state();
+  endtask
+
+  task automatic core_reset_release();
+    rst_n_drive = 1;
+    @(cycle_done);
+    core_reset_active = 0;
+    core_release_at = cycle;
+  endtask
+
+  // ==========================================================================
+  // Register ring
+  // ==========================================================================
+  task automatic ring_send(logic [15:0] header, logic [15:0] data);
+    ring_transmit.push_back({1'b1, header});
+    ring_transmit.push_back({1'b1, data});
+    while (ring_transmit.size() != 0)
+      @(ring_done);
+  endtask
+
+  // One access. status is -1 when no response came within limit ring cycles.
+  task automatic ring_access(bit write, int address, logic [15:0] value, output int status,
+                             output logic [15:0] data, output int latency, input int limit = 120);
+    packet_t answer;
+    logic [15:0] expected;
+    while (ring_busy)
+      @(ring_done);
+    ring_busy = 1;
+    status = -1;
+    data = 0;
+    latency = -1;
+    if (ring_received.size() != 0) begin
+      error($sformatf("ring packet %h %h arrived unasked", ring_received[0].header, ring_received[0].data));
+      ring_received.delete();
+    end
+    ring_send(ring_header(0, write, 0, address, 0), value);
+    for (int count = 0; count < limit && ring_received.size() == 0; count++)
+      @(ring_done);
+    if (ring_received.size() != 0) begin
+      answer = ring_received.pop_front();
+      expected = ring_header(0, write, 1, address, answer.header[1:0]);
+      if (answer.header != expected)
+        error($sformatf("ring response header %h to request %h", answer.header, ring_header(0, write, 0, address, 0)));
+      status = answer.header[1:0];
+      data = answer.data;
+      latency = int'(answer.cycle - ring_header_sent);
+    end
+    ring_busy = 0;
+  endtask
+
+  task automatic register_read(int address, output logic [15:0] value);
+    int status;
+    int latency;
+    ring_access(0, address, 16'h0, status, value, latency);
+    if (status != STATUS_DONE)
+      error($sformatf("read of register %h ended with status %0d", address, status));
+  endtask
+
+  task automatic register_expect(int address, logic [15:0] expected, string where = "");
+    logic [15:0] value;
+    register_read(address, value);
+    if (value !== expected)
+      error($sformatf("register %h is %h %s, expected %h", address, value, where, expected));
+  endtask
+
+  task automatic register_write(int address, logic [15:0] value);
+    int status;
+    int latency;
+    logic [15:0] answer;
+    logic [15:0] expected;
+    ring_access(1, address, value, status, answer, latency);
+    expected = registers.write(address, value);
+    if (status != STATUS_DONE)
+      error($sformatf("write of register %h ended with status %0d", address, status));
+    else if (answer !== expected)
+      error($sformatf("write of %h to register %h answered %h, expected %h", value, address, answer, expected));
+  endtask
+
+  // ==========================================================================
+  // Streams and rates
+  // ==========================================================================
+  task automatic read_stream(line_t list[$], bit io, int outcome, output int rate, output longint span);
+    logic [15:0] ids[$];
+    longint first;
+    longint last;
+    foreach (list[index])
+      ids.push_back(read_line(list[index], io, outcome));
+    foreach (ids[index])
+      wait_read(ids[index], 4000);
+    first = -1;
+    last = -1;
+    foreach (ids[index])
+      if (completed_at.exists(ids[index])) begin
+        if (first < 0 || completed_at[ids[index]] < first)
+          first = completed_at[ids[index]];
+        if (completed_at[ids[index]] > last)
+          last = completed_at[ids[index]];
+      end
+    span = last - first;
+    rate = span > 0 ? int'((ids.size() - 1) * 1000 / span) : 0;
+  endtask
+
+  // ==========================================================================
+  // Set policy tracking
+  // ==========================================================================
+  function automatic strand_set_model tracked(line_t line);
+    int set;
+    set = set_of(line);
+    if (!set_models.exists(set))
+      set_models[set] = new();
+    return set_models[set];
+  endfunction
+
+  function automatic void track_allocation(line_t line, bit io, bit dirty);
+    strand_set_model model;
+    bit    evicted;
+    bit    victim_dirty;
+    bit    victim_unread;
+    line_t victim;
+    model = tracked(line);
+    void'(model.allocate(line, io, io_ways_now, dirty, evicted, victim, victim_dirty, victim_unread));
+    if (victim_dirty)
+      expected_victims[set_of(line)].push_back(victim);
+    if (victim_unread)
+      unread_evictions++;
+  endfunction
+
+  function automatic void tracked_write(line_t line, bit io, data_t data);
+    strand_set_model model;
+    int way;
+    model = tracked(line);
+    way = model.find(line);
+    if (way >= 0)
+      model.write_hit(way, io);
+    else
+      track_allocation(line, io, 1);
+    write_line(line, io, data);
+  endfunction
+
+  function automatic void tracked_read(line_t line, bit io);
+    strand_set_model model;
+    int way;
+    model = tracked(line);
+    way = model.find(line);
+    if (way >= 0) begin
+      model.read_hit(way, io);
+      void'(read_line(line, io, EXPECT_HIT));
+    end else begin
+      track_allocation(line, io, 0);
+      void'(read_line(line, io, EXPECT_MISS));
+    end
+  endfunction
+
+  // Writebacks of the tracked sets must name the predicted victims in order.
+  function automatic void check_victims(string where);
+    line_t seen[$];
+    line_t predicted[$];
+    foreach (set_models[set]) begin
+      seen.delete();
+      foreach (writeback_log[index])
+        if (set_of(writeback_log[index].line) == set)
+          seen.push_back(writeback_log[index].line);
+      predicted = expected_victims.exists(set) ? expected_victims[set] : seen[0:-1];
+      if (seen != predicted) begin
+        error($sformatf("%s: set %h wrote back %0d lines, %0d predicted", where, set, seen.size(), predicted.size()));
+        foreach (seen[index])
+          $display("  written back %h", seen[index]);
+        foreach (predicted[index])
+          $display("  predicted    %h", predicted[index]);
+      end
+    end
+  endfunction
+
+  function automatic void clear_logs();
+    writeback_log.delete();
+    miss_log.delete();
+    ownership_log.delete();
+    completion_order.delete();
+    foreach (expected_victims[set])
+      expected_victims[set].delete();
+  endfunction
+
+  // ==========================================================================
+  // Mixed traffic
+  // ==========================================================================
+  line_t recent[$];
+  bit    traffic_stop;
+
+  function automatic line_t pick_line(line_t pool[$]);
+    line_t line;
+    if (recent.size() != 0 && rng.chance(45))
+      line = recent[rng.range(0, recent.size() - 1)];
+    else
+      line = pool[rng.range(0, pool.size() - 1)];
+    recent.push_back(line);
+    if (recent.size() > 12)
+      void'(recent.pop_front());
+    return line;
+  endfunction
+
+  function automatic void random_request(line_t pool[$], int read_percent, int write_percent, int io_percent);
+    line_t   line;
+    bit      io;
+    int      draw;
+    enable_t enables;
+    line = pick_line(pool);
+    io = rng.chance(io_percent);
+    draw = rng.range(0, 99);
+    if (draw < read_percent)
+      void'(read_line(line, io));
+    else if (draw < read_percent + write_percent)
+      write_line(line, io, rng.line_data());
+    else begin
+      case (rng.range(0, 19))
+        0:       enables = '1;
+        1:       enables = '0;
+        default: enables = rng.part_enables();
+      endcase
+      partial_line(line, io, rng.line_data(), enables);
+    end
+  endfunction
+
+  task automatic traffic(int cycles, line_t pool[$], int read_percent, int write_percent, int io_percent,
+                         int backlog = 3, int max_reads = 40);
+    for (int count = 0; count < cycles && !traffic_stop; count++) begin
+      while (requests.size() < backlog && reads.size() < max_reads && !traffic_stop)
+        random_request(pool, read_percent, write_percent, io_percent);
+      @(cycle_done);
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: workload
+  // ==========================================================================
+  task automatic run_workload();
+    line_t  stream[$];
+    line_t  pool[$];
+    int     rate;
+    longint span;
+    logic [15:0] id;
+    int     latency;
+
+    start_up();
+    writeback_strict = 1;
+    memory_delay_min = 20;
+    memory_delay_max = 60;
+
+    // Full-line DMA writes to consecutive lines
+    for (int index = 0; index < 256; index++)
+      stream.push_back(make_line(30'h0100, 8'd0) + index);
+    accept_log.delete();
+    accept_logging = 1;
+    foreach (stream[index])
+      write_line(stream[index], 1, rng.line_data());
+    wait_sent();
+    accept_logging = 0;
+    settle(4000, "after the DMA write stream");
+    span = accept_log[255] - accept_log[8];
+    rate = span > 0 ? int'((255 - 8) * 1000 / span) : 0;
+    $display("FIGURE dma_write_lines_per_kclk %0d", rate);
+    if (rate < TARGET_DMA_WRITE_LINES_PER_KCLK)
+      error($sformatf("DMA writes at %0d lines per kclk, target %0d", rate, TARGET_DMA_WRITE_LINES_PER_KCLK));
+
+    // First core reads of the DMA lines
+    read_stream(stream, 0, EXPECT_HIT, rate, span);
+    $display("FIGURE first_core_read_lines_per_kclk %0d", rate);
+    settle(2000, "after the first core reads");
+
+    // Latency of one read hit in an idle slice
+    id = read_line(stream[17], 0, EXPECT_HIT);
+    wait_read(id);
+    latency = int'(completed_at[id] - sent_at[id]);
+    $display("FIGURE read_hit_latency_clk %0d", latency);
+    if (latency > TARGET_READ_HIT_LATENCY_CLK)
+      error($sformatf("read hit latency %0d clocks, target %0d", latency, TARGET_READ_HIT_LATENCY_CLK));
+
+    // Back-to-back read hits
+    read_stream(stream, 0, EXPECT_HIT, rate, span);
+    $display("FIGURE read_hit_lines_per_kclk %0d", rate);
+    if (rate < TARGET_READ_HIT_LINES_PER_KCLK)
+      error($sformatf("read hits at %0d lines per kclk, target %0d", rate, TARGET_READ_HIT_LINES_PER_KCLK));
+    settle(2000, "after the read-hit stream");
+
+    // Sustained mixed traffic over more lines than the slice holds
+    writeback_strict = 0;
+    for (int index = 0; index < 5120; index++)
+      pool.push_back(make_line(30'h0200 + index / 256, index % 256));
+    traffic(16000, pool, 50, 20, 30, 4, 48);
+    settle(8000, "after the mixed workload");
+    $display("workload: %0d messages, %0d writebacks, %0d misses, %0d ownership requests", messages_seen,
+             writeback_log.size(), miss_log.size(), ownership_log.size());
+    if (miss_log.size() < 100 || writeback_log.size() < 100 || ownership_log.size() < 20)
+      error("the mixed workload did not produce misses, writebacks and ownership requests");
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Run: merge
+  // ==========================================================================
+  task automatic run_merge();
+    line_t   hits[$];
+    line_t   flood[$];
+    line_t   line_a;
+    line_t   line_b;
+    line_t   line_resident;
+    line_t   line_c;
+    line_t   line_d;
+    line_t   line_h;
+    line_t   line_j;
+    logic [15:0] id;
+    logic [15:0] id_c;
+    logic [3:0]  entries_seen;
+    int      entries;
+    int      rate;
+    longint  span;
+    enable_t enables;
+
+    start_up();
+    writeback_strict = 1;
+
+    // Lines for read hits, away from bank 1
+    for (int set = 0; set < 256 && hits.size() < 96; set++)
+      if (set % 4 != 1)
+        hits.push_back(make_line(30'h0300, set));
+    foreach (hits[index])
+      write_line(hits[index], 0, rng.line_data());
+    settle(3000, "after the preload");
+
+    // Partial-write misses to five sets of bank 1, memory silent
+    memory_hold = 1;
+    clear_logs();
+    for (int index = 0; index < 5; index++) begin
+      flood.push_back(make_line(30'h0310, 1 + 4 * index));
+      partial_line(flood[index], 0, rng.line_data(), rng.part_enables());
+    end
+    wait_cycles(200);
+    entries = ownership_log.size();
+    $display("merge: bank 1 issued %0d reads for ownership before it stopped", entries);
+    if (entries < 1 || entries > 4)
+      error($sformatf("%0d merge entries found in bank 1, expected 1 to 4", entries));
+    if (MISS_ENTRIES + 4 * entries > FILL_SLOTS)
+      error($sformatf("%0d merge entries per bank need %0d fill slots, the slice has %0d", entries,
+                      MISS_ENTRIES + 4 * entries, FILL_SLOTS));
+    entries_seen = 0;
+    foreach (ownership_log[index]) begin
+      if (ownership_log[index].line != flood[index])
+        error($sformatf("read for ownership %0d is of line %h, expected %h", index, ownership_log[index].line, flood[index]));
+      if (entries_seen[ownership_log[index].tag[1:0]])
+        error("two waiting reads for ownership share a merge entry");
+      entries_seen[ownership_log[index].tag[1:0]] = 1;
+    end
+    blocked_requests = 5 - entries;
+    wait_cycles(40);
+    if (request_credits != REQUEST_SLOTS - blocked_requests)
+      error($sformatf("%0d request credits held with %0d partial writes waiting", request_credits, blocked_requests));
+
+    // Read hits pass the waiting partial writes at full rate
+    read_stream(hits, 0, EXPECT_HIT, rate, span);
+    $display("merge: read hits at %0d lines per kclk behind %0d waiting partial writes", rate, blocked_requests);
+    if (rate < TARGET_READ_HIT_LINES_PER_KCLK)
+      error($sformatf("read hits at %0d lines per kclk while partial writes wait", rate));
+    if (ownership_log.size() != entries)
+      error("a partial write issued while every merge entry of its bank was taken");
+
+    // Slow fills let the waiting writes through one at a time
+    for (int index = 0; index < 5; index++) begin
+      for (int count = 0; count < 400 && ownership_log.size() <= index; count++)
+        @(cycle_done);
+      if (ownership_log.size() <= index) begin
+        error($sformatf("partial write %0d never issued its read for ownership", index));
+        break;
+      end
+      wait_cycles(150);
+      void'(release_line(ownership_log[index].line));
+      if (blocked_requests > 0)
+        blocked_requests--;
+      wait_cycles(2);
+    end
+    memory_hold = 0;
+    settle(3000, "after the slow fills");
+    foreach (flood[index])
+      void'(read_line(flood[index], 0, EXPECT_HIT));
+    settle(2000, "after reading the merged lines");
+
+    // A partial write to a set whose merge entry holds another line waits
+    line_a = make_line(30'h0320, 8'd2);
+    line_b = make_line(30'h0321, 8'd2);
+    line_resident = make_line(30'h0322, 8'd2);
+    write_line(line_resident, 0, rng.line_data());
+    settle(1000, "after writing the resident line");
+    memory_hold = 1;
+    clear_logs();
+    partial_line(line_a, 0, rng.line_data(), rng.part_enables());
+    wait_ownership(line_a);
+    partial_line(line_b, 0, rng.line_data(), rng.part_enables());
+    partial_line(line_resident, 0, rng.line_data(), rng.part_enables());
+    id = read_line(line_resident, 0, EXPECT_HIT);
+    wait_cycles(150);
+    if (ownership_count(line_b) != 0)
+      error("a partial write issued while a merge entry held another line of its set");
+    if (!reads.exists(id))
+      error("a read passed a partial write of its line that waits for a merge entry");
+    void'(release_line(line_a));
+    wait_ownership(line_b);
+    void'(release_line(line_b));
+    wait_read(id);
+    memory_hold = 0;
+    settle(2000, "after the set conflict");
+    void'(read_line(line_a, 0, EXPECT_HIT));
+    void'(read_line(line_b, 0, EXPECT_HIT));
+    void'(read_line(line_resident, 0, EXPECT_HIT));
+    settle(2000, "after reading the set conflict lines");
+
+    // Writes join an entry that waits for its fill
+    line_c = make_line(30'h0330, 8'd6);
+    line_d = make_line(30'h0331, 8'd10);
+    memory_hold = 1;
+    clear_logs();
+    enables = rng.part_enables();
+    partial_line(line_c, 0, rng.line_data(), enables);
+    partial_line(line_c, 1, rng.line_data(), enables | rng.part_enables());
+    id_c = read_line(line_c, 0);
+    partial_line(line_c, 0, rng.line_data(), rng.part_enables());
+    partial_line(line_d, 1, rng.line_data(), rng.part_enables());
+    write_line(line_d, 0, rng.line_data());
+    partial_line(line_d, 1, rng.line_data(), rng.part_enables());
+    wait_cycles(150);
+    if (ownership_count(line_c) != 1 || ownership_count(line_d) != 1)
+      error($sformatf("joining writes sent %0d and %0d reads for ownership, expected one each",
+                      ownership_count(line_c), ownership_count(line_d)));
+    if (!reads.exists(id_c))
+      error("a read returned before the merged line it waits for was written");
+    release_all();
+    memory_hold = 0;
+    settle(2000, "after the joined writes");
+    void'(read_line(line_c, 0, EXPECT_HIT));
+    void'(read_line(line_d, 0, EXPECT_HIT));
+    settle(1000, "after reading the joined lines");
+
+    // Partial writes with every byte or no byte enabled
+    line_h = make_line(30'h0340, 8'd3);
+    line_j = make_line(30'h0341, 8'd7);
+    clear_logs();
+    partial_line(line_h, 0, rng.line_data(), '1);
+    partial_line(line_j, 0, rng.line_data(), '0);
+    partial_line(hits[3], 0, rng.line_data(), '0);
+    wait_cycles(100);
+    if (ownership_count(line_h) != 0 || ownership_count(line_j) != 0)
+      error("a partial write with all or no bytes enabled sent a read for ownership");
+    void'(read_line(line_h, 0, EXPECT_HIT));
+    void'(read_line(line_j, 0, EXPECT_MISS));
+    void'(read_line(hits[3], 0, EXPECT_HIT));
+    settle(2000, "after the full and empty partial writes");
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Run: misses
+  // ==========================================================================
+  task automatic run_misses();
+    line_t  resident[$];
+    line_t  line_x;
+    line_t  line_z;
+    line_t  line_a;
+    line_t  line_b;
+    line_t  io_lines[$];
+    logic [15:0] ids[$];
+    logic [15:0] id;
+    logic [3:0]  tags_seen;
+    int     order[4];
+
+    start_up();
+    writeback_strict = 1;
+    memory_delay_min = 20;
+    memory_delay_max = 40;
+
+    // Read misses into a set of dirty lines write the victims back
+    for (int index = 0; index < 12; index++) begin
+      resident.push_back(make_line(30'h0400 + index, 8'h40));
+      write_line(resident[index], 0, rng.line_data());
+    end
+    settle(2000, "after filling set 40");
+    clear_logs();
+    for (int index = 0; index < 4; index++) begin
+      resident.push_back(make_line(30'h0410 + index, 8'h40));
+      void'(read_line(resident[12 + index], 0, EXPECT_MISS));
+    end
+    settle(2000, "after the read misses");
+    if (writeback_log.size() != 4)
+      error($sformatf("4 fills into a set of dirty lines wrote back %0d lines", writeback_log.size()));
+
+    // A dirty-victim fill, then a read and a full-line write of its line
+    foreach (resident[index])
+      write_line(resident[index], 0, rng.line_data());
+    settle(2000, "after dirtying set 40");
+    memory_hold = 1;
+    for (int round = 0; round < 3; round++) begin
+      line_z = make_line(30'h0420 + round, 8'h40);
+      void'(read_line(line_z, 0, EXPECT_MISS));
+      wait_miss(line_z);
+      void'(release_line(line_z));
+      case (round)
+        0: begin
+          void'(read_line(line_z, 0));
+          write_line(line_z, 0, rng.line_data());
+          void'(read_line(line_z, 0));
+        end
+        1: begin
+          write_line(line_z, 0, rng.line_data());
+          void'(read_line(line_z, 0));
+        end
+        default:
+          foreach (resident[index])
+            void'(read_line(resident[index], 0));
+      endcase
+      wait_sent();
+      settle(3000, "after the dirty-victim fill");
+      resident.push_back(line_z);
+    end
+    memory_hold = 0;
+
+    // A stale fill after a write and eviction of its line installs nothing
+    line_x = make_line(30'h0500, 8'h51);
+    memory_hold = 1;
+    clear_logs();
+    void'(read_line(line_x, 0));
+    wait_miss(line_x);
+    write_line(line_x, 0, rng.line_data());
+    for (int index = 0; index < 13; index++)
+      write_line(make_line(30'h0510 + index, 8'h51), 0, rng.line_data());
+    for (int count = 0; count < 600 && !written_back(line_x); count++)
+      @(cycle_done);
+    if (!written_back(line_x))
+      error("the written line was not evicted by 13 allocations into its set");
+    void'(release_line(line_x));
+    memory_hold = 0;
+    settle(2000, "after the stale fill");
+    void'(read_line(line_x, 0, EXPECT_MISS));
+    settle(1000, "after reading the stale-fill line");
+
+    // Two misses of one line and a full miss table; fills in another order
+    memory_hold = 1;
+    clear_logs();
+    ids.push_back(read_line(make_line(30'h0600, 8'h62), 0, EXPECT_MISS));
+    ids.push_back(read_line(make_line(30'h0600, 8'h62), 0, EXPECT_MISS));
+    ids.push_back(read_line(make_line(30'h0601, 8'h63), 1, EXPECT_MISS));
+    ids.push_back(read_line(make_line(30'h0602, 8'h66), 0, EXPECT_MISS));
+    wait_cycles(80);
+    if (miss_log.size() != 4)
+      error($sformatf("%0d miss requests for 4 read misses", miss_log.size()));
+    tags_seen = 0;
+    foreach (miss_log[index])
+      tags_seen[miss_log[index].tag[1:0]] = 1;
+    if (tags_seen != 4'hF)
+      error("the four outstanding miss requests do not use four miss-table entries");
+    id = read_line(make_line(30'h0603, 8'h67), 0, EXPECT_MISS);
+    wait_cycles(80);
+    if (miss_log.size() != 4)
+      error("a read miss was sent while the miss table was full");
+    order = '{3, 1, 2, 0};
+    foreach (order[index]) begin
+      void'(release_id(ids[order[index]]));
+      wait_cycles(index == 0 ? 40 : 7);
+    end
+    wait_miss(make_line(30'h0603, 8'h67));
+    void'(release_id(id));
+    memory_hold = 0;
+    settle(2000, "after fills in another order");
+
+    // Two DMA writes to one hot set, 1 to 4 clocks apart
+    for (int spacing = 0; spacing < 4; spacing++) begin
+      logic [7:0] set;
+      set = 8'h70 + 8'(5 * spacing);
+      io_lines.delete();
+      for (int index = 0; index < 20; index++)
+        write_line(make_line(30'h0700 + index, set), 0, rng.line_data());
+      for (int index = 0; index < 4; index++) begin
+        io_lines.push_back(make_line(30'h0720 + index, set));
+        write_line(io_lines[index], 1, rng.line_data());
+      end
+      settle(3000, "after heating the set");
+      line_a = make_line(30'h0730, set);
+      line_b = make_line(30'h0731, set);
+      write_line(line_a, 1, rng.line_data());
+      if (spacing > 0)
+        gap(spacing);
+      write_line(line_b, 1, rng.line_data());
+      settle(2000, "after two DMA writes to a hot set");
+      void'(read_line(line_a, 1));
+      void'(read_line(line_b, 1));
+      foreach (io_lines[index])
+        void'(read_line(io_lines[index], 1));
+      settle(2000, "after reading the hot set");
+    end
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Run: ioways
+  // ==========================================================================
+  task automatic find_epoch_end(output longint at, output logic [15:0] epochs);
+    logic [15:0] previous;
+    logic [15:0] now;
+    register_read(REG_EPOCHS, previous);
+    at = -1;
+    for (int count = 0; count < 400; count++) begin
+      register_read(REG_EPOCHS, now);
+      if (now != previous) begin
+        at = cycle;
+        epochs = now;
+        return;
+      end
+    end
+    error("EPOCHS did not change within 400 reads");
+  endtask
+
+  task automatic run_ioways();
+    longint epoch_end;
+    longint next_end;
+    logic [15:0] epochs;
+    int      unread_goal;
+    int      misses;
+    int      expected_ways;
+    int      grow;
+    int      shrink;
+    int      io_set;
+    int      core_set;
+    int      tag;
+    line_t   line;
+    line_t   demoted[$];
+    logic [15:0] value;
+
+    start_up();
+    writeback_strict = 1;
+    memory_delay_min = 10;
+    memory_delay_max = 30;
+    io_ways_now = 4;
+    grow = 4;
+    shrink = 8;
+    register_expect(REG_IO_WAYS, 4, "after reset");
+    register_write(REG_IO_GROW, grow);
+    register_write(REG_IO_SHRINK, shrink);
+
+    find_epoch_end(epoch_end, epochs);
+    io_set = 8'h80;
+    core_set = 8'hC0;
+    tag = 30'h0800;
+    for (int epoch = 0; epoch < 11; epoch++) begin
+      unread_goal = epoch <= 4 ? 5 : 1;
+      misses = epoch >= 4 ? 9 : 0;
+      while (cycle < epoch_end + 300)
+        @(cycle_done);
+      register_expect(REG_IO_WAYS, io_ways_now, $sformatf("in epoch %0d", epoch));
+      clear_logs();
+      unread_evictions = 0;
+
+      // DMA writes to a fresh set until the goal of unread evictions
+      if (epoch == 1) begin
+        demoted.delete();
+        for (int index = 0; index < io_ways_now; index++) begin
+          demoted.push_back(make_line(tag++, io_set));
+          tracked_write(demoted[index], 1, rng.line_data());
+        end
+        tracked_write(demoted[2], 1, rng.line_data());
+        tracked_read(demoted[1], 0);
+        tracked_write(demoted[1], 1, rng.line_data());
+      end
+      while (unread_evictions < unread_goal)
+        tracked_write(make_line(tag++, io_set), 1, rng.line_data());
+
+      // Core read misses in another fresh set
+      for (int index = 0; index < misses; index++)
+        void'(read_line(make_line(tag++, core_set), 0, EXPECT_MISS));
+      settle(3000, $sformatf("after the activity of epoch %0d", epoch));
+      check_victims($sformatf("epoch %0d", epoch));
+      if (epoch == 1 && (writeback_log.size() == 0 || writeback_log[0].line != demoted[2]))
+        error("the line that a DMA write hit unread was not the next victim");
+      io_set++;
+      core_set++;
+
+      // The next epoch end moves the mask
+      if (unread_evictions >= grow && io_ways_now < 8)
+        expected_ways = io_ways_now + 1;
+      else if (misses >= shrink && io_ways_now > 2)
+        expected_ways = io_ways_now - 1;
+      else
+        expected_ways = io_ways_now;
+      if (cycle > epoch_end + EPOCH_CYCLES - 300)
+        error($sformatf("activity of epoch %0d ran into its end", epoch));
+      if (epoch == 0) begin
+        find_epoch_end(next_end, value);
+        if (next_end - epoch_end < EPOCH_CYCLES - 200 || next_end - epoch_end > EPOCH_CYCLES + 200)
+          error($sformatf("epochs ended %0d cycles apart", next_end - epoch_end));
+        epoch_end = next_end;
+      end else begin
+        epoch_end += EPOCH_CYCLES;
+        while (cycle < epoch_end + 200)
+          @(cycle_done);
+      end
+      epochs++;
+      register_expect(REG_EPOCHS, epochs, $sformatf("after epoch %0d", epoch));
+      register_expect(REG_IO_UNREAD, unread_evictions, $sformatf("after epoch %0d", epoch));
+      register_expect(REG_CORE_MISSES, misses, $sformatf("after epoch %0d", epoch));
+      register_expect(REG_IO_WAYS, expected_ways, $sformatf("after epoch %0d", epoch));
+      $display("ioways: epoch %0d, %0d unread evictions, %0d core misses, %0d to %0d ways", epoch,
+               unread_evictions, misses, io_ways_now, expected_ways);
+      io_ways_now = expected_ways;
+    end
+    if (io_ways_now != 2)
+      error("the mask did not reach 2 ways");
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Run: walk
+  // ==========================================================================
+  task automatic run_walk();
+    line_t  hits[$];
+    line_t  io_lines[$];
+    int     set_hot;
+    int     set_other;
+    int     tag;
+    int     rate;
+    longint span;
+    strand_set_model model;
+
+    start_up();
+    writeback_strict = 1;
+    io_ways_now = 4;
+    set_hot = 8'h21;
+    set_other = 8'h35;
+    for (int set = 0; set < 256; set++)
+      if (set != set_hot && set != set_other)
+        hits.push_back(make_line(30'h0900, set));
+    foreach (hits[index])
+      write_line(hits[index], 0, rng.line_data());
+    settle(3000, "after the preload");
+
+    // Four DMA lines and sixteen core lines make each set hot
+    tag = 30'h0A00;
+    clear_logs();
+    for (int pick = 0; pick < 2; pick++) begin
+      int set;
+      set = pick == 0 ? set_hot : set_other;
+      for (int index = 0; index < 4; index++)
+        tracked_write(make_line(tag++, set), 1, rng.line_data());
+      for (int index = 0; index < 16; index++)
+        tracked_write(make_line(tag++, set), 0, rng.line_data());
+    end
+    settle(3000, "after heating two sets");
+    check_victims("heating");
+
+    // In a hot set the newest DMA line is the next victim
+    clear_logs();
+    io_lines.push_back(make_line(tag++, set_hot));
+    io_lines.push_back(make_line(tag++, set_hot));
+    tracked_write(io_lines[0], 1, rng.line_data());
+    tracked_write(io_lines[1], 1, rng.line_data());
+    settle(2000, "after the hot DMA writes");
+    check_victims("hot insertion");
+    if (writeback_log.size() != 2 || writeback_log[1].line != io_lines[0])
+      error("the DMA line inserted into a hot set was not the next victim");
+
+    // Up to 63 allocations, then the 64th starts a walk under read hits
+    model = tracked(make_line(0, set_hot));
+    while (model.fill_count < 63)
+      tracked_write(make_line(tag++, set_hot), 0, rng.line_data());
+    settle(3000, "before the walk");
+    check_victims("before the walk");
+    register_expect(REG_WALKS, 0, "before the 64th allocation");
+    tracked_write(make_line(tag++, set_hot), 0, rng.line_data());
+    read_stream(hits, 0, EXPECT_HIT, rate, span);
+    $display("walk: read hits at %0d lines per kclk during the walk", rate);
+    if (rate < TARGET_READ_HIT_LINES_PER_KCLK)
+      error($sformatf("read hits at %0d lines per kclk during a walk", rate));
+    settle(2000, "after the walk");
+    register_expect(REG_WALKS, 1, "after the 64th allocation");
+    foreach (set_models[set])
+      set_models[set].fill_count = 0;
+
+    // After the walk neither set is hot
+    clear_logs();
+    for (int index = 0; index < 3; index++) begin
+      tracked_write(make_line(tag++, set_other), 1, rng.line_data());
+      tracked_write(make_line(tag++, set_hot), 1, rng.line_data());
+    end
+    settle(2000, "after the walk");
+    check_victims("after the walk");
+    register_expect(REG_WALKS, 1, "at the end");
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Run: ring
+  // ==========================================================================
+  task automatic run_ring();
+    logic [15:0] value;
+    logic [15:0] header;
+    logic [15:0] data;
+    logic [15:0] expected;
+    packet_t     packet;
+    int          status;
+    int          latency;
+    int          unknown[5];
+
+    start_up();
+
+    // Reset values
+    for (int address = 0; address < REGISTER_COUNT; address++)
+      register_expect(address, registers.value[address], "after reset");
+
+    // Requests for further nodes are forwarded two cycles later, less one hop
+    for (int index = 0; index < 12; index++) begin
+      header = rng.next();
+      header[15:10] = rng.range(1, 63);
+      header[8] = 1'b0;
+      if (index == 0)
+        header = ring_header(1, 1, 0, REG_SCRATCH, 0);
+      data = rng.next();
+      ring_send(header, data);
+      for (int count = 0; count < 8 && ring_received.size() == 0; count++)
+        @(ring_done);
+      if (ring_received.size() == 0) begin
+        error($sformatf("ring request %h with hops left was not forwarded", header));
+        continue;
+      end
+      packet = ring_received.pop_front();
+      expected = header;
+      expected[15:10] = header[15:10] - 1;
+      if (packet.header != expected || packet.data != data)
+        error($sformatf("ring request %h %h forwarded as %h %h", header, data, packet.header, packet.data));
+      if (packet.cycle - ring_header_sent != 2)
+        error($sformatf("ring request forwarded %0d cycles after it arrived", packet.cycle - ring_header_sent));
+    end
+    register_expect(REG_SCRATCH, 0, "after a forwarded write");
+
+    // Responses pass unchanged
+    for (int index = 0; index < 6; index++) begin
+      header = rng.next();
+      header[8] = 1'b1;
+      if (index == 0)
+        header[15:10] = 0;
+      data = rng.next();
+      ring_send(header, data);
+      for (int count = 0; count < 8 && ring_received.size() == 0; count++)
+        @(ring_done);
+      if (ring_received.size() == 0) begin
+        error($sformatf("ring response %h was not passed on", header));
+        continue;
+      end
+      packet = ring_received.pop_front();
+      if (packet.header != header || packet.data != data)
+        error($sformatf("ring response %h %h passed on as %h %h", header, data, packet.header, packet.data));
+    end
+
+    // Writes and reads of every register
+    for (int address = 0; address < REGISTER_COUNT; address++) begin
+      value = rng.next();
+      if (address == REG_INJECT)
+        value[15] = 1'b0;
+      if (address == REG_IO_GROW || address == REG_IO_SHRINK)
+        value[15] = 1'b1;
+      register_write(address, value);
+      register_expect(address, registers.value[address], "after a write");
+    end
+    register_write(REG_INJECT, 0);
+    register_write(REG_INJECT_WORDS, 0);
+    register_write(REG_IO_GROW, 16);
+    register_write(REG_IO_SHRINK, 64);
+
+    // Addresses with no register
+    unknown = '{15, 16, 31, 42, 63};
+    foreach (unknown[index]) begin
+      ring_access(index % 2, unknown[index], rng.next(), status, value, latency);
+      if (status != STATUS_NO_SUCH)
+        error($sformatf("access to register %h ended with status %0d, expected 2", unknown[index], status));
+    end
+
+    // A counter with a count clears when written
+    while (cycle < 2 * EPOCH_CYCLES)
+      @(cycle_done);
+    register_read(REG_EPOCHS, value);
+    if (value == 0)
+      error("EPOCHS is 0 after two epochs");
+    register_write(REG_EPOCHS, 16'h1234);
+    register_expect(REG_EPOCHS, 0, "after a write");
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Run: core_reset
+  // ==========================================================================
+  bit    ring_poll_run;
+  int    ring_poll_count;
+
+  task automatic ring_poll();
+    logic [15:0] value;
+    while (ring_poll_run) begin
+      register_expect(REG_IO_GROW, registers.value[REG_IO_GROW], "while traffic runs");
+      ring_poll_count++;
+      wait_ring_cycles(3);
+    end
+  endtask
+
+  task automatic run_core_reset();
+    line_t  pool[$];
+    line_t  dirty[$];
+    logic [15:0] id;
+    logic [15:0] value;
+    int     status;
+    int     latency;
+    longint up;
+    int     offsets[4];
+
+    start_up();
+    memory_delay_min = 10;
+    memory_delay_max = 60;
+    register_write(REG_SCRATCH, 16'h5A5A);
+    register_write(REG_IO_GROW, 16'h0033);
+    register_write(REG_IO_SHRINK, 16'h0044);
+    for (int index = 0; index < 16; index++) begin
+      dirty.push_back(make_line(30'h0B00 + index, 8'h10 + index));
+      write_line(dirty[index], 0, rng.line_data());
+    end
+    for (int index = 0; index < 512; index++)
+      pool.push_back(make_line(30'h0B40 + index / 32, 8'h40 + index % 32));
+
+    // Traffic in both directions and ring accesses, then the reset
+    ring_poll_run = 1;
+    fork
+      ring_poll();
+    join_none
+    traffic(1500, pool, 45, 25, 25, 4, 32);
+    ring_poll_run = 0;
+    while (ring_busy)
+      @(ring_done);
+    if (ring_poll_count == 0)
+      error("no ring access completed during the traffic");
+    if (reads.size() == 0 || requests.size() == 0)
+      error("the slice was idle when the core reset asserted");
+    fork
+      begin
+        ring_access(1, REG_IO_SHRINK, 16'h0055, status, value, latency);
+      end
+      begin
+        while (ring_transmit.size() != 1)
+          @(ring_done);
+        core_reset_assert();
+      end
+    join
+    if (status != STATUS_DONE && status != STATUS_IN_RESET)
+      error($sformatf("access cut by the core reset ended with status %0d", status));
+
+    // During the reset: only the ring domain answers
+    wait_ring_cycles(6);
+    void'(probe_read(dirty[0]));
+    probe_write(dirty[1], rng.line_data());
+    ring_access(0, REG_IO_GROW, 0, status, value, latency);
+    if (status != STATUS_IN_RESET || latency > 8)
+      error($sformatf("core register read in reset: status %0d after %0d ring cycles", status, latency));
+    ring_access(1, REG_IO_WAYS, 16'h0007, status, value, latency);
+    if (status != STATUS_IN_RESET || latency > 8)
+      error($sformatf("core register write in reset: status %0d after %0d ring cycles", status, latency));
+    register_write(REG_SCRATCH, 16'hA5A5);
+    register_expect(REG_SCRATCH, 16'hA5A5, "during the core reset");
+    wait_cycles(40);
+    core_reset_release();
+
+    // During the walk messages are still refused
+    wait_cycles(100);
+    void'(probe_read(dirty[2]));
+    probe_write(dirty[3], rng.line_data());
+
+    // The first request in the loop's first usable cycle is served
+    wait_until_up(2000, "after the core reset");
+    id = read_line(dirty[0], 0, EXPECT_MISS);
+    check_ramp(REQUEST_SLOTS, FILL_SLOTS, "after the core reset", 1);
+    if (sent_at.exists(id) && sent_at[id] != in_up_since + 1)
+      error($sformatf("first request sent in cycle %0d of the loop", sent_at[id] - in_up_since));
+    foreach (dirty[index])
+      void'(read_line(dirty[index], 0, index == 0 ? EXPECT_ANY : EXPECT_MISS));
+    settle(3000, "after the core reset");
+
+    // Registers 1 to 14 are back at their reset values
+    for (int address = 0; address < REGISTER_COUNT; address++)
+      register_expect(address, address == REG_SCRATCH ? 16'hA5A5 : registers.value[address], "after the core reset");
+
+    // A core-register access that the reset cuts ends with status 1 or completes
+    offsets = '{0, 1, 2, 4};
+    foreach (offsets[index]) begin
+      fork
+        begin
+          ring_access(index % 2, REG_IO_SHRINK, 16'h0066, status, value, latency);
+        end
+        begin
+          while (ring_transmit.size() != 1)
+            @(ring_done);
+          wait_ring_cycles(offsets[index]);
+          core_reset_assert();
+        end
+      join
+      if (status != STATUS_DONE && status != STATUS_IN_RESET)
+        error($sformatf("access cut %0d ring cycles in ended with status %0d", offsets[index], status));
+      wait_cycles(24);
+      core_reset_release();
+      register_expect(REG_SCRATCH, 16'hA5A5, "after a cut access");
+      wait_until_up(2000, "after a cut access");
+      wait_cycles(40);
+      register_expect(REG_IO_SHRINK, 64, "after a cut access");
+    end
+    foreach (dirty[index])
+      void'(read_line(dirty[index], 0));
+    settle(3000, "at the end");
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Run: ring_reset
+  // ==========================================================================
+  task automatic run_ring_reset();
+    line_t  pool[$];
+    logic [15:0] value;
+    int     status;
+    int     latency;
+
+    start_up();
+    memory_delay_min = 10;
+    memory_delay_max = 50;
+    register_write(REG_SCRATCH, 16'h1234);
+    register_write(REG_IO_GROW, 16'h0021);
+    for (int index = 0; index < 384; index++)
+      pool.push_back(make_line(30'h0C00 + index / 24, 8'h20 + index % 24));
+
+    fork
+      traffic(5000, pool, 45, 25, 25, 4, 32);
+      begin
+        wait_cycles(600);
+        for (int round = 0; round < 2; round++) begin
+          // A ring reset in the middle of an access; the access may be lost
+          fork
+            ring_access(round, round == 0 ? REG_IO_GROW : REG_IO_SHRINK, 16'h0077, status, value, latency, 40);
+            begin
+              while (ring_transmit.size() != 1)
+                @(ring_done);
+              wait_ring_cycles(round + 1);
+              ring_rst_n_drive = 0;
+              @(ring_done);
+              ring_reset_active = 1;
+              ring_reset_at = ring_cycle;
+            end
+          join
+          wait_ring_cycles(8);
+          ring_rst_n_drive = 1;
+          @(ring_done);
+          ring_reset_active = 0;
+          ring_release_at = ring_cycle;
+          registers.reset_ring();
+          ring_received.delete();
+
+          // First ring cycle after the two synchronizer stages
+          wait_ring_cycles(1);
+          register_expect(REG_SCRATCH, 0, "after the ring reset");
+          register_expect(REG_IO_GROW, 16'h0021, "after the ring reset");
+          register_read(REG_IO_SHRINK, value);
+          if (value != 16'h0040 && value != 16'h0077)
+            error($sformatf("IO_SHRINK is %h after a write cut by the ring reset", value));
+          register_write(REG_IO_SHRINK, 64);
+          register_write(REG_SCRATCH, 16'h4321 + round);
+          wait_cycles(500);
+        end
+      end
+    join
+    if (messages_seen < 1000)
+      error("core traffic was too light to show that it continued");
+    settle(4000, "after the traffic");
+    register_expect(REG_SCRATCH, 16'h4322, "at the end");
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Run: ecc
+  // ==========================================================================
+  task automatic arm_data_injection(logic [7:0] words, logic [7:0] bits, bit lose);
+    register_write(REG_INJECT_WORDS, words);
+    register_write(REG_INJECT, {2'b11, 6'd0, bits});
+    inject_words = words;
+    inject_armed = lose;
+  endtask
+
+  task automatic run_ecc();
+    line_t  line_a;
+    line_t  line_b;
+    line_t  line_c;
+    line_t  line_d;
+    line_t  line_e;
+    line_t  line_g;
+    line_t  line_p;
+    line_t  bank_lines[$];
+    line_t  set_lines[$];
+    logic [15:0] id;
+    logic [15:0] value;
+    enable_t enables;
+    int     latency;
+    int     poisoned;
+
+    start_up();
+    writeback_strict = 1;
+    memory_delay_min = 10;
+    memory_delay_max = 20;
+
+    // Correctable data error
+    line_a = make_line(30'h0D00, 8'h10);
+    arm_data_injection(8'h05, 8'h01, 0);
+    write_line(line_a, 0, rng.line_data());
+    settle(1000, "after a data injection");
+    register_read(REG_INJECT, value);
+    if (value[15])
+      error("INJECT bit 15 still set after the write it armed");
+    void'(read_line(line_a, 0, EXPECT_HIT));
+    void'(read_line(line_a, 0, EXPECT_HIT));
+    settle(1000, "after reading a corrected line");
+    register_expect(REG_DATA_FIXED, 2, "after two reads of a corrected line");
+    register_expect(REG_DATA_LOST, 0, "after two reads of a corrected line");
+
+    // Uncorrectable data error
+    line_b = make_line(30'h0D01, 8'h11);
+    arm_data_injection(8'h10, 8'h03, 1);
+    write_line(line_b, 0, rng.line_data());
+    settle(1000, "after a double injection");
+    void'(read_line(line_b, 0, EXPECT_HIT));
+    void'(read_line(line_b, 0, EXPECT_HIT));
+    settle(1000, "after reading a lost word");
+    register_expect(REG_DATA_LOST, 2, "after two reads of a lost word");
+    register_expect(REG_DATA_FIXED, 2, "after two reads of a lost word");
+
+    // Correctable tag error costs the read one clock
+    line_c = make_line(30'h0D02, 8'h12);
+    register_write(REG_INJECT, 16'h8001);
+    write_line(line_c, 0, rng.line_data());
+    settle(1000, "after a tag injection");
+    id = read_line(line_c, 0, EXPECT_HIT);
+    wait_read(id);
+    latency = int'(completed_at[id] - sent_at[id]);
+    if (latency != HIT_LATENCY + 1)
+      error($sformatf("read with a correctable tag error took %0d clocks, expected %0d", latency, HIT_LATENCY + 1));
+    id = read_line(line_c, 0, EXPECT_HIT);
+    wait_read(id);
+    latency = int'(completed_at[id] - sent_at[id]);
+    if (latency != HIT_LATENCY)
+      error($sformatf("read after the tag correction took %0d clocks, expected %0d", latency, HIT_LATENCY));
+    register_expect(REG_TAG_FIXED, 1, "after one corrected tag row");
+
+    // Uncorrectable tag entry: invalid, never written back, counted
+    line_d = make_line(30'h0D03, 8'h13);
+    register_write(REG_INJECT, 16'h8003);
+    write_line(line_d, 0, rng.line_data());
+    settle(1000, "after a double tag injection");
+    clear_logs();
+    write_line(line_d, 0, rng.line_data());
+    settle(1000, "after writing a lost tag entry");
+    if (written_back(line_d))
+      error("a tag entry with an uncorrectable error was written back");
+    register_expect(REG_TAG_LOST, 1, "after one lost tag entry");
+    void'(read_line(line_d, 0, EXPECT_HIT));
+    line_d = make_line(30'h0D04, 8'h14);
+    register_write(REG_INJECT, 16'h8003);
+    write_line(line_d, 0, rng.line_data());
+    settle(1000, "after a second double tag injection");
+    lines.lose_line(line_d);
+    void'(read_line(line_d, 0, EXPECT_MISS));
+    settle(1000, "after reading a lost tag entry");
+
+    // Correctable tag error, then a write and a read of the same line
+    line_e = make_line(30'h0D05, 8'h15);
+    register_write(REG_INJECT, 16'h8001);
+    write_line(line_e, 0, rng.line_data());
+    settle(1000, "after a tag injection");
+    void'(read_line(line_e, 0, EXPECT_HIT));
+    write_line(line_e, 0, rng.line_data());
+    void'(read_line(line_e, 0, EXPECT_HIT));
+    settle(1000, "after the write behind a tag correction");
+    register_expect(REG_TAG_FIXED, 2, "after two corrected tag rows");
+
+    // Correctable tag error behind a dirty-victim fill, its bank busy behind it
+    for (int round = 0; round < 3; round++) begin
+      logic [7:0] fill_set;
+      fill_set = 8'h20 + 8'(16 * round);
+      set_lines.delete();
+      bank_lines.delete();
+      for (int index = 0; index < 12; index++) begin
+        set_lines.push_back(make_line(30'h0E00 + index, fill_set));
+        write_line(set_lines[index], 0, rng.line_data());
+      end
+      for (int index = 0; index < 6; index++) begin
+        bank_lines.push_back(make_line(30'h0E20 + index, fill_set + 8'(4 * (index + 1))));
+        write_line(bank_lines[index], 0, rng.line_data());
+      end
+      settle(2000, "after filling a set of dirty lines");
+      register_write(REG_INJECT, 16'h8002);
+      write_line(bank_lines[0] + 38'h40000, 0, rng.line_data());
+      bank_lines.push_back(bank_lines[0] + 38'h40000);
+      settle(1000, "after a tag injection");
+      memory_hold = 1;
+      line_g = make_line(30'h0E40 + round, fill_set);
+      void'(read_line(line_g, 0, EXPECT_MISS));
+      wait_miss(line_g);
+      void'(release_line(line_g));
+      void'(read_line(bank_lines[6], 0, EXPECT_HIT));
+      case (round)
+        0: void'(read_line(bank_lines[1], 0, EXPECT_HIT));
+        1: void'(read_line(line_g, 0));
+        default: write_line(bank_lines[1], 0, rng.line_data());
+      endcase
+      for (int index = 0; index < 24; index++) begin
+        line_t line;
+        line = rng.chance(50) ? set_lines[rng.range(0, 11)] : bank_lines[rng.range(0, 6)];
+        if (rng.chance(60))
+          void'(read_line(line, 0));
+        else if (rng.chance(50))
+          write_line(line, 0, rng.line_data());
+        else
+          partial_line(line, 0, rng.line_data(), rng.part_enables());
+      end
+      memory_hold = 0;
+      settle(3000, "after the dense traffic");
+      foreach (set_lines[index])
+        void'(read_line(set_lines[index], 0));
+      foreach (bank_lines[index])
+        void'(read_line(bank_lines[index], 0));
+      void'(read_line(line_g, 0));
+      settle(3000, "after reading the bank back");
+    end
+    register_expect(REG_TAG_FIXED, 5, "after the tag errors behind fills");
+
+    // Partial writes onto an uncorrectable word poison it whatever the data
+    register_write(REG_POISONED, 0);
+    poisoned = 0;
+    for (int pick = 0; pick < 2; pick++) begin
+      int word;
+      word = pick == 0 ? 1 : 6;
+      line_p = make_line(30'h0F00 + word, 8'h30 + word);
+      arm_data_injection(8'(1 << word), 8'h03, 1);
+      write_line(line_p, 0, rng.line_data());
+      settle(1000, "after injecting a lost word");
+      for (int round = 0; round < 8; round++) begin
+        enables = rng.part_enables();
+        enables[8*word +: 8] = rng.next();
+        if (enables[8*word +: 8] == 8'hFF)
+          enables[8*word] = 1'b0;
+        if (enables == '0)
+          enables[8*((word + 3) % 8)] = 1'b1;
+        partial_line(line_p, 0, rng.line_data(), enables);
+        void'(read_line(line_p, 0, EXPECT_HIT));
+        poisoned++;
+      end
+      settle(1000, "after partial writes onto a lost word");
+      register_expect(REG_POISONED, poisoned, "after partial writes onto a lost word");
+      register_write(REG_DATA_LOST, 0);
+      for (int round = 0; round < 3; round++)
+        void'(read_line(line_p, 0, EXPECT_HIT));
+      settle(1000, "after reading a poisoned line");
+      register_expect(REG_DATA_LOST, 3, "after three reads of a poisoned line");
+      enables = rng.part_enables();
+      enables[8*word +: 8] = 8'hFF;
+      partial_line(line_p, 0, rng.line_data(), enables);
+      void'(read_line(line_p, 0, EXPECT_HIT));
+      settle(1000, "after overwriting the poisoned word");
+      register_expect(REG_POISONED, poisoned, "after overwriting the poisoned word");
+    end
+
+    // A lost word leaves in a writeback with err set
+    line_p = make_line(30'h0F10, 8'h38);
+    arm_data_injection(8'h04, 8'h03, 1);
+    write_line(line_p, 0, rng.line_data());
+    clear_logs();
+    for (int index = 0; index < 12; index++)
+      write_line(make_line(30'h0F20 + index, 8'h38), 0, rng.line_data());
+    settle(2000, "after evicting a line with a lost word");
+    if (!written_back(line_p))
+      error("the line with a lost word was not evicted");
+    foreach (writeback_log[index])
+      if (writeback_log[index].line == line_p && !writeback_log[index].err)
+        error("writeback of a line with a lost word has err clear");
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Run: backpressure
+  // ==========================================================================
+  bit toggle_run;
+
+  task automatic toggle_downstream();
+    while (toggle_run) begin
+      down_mode = DOWN_WITHHOLD;
+      wait_cycles(rng.range(150, 500));
+      down_mode = DOWN_AT_ONCE;
+      wait_cycles(rng.range(30, 150));
+    end
+    down_mode = DOWN_AT_ONCE;
+  endtask
+
+  task automatic run_backpressure();
+    line_t  hits[$];
+    line_t  pool[$];
+    logic [15:0] ids[$];
+    longint stall_start;
+    int     late_credits;
+
+    start_up();
+    memory_delay_min = 10;
+    memory_delay_max = 40;
+    for (int index = 0; index < 64; index++) begin
+      hits.push_back(make_line(30'h1000, 8'(index * 3)));
+      write_line(hits[index], 0, rng.line_data());
+    end
+    settle(2000, "after the preload");
+
+    // Withheld credits: the egress fills, issue stops, nothing is lost
+    for (int round = 0; round < 3; round++) begin
+      ids.delete();
+      completion_order.delete();
+      down_mode = DOWN_WITHHOLD;
+      stall_start = cycle;
+      for (int index = 0; index < 160; index++)
+        ids.push_back(read_line(hits[(index + round) % 64], round == 1, EXPECT_HIT));
+      wait_cycles(400);
+      late_credits = 0;
+      foreach (request_credit_log[index])
+        late_credits += request_credit_log[index] > stall_start + 200;
+      if (late_credits != 0)
+        error($sformatf("%0d request credits returned late in a 400-cycle stall", late_credits));
+      down_mode = DOWN_AT_ONCE;
+      settle(3000, "after a stall");
+      if (completion_order != ids)
+        error("read data left in another order than the read hits arrived");
+    end
+
+    // Mixed traffic with long stalls
+    for (int index = 0; index < 1024; index++)
+      pool.push_back(make_line(30'h1010 + index / 64, 8'(index % 64)));
+    toggle_run = 1;
+    fork
+      toggle_downstream();
+    join_none
+    traffic(6000, pool, 45, 25, 25, 6, 48);
+    toggle_run = 0;
+    settle(6000, "after the stalled traffic");
+
+    // Memory that takes no message until it has delivered its fills
+    down_mode = DOWN_FILLS_FIRST;
+    memory_delay_min = 30;
+    memory_delay_max = 80;
+    pool.delete();
+    for (int index = 0; index < 4096; index++)
+      pool.push_back(make_line(30'h1100 + index / 128, 8'(index % 128)));
+    traffic(4000, pool, 60, 20, 20, 6, 48);
+    settle(6000, "after the fill-first memory");
+    down_mode = DOWN_AT_ONCE;
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Run: random
+  // ==========================================================================
+  task automatic run_random();
+    line_t pool[$];
+    int    sets[6];
+
+    start_up();
+    noise = 1;
+    memory_delay_min = 1;
+    memory_delay_max = 60;
+    down_mode = DOWN_RANDOM;
+    down_chance = 70;
+    sets = '{8'h04, 8'h08, 8'h05, 8'h07, 8'h06, 8'h0C};
+    foreach (sets[pick])
+      for (int index = 0; index < (pick < 4 ? 22 : 4); index++)
+        pool.push_back(make_line(30'h1200 + index, sets[pick]));
+    traffic(12000, pool, 40, 20, 45, 4, 32);
+    down_chance = 100;
+    settle(6000, "after the random traffic");
+    foreach (pool[index])
+      void'(read_line(pool[index], 0));
+    settle(3000, "after reading every line");
+    $display("random: %0d messages, %0d writebacks, %0d misses, %0d ownership requests", messages_seen,
+             writeback_log.size(), miss_log.size(), ownership_log.size());
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Run: links
+  // ==========================================================================
+  task automatic run_links();
+    line_t  line_x;
+    line_t  hits[$];
+    logic [15:0] ids[$];
+    logic [5:0]  tag;
+    int     rate;
+    longint span;
+    longint down_at;
+
+    start_up();
+    memory_delay_min = 10;
+    memory_delay_max = 30;
+    for (int index = 0; index < 64; index++) begin
+      hits.push_back(make_line(30'h1300, 8'(index * 4 + 2)));
+      write_line(hits[index], 0, rng.line_data());
+    end
+    settle(2000, "after the preload");
+
+    // Three reads wait behind a partial write whose fill is held
+    line_x = make_line(30'h1310, 8'h41);
+    memory_hold = 1;
+    clear_logs();
+    partial_line(line_x, 0, rng.line_data(), rng.part_enables());
+    for (int index = 0; index < 3; index++)
+      ids.push_back(read_line(line_x, 0));
+    wait_ownership(line_x);
+    tag = ownership_log[0].tag;
+    blocked_requests = 3;
+    wait_cycles(40);
+    if (request_credits != REQUEST_SLOTS - 3)
+      error($sformatf("%0d request credits held with 3 reads waiting", request_credits));
+
+    // The upstream drops its link; messages in that time are dropped
+    in_link_drive = 0;
+    wait_cycles(4);
+    void'(probe_read(hits[0]));
+    probe_write(hits[1], rng.line_data());
+    probe_fill(line_x, tag, rng.line_data());
+    wait_cycles(20);
+    in_link_drive = 1;
+    wait_until_up(100, "after the upstream link");
+    check_ramp(REQUEST_SLOTS - 3, FILL_SLOTS, "after the upstream link");
+    void'(release_line(line_x));
+    memory_hold = 0;
+    foreach (ids[index])
+      wait_read(ids[index]);
+    blocked_requests = 0;
+    settle(2000, "after the upstream link");
+    void'(read_line(hits[1], 0, EXPECT_HIT));
+    void'(read_line(line_x, 0, EXPECT_HIT));
+    settle(1000, "after the upstream link");
+
+    // The upstream drops its link while fills are on their way
+    clear_logs();
+    for (int index = 0; index < 4; index++)
+      void'(read_line(make_line(30'h1320 + index, 8'h50 + index), 0, EXPECT_MISS));
+    memory_hold = 1;
+    wait_cycles(60);
+    in_link_drive = 0;
+    release_all();
+    memory_hold = 0;
+    wait_cycles(30);
+    in_link_drive = 1;
+    wait_until_up(100, "with fills waiting");
+    settle(2000, "after fills across the link");
+
+    // The downstream drops its link with messages to send
+    for (int round = 0; round < 3; round++) begin
+      ids.delete();
+      completion_order.delete();
+      foreach (hits[index])
+        ids.push_back(read_line(hits[index], 0, EXPECT_HIT));
+      if (round == 2)
+        for (int index = 0; index < 4; index++)
+          void'(read_line(make_line(30'h1330 + index + 4 * round, 8'h60 + index), 0, EXPECT_MISS));
+      wait_cycles(12 + 7 * round);
+      out_crd_link_drive = 0;
+      down_at = cycle;
+      if (round == 1)
+        in_link_drive = 0;
+      wait_cycles(30);
+      out_crd_link_drive = 1;
+      in_link_drive = 1;
+      settle(3000, "after the downstream link");
+      if (round < 2 && completion_order != ids)
+        error("read data left in another order after the downstream link");
+    end
+
+    // Full rate again once both loops are back
+    read_stream(hits, 0, EXPECT_HIT, rate, span);
+    if (rate < TARGET_READ_HIT_LINES_PER_KCLK)
+      error($sformatf("read hits at %0d lines per kclk after the links came back", rate));
+    settle(1000, "at the end");
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Start
+  // ==========================================================================
+  initial begin
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    in_valid = 1'b0;
+    in_hdr = '0;
+    in_data = '0;
+    in_be = '0;
+    in_link = 1'b0;
+    out_crd = 1'b0;
+    out_crd_link = 1'b0;
+    ring_in_valid = 1'b0;
+    ring_in_data = '0;
+
+    cycle = 0;
+    ring_cycle = 0;
+    errors = 0;
+    checks_on = 0;
+    ring_checks_on = 0;
+    finished = 0;
+    rst_n_drive = 0;
+    ring_rst_n_drive = 0;
+    in_link_drive = 0;
+    out_crd_link_drive = 0;
+    core_reset_active = 1;
+    core_reset_at = 0;
+    core_release_at = 0;
+    ring_reset_active = 1;
+    ring_reset_at = 0;
+    ring_release_at = 0;
+    request_credits = 0;
+    fill_credits = 0;
+    blocked_requests = 0;
+    in_loop = 0;
+    in_loop_before = 0;
+    in_up_since = 0;
+    noise = 0;
+    accept_logging = 0;
+    last_accept = 0;
+    inject_words = 0;
+    inject_armed = 0;
+    next_id = 0;
+    memory_hold = 0;
+    memory_delay_min = 8;
+    memory_delay_max = 40;
+    for (int entry = 0; entry < 4; entry++)
+      miss_tag_busy[entry] = 0;
+    for (int entry = 0; entry < 16; entry++)
+      ownership_tag_busy[entry] = 0;
+    writeback_strict = 0;
+    down_mode = DOWN_AT_ONCE;
+    down_chance = 100;
+    down_granted = 0;
+    out_loop = 0;
+    messages_seen = 0;
+    last_message = 0;
+    ring_header_seen = 0;
+    ring_header_hold = 0;
+    ring_header_cycle = 0;
+    ring_header_sent = 0;
+    ring_busy = 0;
+    io_ways_now = 4;
+    unread_evictions = 0;
+    traffic_stop = 0;
+    ring_poll_run = 0;
+    ring_poll_count = 0;
+    toggle_run = 0;
+    cycle_limit = 0;
+
+    period_ns = 0.889;
+    ring_period_ns = 5.0;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    rng = new(64'(seed) ^ 64'h5354_5241_4E44);
+    lines = new();
+    registers = new();
+    $display("strand_slice_tb: run %s, seed %0d, clk %0.3f ns", test_name, seed, period_ns);
+
+    case (test_name)
+      "workload":     begin cycle_limit = 80000;  run_workload();     end
+      "merge":        begin cycle_limit = 30000;  run_merge();        end
+      "misses":       begin cycle_limit = 40000;  run_misses();       end
+      "ioways":       begin cycle_limit = 70000;  run_ioways();       end
+      "walk":         begin cycle_limit = 30000;  run_walk();         end
+      "ring":         begin cycle_limit = 30000;  run_ring();         end
+      "core_reset":   begin cycle_limit = 40000;  run_core_reset();   end
+      "ring_reset":   begin cycle_limit = 40000;  run_ring_reset();   end
+      "ecc":          begin cycle_limit = 60000;  run_ecc();          end
+      "backpressure": begin cycle_limit = 80000;  run_backpressure(); end
+      "random":       begin cycle_limit = 60000;  run_random();       end
+      "links":        begin cycle_limit = 30000;  run_links();        end
+      default: begin
+        $display("BENCH FAIL unknown run %s", test_name);
+        $finish;
+      end
+    endcase
+  end
+
+endmodule
