@@ -38,3 +38,12 @@ reason = "flops are swapped for scan flops after the floorplan and stitched by l
 [power]
 macro_mw.fakeram_256x128 = 4.0
 macro_mw.fakeram_256x64  = 2.5
+
+# Memories of the rest of the slice, which the bench simulates around the bank
+[[macro]]
+name  = "fakeram7_256x256"
+model = ["sim/fakeram7_256x256.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
