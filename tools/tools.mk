@@ -1,0 +1,163 @@
+# ============================================================================
+# tools.mk : synthesis, layout and equivalence rules per partition
+# ============================================================================
+# Included by the project's Makefile, or run alone:
+#   make -f tools/tools.mk bank-synth bank-place
+
+DESIGN  ?= strand_bank
+THREADS ?= $(shell n=$$(nproc); echo $$(( n < 4 ? n : 4 )))
+
+TOOLS_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+BUILD     := build/$(DESIGN)
+PLATFORM  := $(FLOW_HOME)/platforms/asap7
+LIB_DIR   := $(PLATFORM)/lib/NLDM
+
+# A list as 'a', 'b' for the job files
+empty       :=
+space       := $(empty) $(empty)
+comma       := ,
+quoted_list  = $(subst $(space),$(comma)$(space),$(foreach word,$(1),'$(word)'))
+
+# ----------------------------------------------------------------------------
+# Partitions
+# ----------------------------------------------------------------------------
+
+MACROS_strand_bank      := fakeram_256x128 fakeram_256x64
+MACROS_strand_slice     := fakeram7_256x256 fakeregfile_128x64
+BLACKBOXES_strand_slice := strand_bank
+CLOCKS_strand_bank      := clk
+CLOCKS_strand_slice     := clk ring_clk
+
+# Glitches and crossings between the two clocks are left to sign-off.
+EQ_OPTIONS_strand_slice := control_rule: off
+
+DESIGN_JSON := designs/$(DESIGN).json
+RTL_FILES   ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+SDC         ?= constraints/$(DESIGN).func.sdc
+MACRO_LIBS  ?= $(foreach macro,$(MACROS_$(DESIGN)),$(LIB_DIR)/$(macro).lib)
+BLOCK_LIBS  ?=
+FLOW_FILES  := $(wildcard flow/$(DESIGN)/*)
+
+bank-%:
+	$(MAKE) -f $(TOOLS_DIR)/tools.mk $* DESIGN=strand_bank
+
+slice-%:
+	$(MAKE) -f $(TOOLS_DIR)/tools.mk $* DESIGN=strand_slice
+
+.PHONY: synth floorplan place eq picture early merge-entries
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+synth: $(BUILD)/synth.v
+
+$(BUILD)/synth.v: $(RTL_FILES) $(SDC) $(TOOLS_DIR)/synth.tcl
+	mkdir -p $(BUILD)
+	DESIGN=$(DESIGN) SYNTH_OUT=$(BUILD) LIB_DIR=$(LIB_DIR) THREADS=$(THREADS) \
+	SDC=$(SDC) RTL_FILES="$(RTL_FILES)" MACRO_LIBS="$(MACRO_LIBS)" \
+	BLOCK_LIBS="$(BLOCK_LIBS)" BLACKBOXES="$(BLACKBOXES_$(DESIGN))" \
+	timeout 600 gatesyn $(TOOLS_DIR)/synth.tcl > $(BUILD)/synth.log 2>&1 \
+	  || { tail -20 $(BUILD)/synth.log; exit 1; }
+	grep -h "FLOW-040" $(BUILD)/synth.log
+	cat $(BUILD)/synth_vt.txt
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+# The layout flow takes the netlist as its synthesis result. Naming that
+# result with -o stops make from rebuilding it from the RTL.
+ORFS_WORK    := $(abspath $(BUILD))/orfs
+ORFS_RESULTS := $(ORFS_WORK)/results/asap7/$(DESIGN)/base
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=$(abspath flow/$(DESIGN)/config.mk) \
+       WORK_HOME=$(ORFS_WORK) NUM_CORES=$(THREADS) \
+       OPENROAD_EXE=$(shell command -v laypnr) \
+       -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
+
+floorplan: $(BUILD)/2_floorplan.def
+place: $(BUILD)/3_place.def
+
+$(BUILD)/2_floorplan.def: $(BUILD)/synth.v $(SDC) $(FLOW_FILES)
+	rm -rf $(ORFS_WORK)
+	mkdir -p $(ORFS_RESULTS)
+	cp $(BUILD)/synth.v $(ORFS_RESULTS)/1_2_yosys.v
+	cp $(SDC) $(ORFS_RESULTS)/1_2_yosys.sdc
+	timeout 900 $(ORFS) floorplan
+	timeout 300 $(ORFS) 2_floorplan.odb.def
+	cp $(ORFS_RESULTS)/2_floorplan.odb.def $@
+
+$(BUILD)/3_place.def: $(BUILD)/2_floorplan.def $(FLOW_FILES)
+	$(ORFS) clean_place
+	timeout 1200 $(ORFS) place
+	timeout 300 $(ORFS) 3_3_place_gp.odb.def 3_place.odb.def
+	cp $(ORFS_RESULTS)/3_3_place_gp.odb.def $(BUILD)/3_3_place_gp.def
+	cp $(ORFS_RESULTS)/3_place.odb.def $@
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+# The checker refuses paths through links and inputs in its own folder, so
+# it runs in the real build folder with its inputs one folder down. The
+# scan enable is held at 0 and the scan outputs are left out on both sides.
+EQ_DIR   := $(realpath build)/$(DESIGN)/eq
+EQ_LIBS  := $(foreach vt,R L SL,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)VT_SS_nldm_2*.lib*)) $(MACRO_LIBS)
+
+eq: $(BUILD)/eq/eq.done
+
+$(BUILD)/eq/eq.done: $(BUILD)/3_place.def $(TOOLS_DIR)/eqcheck.yaml.in $(TOOLS_DIR)/eq_netlist.tcl
+	rm -rf $(EQ_DIR)
+	mkdir -p $(EQ_DIR)/in
+	cp -r $(BUILD)/stages $(EQ_DIR)/in/stages
+	ODB=$(ORFS_RESULTS)/3_place.odb NETLIST=$(EQ_DIR)/in/net.v \
+	timeout 300 laypnr -exit -no_init $(TOOLS_DIR)/eq_netlist.tcl > $(EQ_DIR)/netlist.log 2>&1
+	timeout 300 gatesyn ref --top $(DESIGN) $(foreach lib,$(EQ_LIBS),--lib $(lib)) \
+	  $(foreach box,$(BLACKBOXES_$(DESIGN)),--blackbox $(box)) --remove-port scan_out \
+	  -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1
+	sed -e "s|@TOP@|$(DESIGN)|" -e "s|@THREADS@|$(THREADS)|" \
+	    -e "s|@LIBS@|$(call quoted_list,$(EQ_LIBS))|" \
+	    -e "s|@CLOCKS@|$(call quoted_list,$(CLOCKS_$(DESIGN)))|" \
+	    -e "s|@OPTIONS@|$(EQ_OPTIONS_$(DESIGN))|" -e "/^$$/d" $(TOOLS_DIR)/eqcheck.yaml.in > $(EQ_DIR)/job.yaml
+	cd $(EQ_DIR) && timeout 2000 eqcheck --config job.yaml > run.log 2>&1; \
+	  status=$$?; tail -5 run.log; test $$status -eq 0
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Merge entry count
+# ----------------------------------------------------------------------------
+
+# Each count is synthesized from a copy of the package under build/, and
+# the cells of the first synthesis are listed per count.
+MERGE_COUNTS := 1 2 3 4
+
+merge-entries: $(BUILD)/merge_entries.txt
+
+$(BUILD)/merge_entries.txt: $(RTL_FILES) $(SDC) $(TOOLS_DIR)/synth.tcl
+	for count in $(MERGE_COUNTS); do \
+	  out=$(BUILD)/merge_$$count; mkdir -p $$out; \
+	  sed "s/\(parameter int MERGE_ENTRIES *= *\)[0-9]*;/\1$$count;/" rtl/strand_pkg.sv > $$out/strand_pkg.sv; \
+	  grep -q "MERGE_ENTRIES *= *$$count;" $$out/strand_pkg.sv || exit 1; \
+	  DESIGN=$(DESIGN) SYNTH_OUT=$$out LIB_DIR=$(LIB_DIR) THREADS=$(THREADS) SDC=$(SDC) \
+	  RTL_FILES="$(subst rtl/strand_pkg.sv,$$out/strand_pkg.sv,$(RTL_FILES))" \
+	  MACRO_LIBS="$(MACRO_LIBS)" BLOCK_LIBS="$(BLOCK_LIBS)" BLACKBOXES="$(BLACKBOXES_$(DESIGN))" \
+	  timeout 600 gatesyn $(TOOLS_DIR)/synth.tcl > $$out/synth.log 2>&1 || exit 1; \
+	done
+	for count in $(MERGE_COUNTS); do \
+	  printf "%s " $$count; grep -o "FLOW-040\] [0-9]* cells, [0-9]* of them registers, area [0-9.]*" $(BUILD)/merge_$$count/synth.log; \
+	done > $@
+	cat $@
+
+# ----------------------------------------------------------------------------
+# Picture and early sign-off
+# ----------------------------------------------------------------------------
+
+picture: doc/$(DESIGN)_placed.png
+
+doc/$(DESIGN)_placed.png: $(BUILD)/3_place.def flow/$(DESIGN)/picture.tcl
+	DEF=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	timeout 300 openroad -exit -no_init flow/$(DESIGN)/picture.tcl > $(BUILD)/picture.log 2>&1
+
+early: $(BUILD)/3_place.def
+	signoff run signoff/$(DESIGN).toml --early $<
