@@ -33,10 +33,14 @@ module strand_merge_table
   input  logic [1:0]           free_bank,
   input  logic [1:0]           free_entry,
 
-  // Held way of the set in decide
+  // Held way of a set at compare, and whether it is still held at decide
   input  logic [SET_BITS-1:0]  held_set,
   output logic                 held_valid,
   output logic [3:0]           held_way,
+  output logic [1:0]           held_entry,
+  input  logic [1:0]           still_bank,
+  input  logic [1:0]           still_entry,
+  output logic                 still_held,
 
   // Requester of a fill for ownership
   input  logic [1:0]           owner_bank,
@@ -94,14 +98,18 @@ module strand_merge_table
   always_comb begin
     held_valid = 1'b0;
     held_way   = '0;
+    held_entry = '0;
     for (int e = 0; e < MERGE_ENTRIES; e++) begin
       if (entry_valid[slot(held_set[1:0], 2'(e))] && entry_held[slot(held_set[1:0], 2'(e))]
           && entry_line[slot(held_set[1:0], 2'(e))][SET_BITS-1:0] == held_set) begin
         held_valid = 1'b1;
         held_way   = entry_way[slot(held_set[1:0], 2'(e))];
+        held_entry = 2'(e);
       end
     end
   end
+
+  assign still_held = entry_valid[slot(still_bank, still_entry)] && entry_held[slot(still_bank, still_entry)];
 
   assign owner_io = entry_io[slot(owner_bank, owner_entry)];
 
@@ -141,7 +149,7 @@ module strand_merge_table
   for (genvar a = 0; a < ENTRIES; a++) begin : g_check
     for (genvar b = a + 1; b < ENTRIES; b++) begin : g_pair
       assert property (@(posedge clk) disable iff (!rst_n)
-        !(entry_valid[a] && entry_valid[b] && entry_line[a][SET_BITS-1:0] == entry_line[b][SET_BITS-1:0]));
+        entry_valid[a] && entry_valid[b] |-> entry_line[a][SET_BITS-1:0] != entry_line[b][SET_BITS-1:0]);
     end
   end
 

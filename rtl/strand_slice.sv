@@ -175,6 +175,7 @@ module strand_slice
   strand_tag_pipe u_tag_pipe (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .ready           (ready),
     .request_valid   (request_valid),
     .request_index   (request_index),
@@ -447,6 +448,6 @@ module strand_slice
   // Checks
   // ==========================================================================
 
-  assert property (@(posedge clk) disable iff (!core_rst_n) $onehot0(cmd_valid));
+  assert property (@(posedge clk) disable iff (!core_rst_n) cmd_valid != '0 |-> $onehot(cmd_valid));
 
 endmodule

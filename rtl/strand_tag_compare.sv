@@ -11,15 +11,17 @@ module strand_tag_compare
   input  logic [TAG_BITS-1:0]        tag,
   output logic [WAYS-1:0]            hit,
   output logic [WAYS-1:0]            single_error,
-  output logic [WAYS-1:0]            double_error,
-  output logic [ENTRY_DATA_BITS-1:0] data [WAYS]
+  output logic [WAYS-1:0]            double_error
 );
 
   // The match uses the stored bits as read. An entry with a single error is
-  // compared again after correction, while the operation holds in decide.
+  // corrected and compared again while the operation holds in decide.
   for (genvar w = 0; w < WAYS; w++) begin : g_way
     logic [ENTRY_DATA_BITS-1:0]  stored;
     logic [ENTRY_CHECK_BITS-1:0] check;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [ENTRY_DATA_BITS-1:0]  corrected;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     assign stored = row[ENTRY_BITS*w +: ENTRY_DATA_BITS];
     assign check  = row[ENTRY_BITS*w + ENTRY_DATA_BITS +: ENTRY_CHECK_BITS];
@@ -31,7 +33,7 @@ module strand_tag_compare
     ) u_decode (
       .data         (stored),
       .check        (check),
-      .corrected    (data[w]),
+      .corrected    (corrected),
       .single_error (single_error[w]),
       .double_error (double_error[w])
     );

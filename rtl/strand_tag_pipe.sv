@@ -6,6 +6,7 @@ module strand_tag_pipe
 (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
   output logic                        ready,
 
   // Request buffer
@@ -89,6 +90,7 @@ module strand_tag_pipe
   localparam int IO_BIT      = TAG_BITS + 2;
   localparam int TOUCHED_BIT = TAG_BITS + 3;
   localparam int AGE_FIELD   = WAYS * AGE_BITS;
+  localparam int CODE_BITS   = ENTRY_DATA_BITS + ENTRY_CHECK_BITS;
 
   localparam logic [2:0] BANK_FORWARD = 3'd6;
 
@@ -119,12 +121,18 @@ module strand_tag_pipe
     logic                       push;
   } op_t;
 
-  // Compare results of one lookup
+  // Compare results of one lookup: the row as stored, its error flags, the
+  // raw matches and the ages
   typedef struct packed {
-    logic [WAYS-1:0][ENTRY_DATA_BITS-1:0] data;
+    logic [WAYS-1:0][ENTRY_DATA_BITS-1:0]  data;
+    logic [WAYS-1:0][ENTRY_CHECK_BITS-1:0] check;
+    logic [WAYS-1:0]                       single_error;
+    logic [WAYS-1:0]                       double_error;
+  } row_t;
+
+  typedef struct packed {
+    row_t                                 row;
     logic [WAYS-1:0]                      hit;
-    logic [WAYS-1:0]                      single_error;
-    logic [WAYS-1:0]                      double_error;
     logic [AGE_FIELD-1:0]                 ages;
     logic [FILL_COUNT_BITS-1:0]           count;
   } lookup_t;
@@ -137,23 +145,36 @@ module strand_tag_pipe
   logic                       c_valid;
   op_t                        c_op;
   logic                       c_count_clear;
+  logic                       c_match_d;
+  logic                       c_match_p;
   logic                       skid_valid;
   lookup_t                    skid;
 
   // Decide stage
   logic                       d_valid;
   op_t                        d_op;
-  lookup_t                    d_result;
+  logic [WAYS-1:0][ENTRY_DATA_BITS-1:0]  d_data;
+  logic [WAYS-1:0][ENTRY_CHECK_BITS-1:0] d_check;
+  logic [WAYS-1:0]            d_single;
+  logic [WAYS-1:0]            d_double;
+  logic [WAYS-1:0]            d_hit;
+  logic [AGE_FIELD-1:0]       d_ages;
+  logic [FILL_COUNT_BITS-1:0] d_count;
+  logic [WAYS-1:0]            d_merge_held;
+  logic [1:0]                 d_merge_entry;
+  logic                       d_patch_row;
+  logic                       d_patch_ages;
+  logic                       d_rechecked;
   logic                       d_error_rewrite;
+  logic                       d_patch_touch;
+  logic [3:0]                 d_patch_way;
 
   // Dispatch stage: tag and age writes
   logic                       p_tag_write;
   logic [SET_BITS-1:0]        p_set;
-  logic [WAYS-1:0][ENTRY_DATA_BITS-1:0] p_row;
+  logic [WAYS-1:0][CODE_BITS-1:0] p_code;
   logic                       p_touch;
   logic [3:0]                 p_way;
-  logic                       p_inject;
-  logic [ENTRY_CHECK_BITS-1:0] p_inject_bits;
   logic                       p_age_write;
   logic                       p_count_write;
   logic [AGE_FIELD-1:0]       p_ages;
@@ -197,8 +218,22 @@ module strand_tag_pipe
   logic                       token_wait_valid;
   op_t                        token_wait;
 
+  // Decide outcome, also seen by issue and compare
   logic                       hold;
+  logic                       d_lookup;
+  logic                       hit;
+  logic                       rewrite;
+  logic                       age_write;
+
   logic [ROW_BITS-1:0]        p_codeword;
+
+  // Row as written, entry bits 47:41 zero
+  always_comb begin
+    p_codeword = '0;
+    for (int w = 0; w < WAYS; w++) begin
+      p_codeword[ENTRY_BITS*w +: CODE_BITS] = p_code[w];
+    end
+  end
 
   // ==========================================================================
   // Init walk
@@ -263,7 +298,13 @@ module strand_tag_pipe
     end
   end
 
-  assign walk_started = walk_start;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      walk_started <= 1'b0;
+    end else begin
+      walk_started <= walk_start;
+    end
+  end
 
   // ==========================================================================
   // Issue
@@ -299,12 +340,8 @@ module strand_tag_pipe
   assign candidate_index[0] = replay_index;
   assign candidate_index[1] = request_index;
 
-  always_comb begin
-    for (int q = 0; q < 2; q++) begin
-      candidate_opcode[q] = request_opcode[candidate_index[q]];
-      candidate_line[q]   = request_line[candidate_index[q]];
-    end
-  end
+  assign candidate_opcode[1] = request_opcode[request_index];
+  assign candidate_line[1]   = request_line[request_index];
 
   // Writes and fills ahead, reads that may still take a miss entry
   always_comb begin
@@ -314,7 +351,11 @@ module strand_tag_pipe
     busy_set[1]   = d_op.line[SET_BITS-1:0];
   end
 
-  assign miss_room = miss_free_count > 3'(c_valid && c_op.kind == KIND_READ) + 3'(d_valid && d_op.kind == KIND_READ);
+  // A read in decide whose match is final and a hit will take no entry
+  logic d_read_pending;
+
+  assign d_read_pending = d_lookup && d_op.kind == KIND_READ && (!hit || (!d_rechecked && |d_single));
+  assign miss_room      = miss_free_count > 3'(c_valid && c_op.kind == KIND_READ) + 3'(d_read_pending);
 
   for (genvar q = 0; q < 2; q++) begin : g_candidate
     strand_tag_hazard u_hazard (
@@ -385,14 +426,18 @@ module strand_tag_pipe
   assign fill_pop      = issue_fill;
 
   strand_tag_replay u_replay (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .push       (move_arrival),
-    .push_index (request_index),
-    .pop        (issue_replay),
-    .head_valid (replay_valid),
-    .head_index (replay_index),
-    .member     (replay_member)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .push         (move_arrival),
+    .push_index   (request_index),
+    .pop          (issue_replay),
+    .entry_opcode (request_opcode),
+    .entry_line   (request_line),
+    .head_valid   (replay_valid),
+    .head_index   (replay_index),
+    .head_opcode  (candidate_opcode[0]),
+    .head_line    (candidate_line[0]),
+    .member       (replay_member)
   );
 
   // Issued operation
@@ -476,6 +521,8 @@ module strand_tag_pipe
   always_ff @(posedge clk) begin
     if (!hold) begin
       c_count_clear <= walk_write[issue_set[0]] && walk_row[issue_set[0]] == issue_set[SET_BITS-1:1];
+      c_match_d     <= issue_set == d_op.line[SET_BITS-1:0];
+      c_match_p     <= issue_set == p_set;
       if (token_wait_valid) begin
         c_op <= token_wait;
       end else if (p_tag_write) begin
@@ -568,33 +615,42 @@ module strand_tag_pipe
   logic [AGE_FIELD+FILL_COUNT_BITS-1:0] c_age_row;
   lookup_t                    c_live;
   lookup_t                    c_result;
-  logic [ENTRY_DATA_BITS-1:0] c_data [WAYS];
 
   assign c_set = c_op.line[SET_BITS-1:0];
 
-  // The row that dispatch writes this cycle replaces the one read
-  assign c_row     = (p_tag_write && p_set == c_set) ? p_codeword : {tag_read_data[2], tag_read_data[1], tag_read_data[0]};
+  // The row that dispatch writes this cycle replaces the one read. The set
+  // matches are registered at issue, against the operations that are now in
+  // dispatch and access.
+  logic bypass_row;
+  logic bypass_p_ages;
+  logic bypass_a_ages;
+
+  assign bypass_row    = c_match_d && p_tag_write;
+  assign bypass_p_ages = c_match_d && p_age_write;
+  assign bypass_a_ages = c_match_p && a_age_write;
+
+  assign c_row     = bypass_row ? p_codeword : {tag_read_data[2], tag_read_data[1], tag_read_data[0]};
   assign c_age_row = age_read_data[c_set[0]][AGE_FIELD+FILL_COUNT_BITS-1:0];
 
   strand_tag_compare u_compare (
     .row          (c_row),
     .tag          (c_op.line[LINE_BITS-1:SET_BITS]),
     .hit          (c_live.hit),
-    .single_error (c_live.single_error),
-    .double_error (c_live.double_error),
-    .data         (c_data)
+    .single_error (c_live.row.single_error),
+    .double_error (c_live.row.double_error)
   );
 
   // The age memory returns the old row when it is written in the read
   // cycle, so the write of the operation now in access is bypassed as well.
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
-      c_live.data[w] = c_data[w];
+      c_live.row.data[w]  = c_row[ENTRY_BITS*w +: ENTRY_DATA_BITS];
+      c_live.row.check[w] = c_row[ENTRY_BITS*w + ENTRY_DATA_BITS +: ENTRY_CHECK_BITS];
     end
-    if (p_age_write && p_set == c_set) begin
+    if (bypass_p_ages) begin
       c_live.ages  = p_ages;
       c_live.count = p_count;
-    end else if (a_age_write && a_set == c_set) begin
+    end else if (bypass_a_ages) begin
       c_live.ages  = a_ages;
       c_live.count = a_count;
     end else begin
@@ -608,6 +664,22 @@ module strand_tag_pipe
 
   assign c_result = skid_valid ? skid : c_live;
 
+  // A merge entry of the set holds its way until the merged write is out.
+  // The way is looked up here and confirmed in decide, because the merged
+  // write may free the entry in between. No entry of the set can become
+  // held in that time, as the writes and fills that do so block the set.
+  logic                held_valid;
+  logic [3:0]          held_way;
+  logic [1:0]          held_entry;
+  logic                still_held;
+  logic [WAYS-1:0]     c_merge_held;
+
+  always_comb begin
+    for (int w = 0; w < WAYS; w++) begin
+      c_merge_held[w] = held_valid && held_way == 4'(w);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       skid_valid <= 1'b0;
@@ -616,17 +688,23 @@ module strand_tag_pipe
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (hold) begin
-      skid <= c_live;
-    end
+  logic skid_clk;
+
+  strand_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (hold),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid <= c_live;
   end
 
   // ==========================================================================
   // Decide
   // ==========================================================================
 
-  logic                       d_lookup;
   logic                       fire;
   logic [SET_BITS-1:0]        d_set;
   logic [TAG_BITS-1:0]        d_tag;
@@ -647,37 +725,64 @@ module strand_tag_pipe
 
   // The operation in dispatch writes this set one cycle after this one read
   // it. Only a read can be that close, so its touched bit and ages are all
-  // that it changes beyond the corrections both of them see.
-  assign patch_row  = p_tag_write && p_set == d_set;
-  assign patch_ages = p_age_write && p_set == d_set;
+  // that it changes beyond the corrections both of them see. The set match
+  // is registered on the way into decide.
+  assign patch_row  = d_patch_row;
+  assign patch_ages = d_patch_ages;
+
+  // Entries are used as read unless a single error holds the operation, in
+  // which case the corrected row replaces them for the second decide cycle.
+  // An entry with a double error reads as invalid and is written as zero.
+  logic [ENTRY_DATA_BITS-1:0] corrected [WAYS];
+  logic [WAYS-1:0]            touched_patch;
+
+  for (genvar w = 0; w < WAYS; w++) begin : g_correct
+    // Only the corrected data is used here, the flags came from compare
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic single_error;
+    logic double_error;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    strand_secded_decode #(
+      .DATA_WIDTH  (ENTRY_DATA_BITS),
+      .CHECK_WIDTH (ENTRY_CHECK_BITS)
+    ) u_decode (
+      .data         (d_data[w]),
+      .check        (d_check[w]),
+      .corrected    (corrected[w]),
+      .single_error (single_error),
+      .double_error (double_error)
+    );
+  end
 
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
-      if (d_result.double_error[w]) begin
+      touched_patch[w] = (patch_row && p_touch && p_way == 4'(w)) || (d_patch_touch && d_patch_way == 4'(w));
+      if (d_double[w]) begin
         entry[w] = '0;
       end else begin
-        entry[w] = d_result.data[w];
+        entry[w] = d_data[w];
       end
-      if (patch_row && p_touch && p_way == 4'(w)) begin
-        entry[w][TOUCHED_BIT] = 1'b1;
-      end
-      entry_valid[w] = entry[w][STATE_LSB +: 2] != STATE_INVALID;
-      recompare[w]   = entry_valid[w] && entry[w][TAG_BITS-1:0] == d_tag;
+      entry[w][TOUCHED_BIT] = entry[w][TOUCHED_BIT] || touched_patch[w];
+      entry_valid[w]        = entry[w][STATE_LSB +: 2] != STATE_INVALID;
+      recompare[w]          = !d_double[w] && corrected[w][STATE_LSB +: 2] != STATE_INVALID
+                           && corrected[w][TAG_BITS-1:0] == d_tag;
     end
   end
 
-  assign entry_hit = d_result.hit & ~d_result.double_error;
-  assign ages      = patch_ages ? p_ages : d_result.ages;
-  assign count     = patch_ages ? p_count : d_result.count;
+  assign entry_hit = d_hit & ~d_double;
+  assign ages      = patch_ages ? p_ages : d_ages;
+  assign count     = patch_ages ? p_count : d_count;
 
-  // Correctable error: hold one clock, keep the corrected row and compare again
-  assign errors        = |d_result.single_error || |d_result.double_error;
-  assign error_rewrite = d_error_rewrite || (errors && !patch_row);
-  assign hold          = d_lookup && |d_result.single_error;
+  // Correctable error: hold one clock and compare the corrected row again.
+  // Errors that the read just ahead has already rewritten are not counted.
+  assign errors        = |d_single || |d_double;
+  assign error_rewrite = d_rechecked ? d_error_rewrite : errors && !patch_row;
+  assign hold          = d_lookup && !d_rechecked && |d_single;
   assign fire          = d_valid && !hold;
 
   assign tag_fixed = hold && !patch_row;
-  assign tag_lost  = d_lookup && |d_result.double_error && !patch_row;
+  assign tag_lost  = d_lookup && !d_rechecked && |d_double && !patch_row;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -688,54 +793,77 @@ module strand_tag_pipe
   end
 
   always_ff @(posedge clk) begin
+    d_patch_way <= p_way;
     if (hold) begin
       for (int w = 0; w < WAYS; w++) begin
-        d_result.data[w] <= entry[w];
+        d_data[w] <= corrected[w];
       end
-      d_result.hit          <= recompare;
-      d_result.single_error <= '0;
-      d_result.double_error <= '0;
-      d_result.ages         <= ages;
-      d_result.count        <= count;
-      d_error_rewrite       <= error_rewrite;
+      d_hit           <= recompare;
+      d_ages          <= ages;
+      d_count         <= count;
+      d_patch_row     <= 1'b0;
+      d_patch_ages    <= 1'b0;
+      d_rechecked     <= 1'b1;
+      d_error_rewrite <= error_rewrite;
+      d_patch_touch   <= patch_row && p_touch;
     end else begin
       d_op            <= c_op;
-      d_result        <= c_result;
+      d_data          <= c_result.row.data;
+      d_hit           <= c_result.hit;
+      d_ages          <= c_result.ages;
+      d_count         <= c_result.count;
+      d_merge_held    <= c_merge_held;
+      d_merge_entry   <= held_entry;
+      d_patch_row     <= fire && d_lookup && rewrite && c_set == d_set;
+      d_patch_ages    <= fire && d_lookup && age_write && c_set == d_set;
+      d_rechecked     <= 1'b0;
       d_error_rewrite <= 1'b0;
+      d_patch_touch   <= 1'b0;
     end
   end
 
-  // Hit
-  logic       hit;
-  logic [3:0] hit_way;
+  // Check bits and flags keep their value through a hold
+  logic row_clk;
 
-  always_comb begin
-    hit_way = '0;
-    for (int w = WAYS - 1; w >= 0; w--) begin
-      if (entry_hit[w]) begin
-        hit_way = 4'(w);
-      end
-    end
+  strand_clock_gate u_row_gate (
+    .clk         (clk),
+    .enable      (!hold),
+    .test_enable (scan_en),
+    .gated_clk   (row_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
+    d_check  <= c_result.row.check;
+    d_single <= c_result.row.single_error;
+    d_double <= c_result.row.double_error;
   end
+
+  // Hit and victim, one-hot
+  logic [WAYS-1:0]      victim;
+  logic [AGE_FIELD-1:0] aged;
 
   assign hit = |entry_hit;
 
-  // Victim
-  logic                 held_valid;
-  logic [3:0]           held_way;
-  logic [3:0]           victim;
-  logic [AGE_FIELD-1:0] aged;
-
   strand_tag_victim u_victim (
-    .valid    (entry_valid),
-    .ages     (ages),
-    .io       (d_op.io),
-    .io_ways  (io_ways),
-    .held     (held_valid),
-    .held_way (held_way),
-    .victim   (victim),
-    .aged     (aged)
+    .valid   (entry_valid),
+    .ages    (ages),
+    .io      (d_op.io),
+    .io_ways (io_ways),
+    .held    (d_merge_held & {WAYS{still_held}}),
+    .victim  (victim),
+    .aged    (aged)
   );
+
+  function automatic logic [3:0] encode(input logic [WAYS-1:0] onehot);
+    logic [3:0] index;
+    index = '0;
+    for (int w = 0; w < WAYS; w++) begin
+      if (onehot[w]) begin
+        index = index | 4'(w);
+      end
+    end
+    return index;
+  endfunction
 
   // Outcome
   logic                       is_read;
@@ -751,7 +879,7 @@ module strand_tag_pipe
   logic                       modify;
   logic                       fill_allocate;
   logic                       allocate;
-  logic                       rewrite;
+  logic [WAYS-1:0]            target;
   logic [3:0]                 way;
   logic [ENTRY_DATA_BITS-1:0] hit_entry;
   logic [ENTRY_DATA_BITS-1:0] victim_entry;
@@ -768,9 +896,16 @@ module strand_tag_pipe
   assign is_own     = d_op.kind == KIND_OWN;
   assign is_token   = d_op.kind == KIND_TOKEN;
 
-  assign hit_entry    = entry[hit_way];
-  assign victim_entry = entry[victim];
-  assign victim_valid = entry_valid[victim];
+  always_comb begin
+    hit_entry    = '0;
+    victim_entry = '0;
+    for (int w = 0; w < WAYS; w++) begin
+      hit_entry    = hit_entry | (entry[w] & {ENTRY_DATA_BITS{entry_hit[w]}});
+      victim_entry = victim_entry | (entry[w] & {ENTRY_DATA_BITS{victim[w]}});
+    end
+  end
+
+  assign victim_valid = victim_entry[STATE_LSB +: 2] != STATE_INVALID;
 
   assign read_hit      = is_read && hit;
   assign read_miss     = is_read && !hit;
@@ -780,15 +915,24 @@ module strand_tag_pipe
   assign allocate      = !hit && (is_write || is_own || fill_allocate);
   assign writeback     = allocate && victim_valid && victim_entry[STATE_LSB +: 2] == STATE_DIRTY;
   assign rewrite       = is_write || is_partial || is_fill || is_own || touch || (d_lookup && error_rewrite);
-  assign way           = hit ? hit_way : victim;
+  assign target        = hit ? entry_hit : victim;
+  assign way           = encode(target);
 
   // A DMA write into an I/O line that the core has not read leaves it oldest
   assign age_three = modify && d_op.io && hit_entry[IO_BIT] && !hit_entry[TOUCHED_BIT];
   assign hot       = count >= FILL_COUNT_BITS'(HOT_THRESHOLD);
 
   assign walk_start      = fire && allocate && count == FILL_COUNT_BITS'(FILL_COUNT_MAX - 1);
-  assign unread_eviction = fire && allocate && victim_valid && victim_entry[IO_BIT] && !victim_entry[TOUCHED_BIT];
-  assign core_miss       = fire && read_miss && !d_op.io;
+  // Epoch events reach the I/O way controller one cycle late
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      unread_eviction <= 1'b0;
+      core_miss       <= 1'b0;
+    end else begin
+      unread_eviction <= fire && allocate && victim_valid && victim_entry[IO_BIT] && !victim_entry[TOUCHED_BIT];
+      core_miss       <= fire && read_miss && !d_op.io;
+    end
+  end
 
   // New entry of the way written
   logic [ENTRY_DATA_BITS-1:0] new_entry;
@@ -812,20 +956,23 @@ module strand_tag_pipe
   // New ages and fill counter
   logic [AGE_FIELD-1:0]       new_ages;
   logic [FILL_COUNT_BITS-1:0] new_count;
-  logic                       age_write;
 
   always_comb begin
     new_ages  = ages;
     new_count = count;
     age_write = read_hit || modify || allocate;
     if (allocate) begin
-      new_ages                            = aged;
-      new_ages[AGE_BITS*victim +: AGE_BITS] = (d_op.io && hot) ? 2'd3 : 2'd2;
+      new_ages = aged;
       if (count != FILL_COUNT_BITS'(FILL_COUNT_MAX)) begin
         new_count = count + 1'b1;
       end
-    end else begin
-      new_ages[AGE_BITS*hit_way +: AGE_BITS] = age_three ? 2'd3 : 2'd0;
+    end
+    for (int w = 0; w < WAYS; w++) begin
+      if (allocate && victim[w]) begin
+        new_ages[AGE_BITS*w +: AGE_BITS] = (d_op.io && hot) ? 2'd3 : 2'd2;
+      end else if (!allocate && entry_hit[w]) begin
+        new_ages[AGE_BITS*w +: AGE_BITS] = age_three ? 2'd3 : 2'd0;
+      end
     end
   end
 
@@ -963,11 +1110,12 @@ module strand_tag_pipe
     end
   end
 
-  // Egress room that the outcome does not need
-  always_comb begin
-    unreserve_count = 2'd0;
-    if (fire && !writeback && (is_write || is_fill || is_own || (is_partial && hit))) begin
-      unreserve_count = 2'd1;
+  // Egress room that the outcome does not need, returned a cycle later
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      unreserve_count <= 2'd0;
+    end else begin
+      unreserve_count <= {1'b0, fire && !writeback && (is_write || is_fill || is_own || (is_partial && hit))};
     end
   end
 
@@ -975,9 +1123,21 @@ module strand_tag_pipe
   logic inject_tag;
   logic inject_bank;
 
-  assign inject_tag   = fire && inject_armed && !inject_data && rewrite && write_entry && !is_token;
-  assign inject_bank  = fire && inject_armed && inject_data && (first_op == BANK_WRITE || first_op == BANK_MERGE_WRITE);
-  assign inject_taken = inject_tag || inject_bank;
+  // The register clears its arm a cycle after the pulse, which is registered
+  // here, so the arm is ignored for that cycle to avoid a second injection.
+  logic inject_ready;
+
+  assign inject_ready = inject_armed && !inject_taken;
+  assign inject_tag   = fire && inject_ready && !inject_data && rewrite && write_entry && !is_token;
+  assign inject_bank  = fire && inject_ready && inject_data && (first_op == BANK_WRITE || first_op == BANK_MERGE_WRITE);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      inject_taken <= 1'b0;
+    end else begin
+      inject_taken <= inject_tag || inject_bank;
+    end
+  end
 
   // Token of the second command
   op_t token;
@@ -1023,7 +1183,6 @@ module strand_tag_pipe
       p_merge_free  <= 1'b0;
       p_push        <= 1'b0;
       p_touch       <= 1'b0;
-      p_inject      <= 1'b0;
     end else begin
       p_tag_write   <= fire && rewrite && !is_token;
       p_age_write   <= fire && age_write && !is_token;
@@ -1033,7 +1192,6 @@ module strand_tag_pipe
       p_merge_free  <= fire && (merge_done_now || (is_token && d_op.merge_free));
       p_push        <= fire && push;
       p_touch       <= fire && touch;
-      p_inject      <= inject_tag;
     end
   end
 
@@ -1044,7 +1202,6 @@ module strand_tag_pipe
       p_count_write   <= allocate;
       p_ages          <= new_ages;
       p_count         <= new_count;
-      p_inject_bits   <= inject_bits[ENTRY_CHECK_BITS-1:0];
       p_cmd_bank      <= d_set[1:0];
       p_cmd_op        <= first_op;
       p_cmd_sub       <= command_way[3:2];
@@ -1065,45 +1222,76 @@ module strand_tag_pipe
     end
   end
 
-  // Wide registers load only when their write happens
-  always_ff @(posedge clk) begin
-    if (fire && rewrite) begin
-      for (int w = 0; w < WAYS; w++) begin
-        if (write_entry && way == 4'(w)) begin
-          p_row[w] <= new_entry;
-        end else begin
-          p_row[w] <= entry[w];
-        end
-      end
-    end
-  end
+  // Wide registers are clocked only for operations that can write them.
+  // The enables depend on the kind of operation alone, to be early enough
+  // for the clock gates.
+  logic p_code_clk;
+  logic p_data_clk;
+  logic carries_data;
 
-  always_ff @(posedge clk) begin
-    if (fire && first_data) begin
-      p_wr_data <= data_out;
-      p_wr_be   <= data_be;
-    end
-  end
+  assign carries_data = is_write || is_partial || is_join || is_fill || is_own || (is_token && d_op.carries_data);
 
-  assign data_from_fill = d_op.from_fill;
-  assign data_index     = d_op.index;
+  strand_clock_gate u_p_code_gate (
+    .clk         (clk),
+    .enable      (fire && d_lookup),
+    .test_enable (scan_en),
+    .gated_clk   (p_code_clk)
+  );
 
-  // Row codeword: check bits of every entry, injected flips in one
+  strand_clock_gate u_p_data_gate (
+    .clk         (clk),
+    .enable      (fire && carries_data),
+    .test_enable (scan_en),
+    .gated_clk   (p_data_clk)
+  );
+
+  // Every entry is encoded from the row before the victim is known, and the
+  // new entry apart, so that the victim only steers the final choice.
+  logic [CODE_BITS-1:0]        entry_code [WAYS];
+  logic [ENTRY_CHECK_BITS-1:0] new_check;
+  logic [ENTRY_CHECK_BITS-1:0] new_flip;
+
   for (genvar w = 0; w < WAYS; w++) begin : g_encode
     logic [ENTRY_CHECK_BITS-1:0] check;
-    logic [ENTRY_CHECK_BITS-1:0] flip;
 
     strand_secded_encode #(
       .DATA_WIDTH  (ENTRY_DATA_BITS),
       .CHECK_WIDTH (ENTRY_CHECK_BITS)
     ) u_encode (
-      .data  (p_row[w]),
+      .data  (entry[w]),
       .check (check)
     );
 
-    assign flip = (p_inject && p_way == 4'(w)) ? p_inject_bits : '0;
-    assign p_codeword[ENTRY_BITS*w +: ENTRY_BITS] = {{(ENTRY_BITS - ENTRY_DATA_BITS - ENTRY_CHECK_BITS){1'b0}}, check ^ flip, p_row[w]};
+    assign entry_code[w] = {check, entry[w]};
   end
+
+  strand_secded_encode #(
+    .DATA_WIDTH  (ENTRY_DATA_BITS),
+    .CHECK_WIDTH (ENTRY_CHECK_BITS)
+  ) u_encode_new (
+    .data  (new_entry),
+    .check (new_check)
+  );
+
+  assign new_flip = inject_tag ? inject_bits[ENTRY_CHECK_BITS-1:0] : '0;
+
+  always_ff @(posedge p_code_clk) begin
+    for (int w = 0; w < WAYS; w++) begin
+      if (write_entry && target[w]) begin
+        p_code[w] <= {new_check ^ new_flip, new_entry};
+      end else begin
+        p_code[w] <= entry_code[w];
+      end
+    end
+  end
+
+  always_ff @(posedge p_data_clk) begin
+    p_wr_data <= data_out;
+    p_wr_be   <= data_be;
+  end
+
+  assign data_from_fill = d_op.from_fill;
+  assign data_index     = d_op.index;
 
   // Bank command outputs
   always_comb begin
@@ -1123,12 +1311,29 @@ module strand_tag_pipe
   assign wr_data        = p_wr_data;
   assign wr_be          = p_wr_be;
 
-  // Buffer releases: reads at issue, data at its last dispatch
+  // Buffer releases: reads once issued, data at its last dispatch. The read
+  // is released a cycle after its issue, to keep the issue choice out of the
+  // credit logic.
+  logic       read_release;
+  logic [2:0] read_release_index;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_release <= 1'b0;
+    end else begin
+      read_release <= issue_request && candidate_opcode[issue_pick] == OP_READ;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_release_index <= issue_index;
+  end
+
   always_comb begin
     request_release = '0;
     fill_release    = '0;
-    if (issue_request && candidate_opcode[issue_pick] == OP_READ) begin
-      request_release[issue_index] = 1'b1;
+    if (read_release) begin
+      request_release[read_release_index] = 1'b1;
     end
     if (p_release && !p_release_fill) begin
       request_release[p_release_index[2:0]] = 1'b1;
@@ -1180,9 +1385,13 @@ module strand_tag_pipe
     .free_valid     (p_merge_free),
     .free_bank      (p_merge_bank),
     .free_entry     (p_merge_entry),
-    .held_set       (d_set),
+    .held_set       (c_set),
     .held_valid     (held_valid),
     .held_way       (held_way),
+    .held_entry     (held_entry),
+    .still_bank     (d_set[1:0]),
+    .still_entry    (d_merge_entry),
+    .still_held     (still_held),
     .owner_bank     (fill_tag[3:2]),
     .owner_entry    (fill_tag[1:0]),
     .owner_io       (owner_io)
@@ -1234,12 +1443,16 @@ module strand_tag_pipe
   // Checks
   // ==========================================================================
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(issue_any && tag_write));
-  assert property (@(posedge clk) disable iff (!rst_n) !(token_wait_valid && p_tag_write));
+  assert property (@(posedge clk) disable iff (!rst_n) issue_any |-> !tag_write);
+  assert property (@(posedge clk) disable iff (!rst_n) token_wait_valid |-> !p_tag_write);
   assert property (@(posedge clk) disable iff (!rst_n) hold |-> !skid_valid && !token_wait_valid);
-  assert property (@(posedge clk) disable iff (!rst_n) 4'(reserve_count) <= room);
+  assert property (@(posedge clk) disable iff (!rst_n) reserve_count != '0 |-> 4'(reserve_count) <= room);
   assert property (@(posedge clk) disable iff (!rst_n) fire && d_lookup |-> $onehot0(entry_hit));
-  assert property (@(posedge clk) disable iff (!rst_n) d_lookup && patch_row |-> !is_write && !is_partial && !is_join && !is_fill && !is_own);
   assert property (@(posedge clk) disable iff (!rst_n) fire && second |-> rewrite);
+  assert property (@(posedge clk) disable iff (!rst_n) d_lookup && !d_rechecked |-> patch_row == (p_tag_write && p_set == d_set));
+  assert property (@(posedge clk) disable iff (!rst_n) c_valid && c_op.kind != KIND_TOKEN && !skid_valid |->
+    bypass_row == (p_tag_write && p_set == c_set) && bypass_p_ages == (p_age_write && p_set == c_set)
+    && (bypass_p_ages || bypass_a_ages == (a_age_write && a_set == c_set)));
+  assert property (@(posedge clk) disable iff (!rst_n) d_lookup && !d_rechecked |-> patch_ages == (p_age_write && p_set == d_set));
 
 endmodule

@@ -9,8 +9,12 @@ module strand_tag_replay
   input  logic                   push,
   input  logic [2:0]             push_index,
   input  logic                   pop,
+  input  logic [3:0]             entry_opcode [REQ_ENTRIES],
+  input  logic [LINE_BITS-1:0]   entry_line   [REQ_ENTRIES],
   output logic                   head_valid,
   output logic [2:0]             head_index,
+  output logic [3:0]             head_opcode,
+  output logic [LINE_BITS-1:0]   head_line,
   output logic [REQ_ENTRIES-1:0] member
 );
 
@@ -21,6 +25,17 @@ module strand_tag_replay
   assign head_valid      = count != '0;
   assign head_index      = slot_index[0];
   assign count_after_pop = count - 4'(pop);
+
+  // The head's opcode and line are kept in registers of their own, to spare
+  // the issue checks the buffer multiplexer.
+  logic [2:0] next_head;
+
+  assign next_head = (count_after_pop == '0) ? push_index : (pop ? slot_index[1] : slot_index[0]);
+
+  always_ff @(posedge clk) begin
+    head_opcode <= entry_opcode[next_head];
+    head_line   <= entry_line[next_head];
+  end
 
   // Shift towards the head on a pop, append behind the last entry
   always_ff @(posedge clk) begin

@@ -89,6 +89,6 @@ module strand_tag_return
   // Checks
   assert property (@(posedge clk) disable iff (!rst_n)
     stage_push[2] && stage_from_bank[2] |-> rd_valid[stage_bank[2]]);
-  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(rd_valid));
+  assert property (@(posedge clk) disable iff (!rst_n) rd_valid != '0 |-> $onehot(rd_valid));
 
 endmodule

@@ -8,9 +8,8 @@ module strand_tag_victim
   input  logic [WAYS*AGE_BITS-1:0] ages,
   input  logic                     io,
   input  logic [3:0]               io_ways,
-  input  logic                     held,
-  input  logic [3:0]               held_way,
-  output logic [3:0]               victim,
+  input  logic [WAYS-1:0]          held,
+  output logic [WAYS-1:0]          victim,
   output logic [WAYS*AGE_BITS-1:0] aged
 );
 
@@ -26,7 +25,7 @@ module strand_tag_victim
     for (int w = 0; w < WAYS; w++) begin
       logic in_mask;
       in_mask      = 5'(w) + 5'(io_ways) >= 5'(WAYS);
-      candidate[w] = (in_mask == io) && !(held && held_way == 4'(w));
+      candidate[w] = (in_mask == io) && !held[w];
     end
   end
 
@@ -64,12 +63,13 @@ module strand_tag_victim
     end
   end
 
+  // Lowest-numbered way of the choice, one-hot
   always_comb begin
-    victim = '0;
-    for (int w = WAYS - 1; w >= 0; w--) begin
-      if (choice[w]) begin
-        victim = 4'(w);
-      end
+    logic below;
+    below = 1'b0;
+    for (int w = 0; w < WAYS; w++) begin
+      victim[w] = choice[w] && !below;
+      below     = below || choice[w];
     end
   end
 
