@@ -259,3 +259,68 @@ sets and keep their rate.
 After the core reset ends, the tag pipeline writes an invalid row with good
 check bits to each of the 256 sets and clears every age row, then raises
 ``in_crd_link``. The ingress grants credits only after that.
+
+The banks take the synchronized core reset one cycle later, through a
+register at the top level. The register ring's view of the core reset comes
+from a core-domain register that is set while that reset is asserted.
+
+3.5 Issue order and egress room
+-------------------------------
+
+A new request that passes its own checks but loses the slot to a tag write,
+a token, a fill or the replay head stays at the head of the arrival order.
+It moves to the replay queue only when its own checks fail or when the queue
+holds its line. A read leaves the request buffer one cycle after it issues,
+and a write when the last bank command that carries its data is dispatched.
+Fills leave the fill buffer in the same way.
+
+The miss table is checked before the lookup. A read issues only while the
+table has an entry for it beyond those that reads in compare and decide may
+still take, and a read in decide that has hit takes none. A read that would
+hit therefore also waits while the table is full.
+
+The egress room that each operation reserves at issue is listed below. Room
+that the outcome does not need is returned one cycle after decide.
+
+============================ ======== =======================================
+Operation                    Reserved Returned when
+============================ ======== =======================================
+read                         1        never
+full-line write              1        no dirty victim is read
+partial write                1        the line hits
+write joining a merge entry  0
+fill of a read miss          2        no dirty victim is read
+fill for ownership           1        no dirty victim is read
+============================ ======== =======================================
+
+A merge entry is allocated when its partial write issues. It is pending
+until that write decides, and a pending entry neither takes a joining write
+nor holds a way. A fill for ownership holds the way that it writes from its
+decide until its merged write is dispatched.
+
+3.6 Tag errors and counters
+---------------------------
+
+The compare stage keeps the row as read with the error flags of its
+entries. A row with a correctable error is corrected in the held clock and
+compared again, and the operation then rewrites it. An entry with an
+uncorrectable error reads as invalid at once and is rewritten as zero, with
+no hold. ``TAG_FIXED`` counts one for each corrected row and ``TAG_LOST`` one
+for each row rewritten with lost entries, so two lost entries of one row
+count once. The operation directly behind a read of the same set sees the
+errors that this read rewrites one cycle later. It holds to compare the
+corrected row, but it counts nothing and does not rewrite the row again.
+
+A tag injection is taken by the next tag write that writes an entry, the
+hit or victim way of its operation. A rewrite that only corrects or clears
+entries leaves the injection armed. A data injection is taken by the next
+bank write or merged write, including one sent by a slot token.
+
+A set is hot when its fill counter is 16 or more before the allocation
+counts. The walk starts when an allocation brings a counter to 64. A walk
+that is running then starts again from row 0 and is counted again. The walk
+skips a row while an operation of its set is in compare or decide.
+
+``DATA_FIXED`` and ``DATA_LOST`` count every line that a bank reads and
+checks, which includes victim reads and merge reads. The unread-eviction and
+core-miss events reach the I/O way controller one cycle after decide.
