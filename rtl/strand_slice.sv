@@ -58,8 +58,8 @@ module strand_slice
     .rst_out_n (ring_reset_n)
   );
 
-  // The banks sit far from the synchronizer, so their reset is registered
-  // once more here and reaches them one cycle later.
+  // The bank reset is registered once more here because the banks sit far
+  // from the synchronizer. It reaches them one cycle later.
   always_ff @(posedge clk) begin
     bank_rst_n    <= core_rst_n;
     core_in_reset <= !core_rst_n;

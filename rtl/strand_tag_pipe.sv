@@ -121,8 +121,7 @@ module strand_tag_pipe
     logic                       push;
   } op_t;
 
-  // Compare results of one lookup: the row as stored, its error flags, the
-  // raw matches and the ages
+  // Compare results of one lookup
   typedef struct packed {
     logic [WAYS-1:0][ENTRY_DATA_BITS-1:0]  data;
     logic [WAYS-1:0][ENTRY_CHECK_BITS-1:0] check;
@@ -169,7 +168,7 @@ module strand_tag_pipe
   logic                       d_patch_touch;
   logic [3:0]                 d_patch_way;
 
-  // Dispatch stage: tag and age writes
+  // Dispatch stage tag and age writes
   logic                       p_tag_write;
   logic [SET_BITS-1:0]        p_set;
   logic [WAYS-1:0][CODE_BITS-1:0] p_code;
@@ -180,7 +179,7 @@ module strand_tag_pipe
   logic [AGE_FIELD-1:0]       p_ages;
   logic [FILL_COUNT_BITS-1:0] p_count;
 
-  // Dispatch stage: bank command
+  // Dispatch stage bank command
   logic                       p_cmd_valid;
   logic [1:0]                 p_cmd_bank;
   logic [2:0]                 p_cmd_op;
@@ -194,7 +193,7 @@ module strand_tag_pipe
   logic [DATA_BITS-1:0]       p_wr_data;
   logic [BE_BITS-1:0]         p_wr_be;
 
-  // Dispatch stage: token, buffer release, merge free, message
+  // Dispatch stage token, releases and message
   logic                       p_token_valid;
   op_t                        p_token;
   logic                       p_release;
@@ -208,7 +207,7 @@ module strand_tag_pipe
   logic [ID_BITS-1:0]         p_id;
   logic                       p_from_bank;
 
-  // Access stage: last age write, for the read of the same cycle
+  // Access stage age write
   logic                       a_age_write;
   logic [SET_BITS-1:0]        a_set;
   logic [AGE_FIELD-1:0]       a_ages;
@@ -227,7 +226,7 @@ module strand_tag_pipe
 
   logic [ROW_BITS-1:0]        p_codeword;
 
-  // Row as written, entry bits 47:41 zero
+  // Row as written
   always_comb begin
     p_codeword = '0;
     for (int w = 0; w < WAYS; w++) begin
@@ -310,7 +309,7 @@ module strand_tag_pipe
   // Issue
   // ==========================================================================
 
-  // Candidates: fill head, replay head and arrival head
+  // Replay head and arrival head
   logic                 replay_valid;
   logic [2:0]           replay_index;
   logic [REQ_ENTRIES-1:0] replay_member;
@@ -343,7 +342,7 @@ module strand_tag_pipe
   assign candidate_opcode[1] = request_opcode[request_index];
   assign candidate_line[1]   = request_line[request_index];
 
-  // Writes and fills ahead, reads that may still take a miss entry
+  // Writes and fills ahead
   always_comb begin
     busy_valid[0] = c_valid && c_op.kind != KIND_READ && c_op.kind != KIND_TOKEN;
     busy_set[0]   = c_op.line[SET_BITS-1:0];
@@ -351,7 +350,8 @@ module strand_tag_pipe
     busy_set[1]   = d_op.line[SET_BITS-1:0];
   end
 
-  // A read in decide whose match is final and a hit will take no entry
+  // Reads that may still take a miss entry. A read in decide that has hit
+  // takes none, unless its match waits for a correction.
   logic d_read_pending;
 
   assign d_read_pending = d_lookup && d_op.kind == KIND_READ && (!hit || (!d_rechecked && |d_single));
@@ -398,7 +398,7 @@ module strand_tag_pipe
                    || (busy_valid[1] && busy_set[1] == fill_line[SET_BITS-1:0]);
   assign fill_ready = fill_valid && !fill_busy && room >= 4'(fill_need);
 
-  // Slot arbitration: tag write, token, fill, replay head, arrival head
+  // Slot priority: tag write or token, fill, replay head, new request
   logic replay_ready;
   logic arrival_ready;
   logic slot_free;
@@ -559,8 +559,7 @@ module strand_tag_pipe
     );
   end
 
-  // Age memory m holds the sets whose index ends in m. Bits 63:39 of a row
-  // are never written or read.
+  // Bits 63:39 of an age row are unused
   /* verilator lint_off UNUSEDSIGNAL */
   logic [AGE_ROW_BITS-1:0] age_read_data [2];
   /* verilator lint_on UNUSEDSIGNAL */
@@ -923,7 +922,7 @@ module strand_tag_pipe
   assign hot       = count >= FILL_COUNT_BITS'(HOT_THRESHOLD);
 
   assign walk_start      = fire && allocate && count == FILL_COUNT_BITS'(FILL_COUNT_MAX - 1);
-  // Epoch events reach the I/O way controller one cycle late
+  // Registered, to keep the victim choice out of the epoch counter paths
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       unread_eviction <= 1'b0;
@@ -976,7 +975,7 @@ module strand_tag_pipe
     end
   end
 
-  // Bank commands: the first goes out now, the second with the slot token
+  // First and second bank commands
   logic [2:0] first_op;
   logic       first_clear;
   logic       first_forward;
@@ -1110,7 +1109,7 @@ module strand_tag_pipe
     end
   end
 
-  // Egress room that the outcome does not need, returned a cycle later
+  // Unneeded egress room
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       unreserve_count <= 2'd0;
@@ -1311,9 +1310,8 @@ module strand_tag_pipe
   assign wr_data        = p_wr_data;
   assign wr_be          = p_wr_be;
 
-  // Buffer releases: reads once issued, data at its last dispatch. The read
-  // is released a cycle after its issue, to keep the issue choice out of the
-  // credit logic.
+  // Buffer releases. A read is released a cycle after it issues, to keep the
+  // issue choice out of the ingress credit logic.
   logic       read_release;
   logic [2:0] read_release_index;
 

@@ -20,7 +20,7 @@ module strand_tag_victim
   logic [1:0]      shift;
   logic [WAYS-1:0] choice;
 
-  // Candidates: the I/O mask is ways 16-n to 15
+  // Candidates inside or outside the I/O mask
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
       logic in_mask;
