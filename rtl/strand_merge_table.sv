@@ -33,14 +33,11 @@ module strand_merge_table
   input  logic [1:0]           free_bank,
   input  logic [1:0]           free_entry,
 
-  // Held way of a set at compare, and whether it is still held at decide
+  // Held way of a set
   input  logic [SET_BITS-1:0]  held_set,
   output logic                 held_valid,
   output logic [3:0]           held_way,
   output logic [1:0]           held_entry,
-  input  logic [1:0]           still_bank,
-  input  logic [1:0]           still_entry,
-  output logic                 still_held,
 
   // Requester of a fill for ownership
   input  logic [1:0]           owner_bank,
@@ -108,8 +105,6 @@ module strand_merge_table
       end
     end
   end
-
-  assign still_held = entry_valid[slot(still_bank, still_entry)] && entry_held[slot(still_bank, still_entry)];
 
   assign owner_io = entry_io[slot(owner_bank, owner_entry)];
 

@@ -664,20 +664,24 @@ module strand_tag_pipe
   assign c_result = skid_valid ? skid : c_live;
 
   // A merge entry of the set holds its way until the merged write is out.
-  // The way is looked up here and confirmed in decide, because the merged
-  // write may free the entry in between. No entry of the set can become
-  // held in that time, as the writes and fills that do so block the set.
+  // The way is looked up here, and the merged write that frees it while the
+  // operation moves on clears it again. No entry of the set can become held
+  // in that time, as the writes and fills that do so block the set.
   logic                held_valid;
   logic [3:0]          held_way;
   logic [1:0]          held_entry;
-  logic                still_held;
   logic [WAYS-1:0]     c_merge_held;
+  logic                c_held_freed;
+  logic                d_held_freed;
 
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
       c_merge_held[w] = held_valid && held_way == 4'(w);
     end
   end
+
+  assign c_held_freed = p_merge_free && p_merge_bank == c_set[1:0] && p_merge_entry == held_entry;
+  assign d_held_freed = p_merge_free && p_merge_bank == d_op.line[1:0] && p_merge_entry == d_merge_entry;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -765,7 +769,7 @@ module strand_tag_pipe
       entry[w][TOUCHED_BIT] = entry[w][TOUCHED_BIT] || touched_patch[w];
       entry_valid[w]        = entry[w][STATE_LSB +: 2] != STATE_INVALID;
       recompare[w]          = !d_double[w] && corrected[w][STATE_LSB +: 2] != STATE_INVALID
-                           && corrected[w][TAG_BITS-1:0] == d_tag;
+                           && (d_data[w][TAG_BITS-1:0] ^ d_tag) == (d_data[w][TAG_BITS-1:0] ^ corrected[w][TAG_BITS-1:0]);
     end
   end
 
@@ -798,6 +802,7 @@ module strand_tag_pipe
         d_data[w] <= corrected[w];
       end
       d_hit           <= recompare;
+      d_merge_held    <= d_held_freed ? '0 : d_merge_held;
       d_ages          <= ages;
       d_count         <= count;
       d_patch_row     <= 1'b0;
@@ -811,7 +816,7 @@ module strand_tag_pipe
       d_hit           <= c_result.hit;
       d_ages          <= c_result.ages;
       d_count         <= c_result.count;
-      d_merge_held    <= c_merge_held;
+      d_merge_held    <= c_held_freed ? '0 : c_merge_held;
       d_merge_entry   <= held_entry;
       d_patch_row     <= fire && d_lookup && rewrite && c_set == d_set;
       d_patch_ages    <= fire && d_lookup && age_write && c_set == d_set;
@@ -848,7 +853,7 @@ module strand_tag_pipe
     .ages    (ages),
     .io      (d_op.io),
     .io_ways (io_ways),
-    .held    (d_merge_held & {WAYS{still_held}}),
+    .held    (d_merge_held),
     .victim  (victim),
     .aged    (aged)
   );
@@ -1387,9 +1392,6 @@ module strand_tag_pipe
     .held_valid     (held_valid),
     .held_way       (held_way),
     .held_entry     (held_entry),
-    .still_bank     (d_set[1:0]),
-    .still_entry    (d_merge_entry),
-    .still_held     (still_held),
     .owner_bank     (fill_tag[3:2]),
     .owner_entry    (fill_tag[1:0]),
     .owner_io       (owner_io)
