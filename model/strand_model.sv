@@ -195,9 +195,23 @@ package strand_model;
       return "";
     endfunction
 
-    // A writeback carries a version no older than the previous writeback and,
-    // when strict, the newest one.
-    function string writeback(line_t line, data_t data, logic err, bit strict);
+    // Versions older than index can no longer leave in a writeback.
+    function void settle_line(line_t line, longint index);
+      history(line).raise_floor(index);
+    endfunction
+
+    // Once every accepted request has issued, only the newest value can leave.
+    function void settle_all();
+      foreach (lines[line])
+        lines[line].raise_floor(lines[line].last_index());
+    endfunction
+
+    function longint newest_index(line_t line);
+      return history(line).last_index();
+    endfunction
+
+    // A writeback carries a version no older than the floor of its line.
+    function string writeback(line_t line, data_t data, logic err);
       strand_line_history entry;
       version_t value;
       version_t stored;
@@ -206,8 +220,6 @@ package strand_model;
       entry = history(line);
       found = -1;
       for (longint index = entry.last_index(); index >= entry.floor_index; index--) begin
-        if (strict && index != entry.last_index())
-          break;
         if (compare_version(entry.at(index), data, err) == "") begin
           found = index;
           break;
@@ -215,7 +227,8 @@ package strand_model;
       end
       if (found < 0) begin
         why = compare_version(entry.latest(), data, err);
-        return $sformatf("writeback of line %h matches no current value (%s against the newest of %0d)", line, why, entry.versions.size());
+        return $sformatf("writeback of line %h matches none of its %0d newest values (%s against the newest)", line,
+                         entry.versions.size(), why);
       end
       value = entry.at(found);
       stored.data = data;

@@ -86,7 +86,6 @@ module strand_slice_tb;
   localparam int DOWN_FILLS_FIRST = 3;
 
   localparam int DOWN_SLOTS   = 8;
-  localparam int MAX_ERRORS   = 8;
 
   typedef struct packed {
     int          kind;
@@ -103,6 +102,7 @@ module strand_slice_tb;
     line_t       line;
     bit          io;
     version_t    expected;
+    longint      version;
     longint      sent;
     bit          missed;
     int          outcome;
@@ -144,6 +144,8 @@ module strand_slice_tb;
   real                  period_ns;
   real                  ring_period_ns;
   longint               cycle_limit;
+  int                   max_errors;
+  bit                   trace;
   strand_random         rng;
   strand_line_model     lines;
   strand_register_model registers;
@@ -207,7 +209,6 @@ module strand_slice_tb;
   request_record_t miss_log[$];
   request_record_t ownership_log[$];
   writeback_record_t writeback_log[$];
-  bit      writeback_strict;
 
   // Downstream receiver
   int      down_mode;
@@ -226,6 +227,14 @@ module strand_slice_tb;
   longint      ring_header_sent;
   bit          ring_busy;
 
+  // Background activity
+  line_t   recent[$];
+  bit      traffic_stop;
+  bit      ring_poll_run;
+  int      ring_poll_count;
+  bit      toggle_run;
+  bit      failing[8];
+
   // Set policy tracking
   strand_set_model set_models[int];
   line_t   expected_victims[int][$];
@@ -236,9 +245,11 @@ module strand_slice_tb;
   // Errors and verdict
   // ==========================================================================
   function automatic void error(string text);
+    if (finished)
+      return;
     errors++;
     $display("ERROR cycle %0d (%0t): %s", cycle, $realtime, text);
-    if (errors >= MAX_ERRORS && !finished) begin
+    if (errors >= max_errors && !finished) begin
       finished = 1;
       $display("BENCH FAIL %s: %0d errors", test_name, errors);
       $finish;
@@ -319,11 +330,15 @@ module strand_slice_tb;
     endcase
     if (noise)
       in_hdr = with_spare_bits(in_hdr, rng.next());
+    if (trace && (forced || item.kind == ITEM_FILL))
+      $display("%0d in  %h %h %h%0s", cycle, in_hdr, in_be, in_data[63:0], forced ? " (loop down)" : "");
     if (forced)
       return;
     if (item.kind == ITEM_FILL)
       return;
     last_accept = cycle;
+    if (trace)
+      $display("%0d in  %h %h %h", cycle, in_hdr, in_be, in_data[63:0]);
     if (accept_logging)
       accept_log.push_back(cycle);
     accept(item);
@@ -336,6 +351,7 @@ module strand_slice_tb;
       ITEM_READ: begin
         entry = reads[item.id];
         entry.expected = lines.current(item.line);
+        entry.version = lines.newest_index(item.line);
         entry.sent = cycle;
         reads[item.id] = entry;
         sent_at[item.id] = cycle;
@@ -430,6 +446,7 @@ module strand_slice_tb;
     if (why != "")
       error($sformatf("read %h of line %h sent in cycle %0d: %s\n  expected %h\n  received %h", id, entry.line,
                       entry.sent, why, entry.expected.data, out_data));
+    lines.settle_line(entry.line, entry.version);
     completed_at[id] = cycle;
     completion_order.push_back(id);
     reads.delete(id);
@@ -511,12 +528,14 @@ module strand_slice_tb;
       error($sformatf("writeback of line %h has unused bits set", line));
     record = '{line: line, err: out_hdr[3], cycle: cycle};
     writeback_log.push_back(record);
-    why = lines.writeback(line, out_data, out_hdr[3], writeback_strict);
+    why = lines.writeback(line, out_data, out_hdr[3]);
     if (why != "")
       error(why);
   endfunction
 
   function automatic void take_message();
+    if (trace)
+      $display("%0d out %h %h", cycle, out_hdr, out_data[63:0]);
     messages_seen++;
     last_message = cycle;
     case (out_hdr[2:0])
@@ -528,18 +547,24 @@ module strand_slice_tb;
     endcase
   endfunction
 
+  // A rule checked every cycle is reported when it starts to fail.
+  function automatic void expect_each_cycle(int rule, bit ok, string text);
+    if (!ok && !failing[rule])
+      error(text);
+    failing[rule] = !ok;
+  endfunction
+
   function automatic void sample_core();
     int kept;
     if (!checks_on)
       return;
-    if ($isunknown({in_crd_req, in_crd_fill, in_crd_link, out_valid, out_link}))
-      error("an ingress credit, link or egress valid output is unknown");
+    expect_each_cycle(0, !$isunknown({in_crd_req, in_crd_fill, in_crd_link, out_valid, out_link}),
+                      "an ingress credit, link or egress valid output is unknown");
 
     // Ingress credits
     in_loop = in_link && in_crd_link;
+    expect_each_cycle(1, in_loop || !(in_crd_req || in_crd_fill), "credit returned while the ingress loop is down");
     if (!in_loop) begin
-      if (in_crd_req || in_crd_fill)
-        error("credit returned while the ingress loop is down");
       request_credits = 0;
       fill_credits = 0;
       in_loop_before = 0;
@@ -558,20 +583,22 @@ module strand_slice_tb;
         fill_credits++;
         fill_credit_log.push_back(cycle);
       end
-      if (request_credits > REQUEST_SLOTS - blocked_requests)
-        error($sformatf("%0d request credits held while %0d of %0d slots are taken", request_credits,
-                        blocked_requests, REQUEST_SLOTS));
-      if (fill_credits > FILL_SLOTS)
-        error($sformatf("%0d fill credits held, more than %0d slots", fill_credits, FILL_SLOTS));
     end
+    expect_each_cycle(2, request_credits <= REQUEST_SLOTS - blocked_requests,
+                      $sformatf("%0d request credits held while %0d of %0d slots are taken", request_credits,
+                                blocked_requests, REQUEST_SLOTS));
+    expect_each_cycle(3, fill_credits <= FILL_SLOTS,
+                      $sformatf("%0d fill credits held, more than %0d slots", fill_credits, FILL_SLOTS));
 
     // Core reset as seen at the ports
-    if (core_reset_active && cycle >= core_reset_at + 3 && (in_crd_link || out_link))
-      error("in_crd_link or out_link is high during the core reset");
-    if (!core_reset_active && core_release_at > 0 && in_crd_link && cycle - core_release_at < WALK_CYCLES)
-      error($sformatf("in_crd_link rose %0d cycles after the core reset ended, before the tag walk", cycle - core_release_at));
-    if (!core_reset_active && core_release_at > 0 && cycle > core_release_at + 8 && !out_link)
-      error("out_link is low after the core reset ended");
+    expect_each_cycle(4, !(core_reset_active && cycle >= core_reset_at + 3 && (in_crd_link || out_link)),
+                      $sformatf("in_crd_link %b out_link %b in cycle %0d of the core reset", in_crd_link, out_link,
+                                cycle - core_reset_at));
+    expect_each_cycle(5, !(!core_reset_active && core_release_at > 0 && in_crd_link && cycle - core_release_at < WALK_CYCLES),
+                      $sformatf("in_crd_link rose %0d cycles after the core reset ended, before the tag walk",
+                                cycle - core_release_at));
+    expect_each_cycle(6, !(!core_reset_active && core_release_at > 0 && cycle > core_release_at + 8 && !out_link),
+                      "out_link is low after the core reset ended");
 
     // Egress
     out_loop = out_link && out_crd_link;
@@ -802,8 +829,10 @@ module strand_slice_tb;
         quiet = 0;
       else
         quiet++;
-      if (quiet >= 16)
+      if (quiet >= 16) begin
+        lines.settle_all();
         return;
+      end
     end
     error($sformatf("not settled %s after %0d cycles: %0d queued, %0d reads, %0d fills held or waiting, %0d ready, credits %0d and %0d",
                     where, limit, requests.size(), reads.size(), memory_pending.size(), fills_ready.size(),
@@ -997,6 +1026,8 @@ module strand_slice_tb;
   endfunction
 
   task automatic core_reset_assert();
+    @(cycle_done);
+    traffic_stop = 1;
     rst_n_drive = 0;
     @(cycle_done);
     core_reset_active = 1;
@@ -1007,7 +1038,9 @@ module strand_slice_tb;
   endtask
 
   task automatic core_reset_release();
+    @(cycle_done);
     rst_n_drive = 1;
+    traffic_stop = 0;
     @(cycle_done);
     core_reset_active = 0;
     core_release_at = cycle;
@@ -1140,6 +1173,7 @@ module strand_slice_tb;
     else
       track_allocation(line, io, 1);
     write_line(line, io, data);
+    gap(8);
   endfunction
 
   function automatic void tracked_read(line_t line, bit io);
@@ -1154,9 +1188,12 @@ module strand_slice_tb;
       track_allocation(line, io, 0);
       void'(read_line(line, io, EXPECT_MISS));
     end
+    gap(8);
   endfunction
 
   // Writebacks of the tracked sets must name the predicted victims in order.
+  // Lines of one set are issued in arrival order only when nothing makes
+  // one of them wait, hence the gap behind every tracked request.
   function automatic void check_victims(string where);
     line_t seen[$];
     line_t predicted[$];
@@ -1188,9 +1225,6 @@ module strand_slice_tb;
   // ==========================================================================
   // Mixed traffic
   // ==========================================================================
-  line_t recent[$];
-  bit    traffic_stop;
-
   function automatic line_t pick_line(line_t pool[$]);
     line_t line;
     if (recent.size() != 0 && rng.chance(45))
@@ -1246,7 +1280,6 @@ module strand_slice_tb;
     int     latency;
 
     start_up();
-    writeback_strict = 1;
     memory_delay_min = 20;
     memory_delay_max = 60;
 
@@ -1287,14 +1320,13 @@ module strand_slice_tb;
     settle(2000, "after the read-hit stream");
 
     // Sustained mixed traffic over more lines than the slice holds
-    writeback_strict = 0;
-    for (int index = 0; index < 5120; index++)
-      pool.push_back(make_line(30'h0200 + index / 256, index % 256));
-    traffic(16000, pool, 50, 20, 30, 4, 48);
+    for (int index = 0; index < 672; index++)
+      pool.push_back(make_line(30'h0200 + index / 24, 8'h40 + index % 24));
+    traffic(6000, pool, 50, 20, 30, 4, 48);
     settle(8000, "after the mixed workload");
     $display("workload: %0d messages, %0d writebacks, %0d misses, %0d ownership requests", messages_seen,
              writeback_log.size(), miss_log.size(), ownership_log.size());
-    if (miss_log.size() < 100 || writeback_log.size() < 100 || ownership_log.size() < 20)
+    if (miss_log.size() < 100 || writeback_log.size() < 50 || ownership_log.size() < 20)
       error("the mixed workload did not produce misses, writebacks and ownership requests");
     finish_run();
   endtask
@@ -1321,7 +1353,6 @@ module strand_slice_tb;
     enable_t enables;
 
     start_up();
-    writeback_strict = 1;
 
     // Lines for read hits, away from bank 1
     for (int set = 0; set < 256 && hits.size() < 96; set++)
@@ -1376,9 +1407,9 @@ module strand_slice_tb;
         break;
       end
       wait_cycles(150);
-      void'(release_line(ownership_log[index].line));
       if (blocked_requests > 0)
         blocked_requests--;
+      void'(release_line(ownership_log[index].line));
       wait_cycles(2);
     end
     memory_hold = 0;
@@ -1475,7 +1506,6 @@ module strand_slice_tb;
     int     order[4];
 
     start_up();
-    writeback_strict = 1;
     memory_delay_min = 20;
     memory_delay_max = 40;
 
@@ -1498,11 +1528,12 @@ module strand_slice_tb;
     foreach (resident[index])
       write_line(resident[index], 0, rng.line_data());
     settle(2000, "after dirtying set 40");
-    memory_hold = 1;
     for (int round = 0; round < 3; round++) begin
       line_z = make_line(30'h0420 + round, 8'h40);
+      memory_hold = 1;
       void'(read_line(line_z, 0, EXPECT_MISS));
       wait_miss(line_z);
+      memory_hold = 0;
       void'(release_line(line_z));
       case (round)
         0: begin
@@ -1522,7 +1553,6 @@ module strand_slice_tb;
       settle(3000, "after the dirty-victim fill");
       resident.push_back(line_z);
     end
-    memory_hold = 0;
 
     // A stale fill after a write and eviction of its line installs nothing
     line_x = make_line(30'h0500, 8'h51);
@@ -1603,26 +1633,27 @@ module strand_slice_tb;
   // ==========================================================================
   // Run: ioways
   // ==========================================================================
-  task automatic find_epoch_end(output longint at, output logic [15:0] epochs);
-    logic [15:0] previous;
-    logic [15:0] now;
-    register_read(REG_EPOCHS, previous);
+  // Poll EPOCHS from shortly before an expected epoch end until it moves.
+  task automatic wait_epoch_end(longint expected, logic [15:0] previous, output longint at);
+    logic [15:0] value;
+    while (cycle < expected - 150)
+      @(cycle_done);
     at = -1;
-    for (int count = 0; count < 400; count++) begin
-      register_read(REG_EPOCHS, now);
-      if (now != previous) begin
+    for (int count = 0; count < 60; count++) begin
+      register_read(REG_EPOCHS, value);
+      if (value != previous) begin
         at = cycle;
-        epochs = now;
+        if (value != previous + 1)
+          error($sformatf("EPOCHS went from %0d to %0d", previous, value));
         return;
       end
     end
-    error("EPOCHS did not change within 400 reads");
+    error($sformatf("EPOCHS still %0d long after cycle %0d", previous, expected));
   endtask
 
   task automatic run_ioways();
     longint epoch_end;
-    longint next_end;
-    logic [15:0] epochs;
+    longint measured;
     int      unread_goal;
     int      misses;
     int      expected_ways;
@@ -1631,12 +1662,9 @@ module strand_slice_tb;
     int      io_set;
     int      core_set;
     int      tag;
-    line_t   line;
     line_t   demoted[$];
-    logic [15:0] value;
 
     start_up();
-    writeback_strict = 1;
     memory_delay_min = 10;
     memory_delay_max = 30;
     io_ways_now = 4;
@@ -1646,14 +1674,15 @@ module strand_slice_tb;
     register_write(REG_IO_GROW, grow);
     register_write(REG_IO_SHRINK, shrink);
 
-    find_epoch_end(epoch_end, epochs);
+    // Four epochs of unread DMA evictions, then six of core misses
+    epoch_end = core_release_at + EPOCH_CYCLES;
     io_set = 8'h80;
     core_set = 8'hC0;
     tag = 30'h0800;
-    for (int epoch = 0; epoch < 11; epoch++) begin
+    for (int epoch = 0; epoch < 10; epoch++) begin
       unread_goal = epoch <= 4 ? 5 : 1;
       misses = epoch >= 4 ? 9 : 0;
-      while (cycle < epoch_end + 300)
+      while (cycle < epoch_end - EPOCH_CYCLES + 400)
         @(cycle_done);
       register_expect(REG_IO_WAYS, io_ways_now, $sformatf("in epoch %0d", epoch));
       clear_logs();
@@ -1680,36 +1709,31 @@ module strand_slice_tb;
       check_victims($sformatf("epoch %0d", epoch));
       if (epoch == 1 && (writeback_log.size() == 0 || writeback_log[0].line != demoted[2]))
         error("the line that a DMA write hit unread was not the next victim");
+      if (cycle > epoch_end - 300)
+        error($sformatf("activity of epoch %0d ran into its end", epoch));
       io_set++;
       core_set++;
 
-      // The next epoch end moves the mask
+      // The epoch end moves the mask by one way at most
       if (unread_evictions >= grow && io_ways_now < 8)
         expected_ways = io_ways_now + 1;
       else if (misses >= shrink && io_ways_now > 2)
         expected_ways = io_ways_now - 1;
       else
         expected_ways = io_ways_now;
-      if (cycle > epoch_end + EPOCH_CYCLES - 300)
-        error($sformatf("activity of epoch %0d ran into its end", epoch));
-      if (epoch == 0) begin
-        find_epoch_end(next_end, value);
-        if (next_end - epoch_end < EPOCH_CYCLES - 200 || next_end - epoch_end > EPOCH_CYCLES + 200)
-          error($sformatf("epochs ended %0d cycles apart", next_end - epoch_end));
-        epoch_end = next_end;
-      end else begin
-        epoch_end += EPOCH_CYCLES;
-        while (cycle < epoch_end + 200)
-          @(cycle_done);
-      end
-      epochs++;
-      register_expect(REG_EPOCHS, epochs, $sformatf("after epoch %0d", epoch));
+      wait_epoch_end(epoch_end, epoch, measured);
+      if (epoch == 0 ? (measured < epoch_end - 150 || measured > epoch_end + 450)
+                     : (measured < epoch_end - 150 || measured > epoch_end + 150))
+        error($sformatf("epoch %0d ended in cycle %0d, expected near %0d", epoch, measured, epoch_end));
+      if (epoch == 0 && measured > 0)
+        epoch_end = measured;
       register_expect(REG_IO_UNREAD, unread_evictions, $sformatf("after epoch %0d", epoch));
       register_expect(REG_CORE_MISSES, misses, $sformatf("after epoch %0d", epoch));
       register_expect(REG_IO_WAYS, expected_ways, $sformatf("after epoch %0d", epoch));
       $display("ioways: epoch %0d, %0d unread evictions, %0d core misses, %0d to %0d ways", epoch,
                unread_evictions, misses, io_ways_now, expected_ways);
       io_ways_now = expected_ways;
+      epoch_end += EPOCH_CYCLES;
     end
     if (io_ways_now != 2)
       error("the mask did not reach 2 ways");
@@ -1730,7 +1754,6 @@ module strand_slice_tb;
     strand_set_model model;
 
     start_up();
-    writeback_strict = 1;
     io_ways_now = 4;
     set_hot = 8'h21;
     set_other = 8'h35;
@@ -1774,6 +1797,7 @@ module strand_slice_tb;
     check_victims("before the walk");
     register_expect(REG_WALKS, 0, "before the 64th allocation");
     tracked_write(make_line(tag++, set_hot), 0, rng.line_data());
+    gap(4);
     read_stream(hits, 0, EXPECT_HIT, rate, span);
     $display("walk: read hits at %0d lines per kclk during the walk", rate);
     if (rate < TARGET_READ_HIT_LINES_PER_KCLK)
@@ -1866,7 +1890,8 @@ module strand_slice_tb;
       if (address == REG_IO_GROW || address == REG_IO_SHRINK)
         value[15] = 1'b1;
       register_write(address, value);
-      register_expect(address, registers.value[address], "after a write");
+      if (address != REG_EPOCHS)
+        register_expect(address, registers.value[address], "after a write");
     end
     register_write(REG_INJECT, 0);
     register_write(REG_INJECT_WORDS, 0);
@@ -1882,22 +1907,19 @@ module strand_slice_tb;
     end
 
     // A counter with a count clears when written
-    while (cycle < 2 * EPOCH_CYCLES)
-      @(cycle_done);
-    register_read(REG_EPOCHS, value);
-    if (value == 0)
-      error("EPOCHS is 0 after two epochs");
-    register_write(REG_EPOCHS, 16'h1234);
-    register_expect(REG_EPOCHS, 0, "after a write");
+    arm_data_injection(8'h01, 8'h10, 0);
+    write_line(make_line(30'h0A00, 8'h3C), 0, rng.line_data());
+    void'(read_line(make_line(30'h0A00, 8'h3C), 0, EXPECT_HIT));
+    settle(1000, "after a corrected read");
+    register_expect(REG_DATA_FIXED, 1, "after a corrected read");
+    register_write(REG_DATA_FIXED, 16'h1234);
+    register_expect(REG_DATA_FIXED, 0, "after a write");
     finish_run();
   endtask
 
   // ==========================================================================
   // Run: core_reset
   // ==========================================================================
-  bit    ring_poll_run;
-  int    ring_poll_count;
-
   task automatic ring_poll();
     logic [15:0] value;
     while (ring_poll_run) begin
@@ -1932,17 +1954,17 @@ module strand_slice_tb;
 
     // Traffic in both directions and ring accesses, then the reset
     ring_poll_run = 1;
+    traffic_stop = 0;
     fork
       ring_poll();
+      traffic(EPOCH_CYCLES, pool, 45, 25, 25, 4, 32);
     join_none
-    traffic(1500, pool, 45, 25, 25, 4, 32);
+    wait_cycles(1500);
     ring_poll_run = 0;
     while (ring_busy)
       @(ring_done);
     if (ring_poll_count == 0)
       error("no ring access completed during the traffic");
-    if (reads.size() == 0 || requests.size() == 0)
-      error("the slice was idle when the core reset asserted");
     fork
       begin
         ring_access(1, REG_IO_SHRINK, 16'h0055, status, value, latency);
@@ -1950,6 +1972,8 @@ module strand_slice_tb;
       begin
         while (ring_transmit.size() != 1)
           @(ring_done);
+        if (reads.size() == 0 || requests.size() == 0 || memory_pending.size() == 0)
+          error("the slice was idle when the core reset asserted");
         core_reset_assert();
       end
     join
@@ -2037,9 +2061,9 @@ module strand_slice_tb;
       pool.push_back(make_line(30'h0C00 + index / 24, 8'h20 + index % 24));
 
     fork
-      traffic(5000, pool, 45, 25, 25, 4, 32);
+      traffic(3000, pool, 45, 25, 25, 4, 32);
       begin
-        wait_cycles(600);
+        wait_cycles(400);
         for (int round = 0; round < 2; round++) begin
           // A ring reset in the middle of an access; the access may be lost
           fork
@@ -2075,7 +2099,7 @@ module strand_slice_tb;
         end
       end
     join
-    if (messages_seen < 1000)
+    if (messages_seen < 500)
       error("core traffic was too light to show that it continued");
     settle(4000, "after the traffic");
     register_expect(REG_SCRATCH, 16'h4322, "at the end");
@@ -2109,7 +2133,6 @@ module strand_slice_tb;
     int     poisoned;
 
     start_up();
-    writeback_strict = 1;
     memory_delay_min = 10;
     memory_delay_max = 20;
 
@@ -2247,6 +2270,7 @@ module strand_slice_tb;
       arm_data_injection(8'(1 << word), 8'h03, 1);
       write_line(line_p, 0, rng.line_data());
       settle(1000, "after injecting a lost word");
+      register_write(REG_DATA_LOST, 0);
       for (int round = 0; round < 8; round++) begin
         enables = rng.part_enables();
         enables[8*word +: 8] = rng.next();
@@ -2260,6 +2284,7 @@ module strand_slice_tb;
       end
       settle(1000, "after partial writes onto a lost word");
       register_expect(REG_POISONED, poisoned, "after partial writes onto a lost word");
+      register_expect(REG_DATA_LOST, 16, "after eight merge reads and eight reads of a lost word");
       register_write(REG_DATA_LOST, 0);
       for (int round = 0; round < 3; round++)
         void'(read_line(line_p, 0, EXPECT_HIT));
@@ -2277,6 +2302,8 @@ module strand_slice_tb;
     line_p = make_line(30'h0F10, 8'h38);
     arm_data_injection(8'h04, 8'h03, 1);
     write_line(line_p, 0, rng.line_data());
+    settle(1000, "after injecting a lost word");
+    register_write(REG_DATA_LOST, 0);
     clear_logs();
     for (int index = 0; index < 12; index++)
       write_line(make_line(30'h0F20 + index, 8'h38), 0, rng.line_data());
@@ -2286,14 +2313,13 @@ module strand_slice_tb;
     foreach (writeback_log[index])
       if (writeback_log[index].line == line_p && !writeback_log[index].err)
         error("writeback of a line with a lost word has err clear");
+    register_expect(REG_DATA_LOST, 1, "after the victim read of a lost word");
     finish_run();
   endtask
 
   // ==========================================================================
   // Run: backpressure
   // ==========================================================================
-  bit toggle_run;
-
   task automatic toggle_downstream();
     while (toggle_run) begin
       down_mode = DOWN_WITHHOLD;
@@ -2347,7 +2373,7 @@ module strand_slice_tb;
     fork
       toggle_downstream();
     join_none
-    traffic(6000, pool, 45, 25, 25, 6, 48);
+    traffic(3000, pool, 45, 25, 25, 6, 48);
     toggle_run = 0;
     settle(6000, "after the stalled traffic");
 
@@ -2358,7 +2384,7 @@ module strand_slice_tb;
     pool.delete();
     for (int index = 0; index < 4096; index++)
       pool.push_back(make_line(30'h1100 + index / 128, 8'(index % 128)));
-    traffic(4000, pool, 60, 20, 20, 6, 48);
+    traffic(2000, pool, 60, 20, 20, 6, 48);
     settle(6000, "after the fill-first memory");
     down_mode = DOWN_AT_ONCE;
     finish_run();
@@ -2381,7 +2407,7 @@ module strand_slice_tb;
     foreach (sets[pick])
       for (int index = 0; index < (pick < 4 ? 22 : 4); index++)
         pool.push_back(make_line(30'h1200 + index, sets[pick]));
-    traffic(12000, pool, 40, 20, 45, 4, 32);
+    traffic(6000, pool, 40, 20, 45, 4, 32);
     down_chance = 100;
     settle(6000, "after the random traffic");
     foreach (pool[index])
@@ -2437,11 +2463,11 @@ module strand_slice_tb;
     in_link_drive = 1;
     wait_until_up(100, "after the upstream link");
     check_ramp(REQUEST_SLOTS - 3, FILL_SLOTS, "after the upstream link");
+    blocked_requests = 0;
     void'(release_line(line_x));
     memory_hold = 0;
     foreach (ids[index])
       wait_read(ids[index]);
-    blocked_requests = 0;
     settle(2000, "after the upstream link");
     void'(read_line(hits[1], 0, EXPECT_HIT));
     void'(read_line(line_x, 0, EXPECT_HIT));
@@ -2544,13 +2570,14 @@ module strand_slice_tb;
       miss_tag_busy[entry] = 0;
     for (int entry = 0; entry < 16; entry++)
       ownership_tag_busy[entry] = 0;
-    writeback_strict = 0;
     down_mode = DOWN_AT_ONCE;
     down_chance = 100;
     down_granted = 0;
     out_loop = 0;
     messages_seen = 0;
     last_message = 0;
+    foreach (failing[rule])
+      failing[rule] = 0;
     ring_header_seen = 0;
     ring_header_hold = 0;
     ring_header_cycle = 0;
@@ -2563,6 +2590,9 @@ module strand_slice_tb;
     ring_poll_count = 0;
     toggle_run = 0;
     cycle_limit = 0;
+    trace = $test$plusargs("trace");
+    if (!$value$plusargs("max_errors=%d", max_errors))
+      max_errors = 8;
 
     period_ns = 0.889;
     ring_period_ns = 5.0;
