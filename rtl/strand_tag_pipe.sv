@@ -758,6 +758,8 @@ module strand_tag_pipe
     );
   end
 
+  // The corrected tag is compared as its difference from the stored one, so
+  // the request side of the compare runs beside the correction.
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
       touched_patch[w] = (patch_row && p_touch && p_way == 4'(w)) || (d_patch_touch && d_patch_way == 4'(w));
