@@ -70,6 +70,7 @@ $(BUILD)/synth.v: $(RTL_FILES) $(SDC) $(TOOLS_DIR)/synth.tcl
 # result with -o stops make from rebuilding it from the RTL.
 ORFS_WORK    := $(abspath $(BUILD))/orfs
 ORFS_RESULTS := $(ORFS_WORK)/results/asap7/$(DESIGN)/base
+ORFS_REPORTS := $(ORFS_WORK)/reports/asap7/$(DESIGN)/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(abspath flow/$(DESIGN)/config.mk) \
        WORK_HOME=$(ORFS_WORK) NUM_CORES=$(THREADS) \
@@ -94,6 +95,8 @@ $(BUILD)/3_place.def: $(BUILD)/2_floorplan.def $(FLOW_FILES)
 	timeout 300 $(ORFS) 3_3_place_gp.odb.def 3_place.odb.def
 	cp $(ORFS_RESULTS)/3_3_place_gp.odb.def $(BUILD)/3_3_place_gp.def
 	cp $(ORFS_RESULTS)/3_place.odb.def $@
+	cp $(ORFS_REPORTS)/3_place_* $(BUILD)/
+	cat $(BUILD)/3_place_summary.txt
 
 # ----------------------------------------------------------------------------
 # Equivalence
