@@ -324,3 +324,132 @@ skips a row while an operation of its set is in compare or decide.
 ``DATA_FIXED`` and ``DATA_LOST`` count every line that a bank reads and
 checks, which includes victim reads and merge reads. The unread-eviction and
 core-miss events reach the I/O way controller one cycle after decide.
+
+4 Partition budgets
+===================
+
+Every input of a bank goes straight into its input register and every
+output comes from its output register, so each transfer between the top
+level and a bank takes one whole cycle. The bank keeps a fixed quarter of
+that cycle, the same at all four instances, and the top level has the rest
+for its own register, wires and repeaters. Budgets count from the mean clock
+arrival at the bank's registers, so neither level's clock tree enters them.
+
+The budgets of the bank's ports are listed below, in ps.
+
+==================== ======= ========
+Item                 func    shift
+==================== ======= ========
+Clock period         889     10000
+Setup uncertainty    27      27
+Hold uncertainty     8       8
+Bank share           222     2500
+Input delay, max     667     7500
+Input delay, min     0       0
+Output delay, max    667     7500
+Output delay, min    0       0
+==================== ======= ========
+
+Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output carries
+4 fF. Inside the bank 195 ps remain once the uncertainty is taken, which
+covers a port buffer (about 25 ps at SS), a register's setup (about 40 ps)
+or clock-to-output (about 80 ps), and a wire to a register up to about 50
+um from its pin. The top level's 667 ps covers its launch register and a
+repeated route over half the slice. With the early delays at 0, each input
+path must exceed the register's hold time plus 8 ps by itself, which the
+port buffer does.
+
+Note that ``cmd_valid`` also enables the input register's clock gate. That
+check is against the gate's own clock pin, which the tree reaches before the
+registers, so this input has less than 195 ps by the depth of the tree below
+the gate.
+
+5 Bank floorplan
+================
+
+5.1 Arrangement
+---------------
+
+The bank is 275.4 by 194.4 um. Its 16 data SRAMs (16.72 by 84 um) stand in
+two tiers of eight, and its four check SRAMs (16.72 by 42 um) are stacked in
+pairs in the lower tier. The SRAMs form five pairs across the bank. In each
+pair the west SRAM is mirrored (MY) so that both face a vertical channel,
+since every SRAM pin is on one vertical edge on M4. Sub-banks 0 and 1 are in
+the lower tier and 2 and 3 in the upper tier, west and east in each pair. A
+band of 26.4 um along the south edge holds the interface pins and the
+datapath registers.
+
+The pairs are listed below from west to east. Each is 55.08 um wide with a
+channel of 21.64 um.
+
+===== ============ ==========================================================
+Pair  West edge    Contents
+===== ============ ==========================================================
+0     0            Data word 0 (bits 127:0)
+1     55.08        Data word 1
+2     110.16       Check SRAMs, sub-banks 0 and 1 below 2 and 3; the upper
+                   tier above them is closed to cells
+3     165.24       Data word 2
+4     220.32       Data word 3
+===== ============ ==========================================================
+
+The lower tier starts at 26.4 um and the upper tier at 110.4 um. Left open,
+the upper tier of pair 2 drew the decoders of all four words into the middle
+of the bank and the read path missed the clock by 363 ps, so it has no rows.
+
+5.2 Track count
+---------------
+
+The track count at each cut is listed below. Vertical routing uses M5, which
+runs over the SRAMs, and M3 in the channels, of which half is counted free of
+cell pins. One pair of straps every 5.4 um takes 7 of each 112 M5 tracks.
+
+================================= ====== ======= =====
+Cut                               Nets   Tracks  Use
+================================= ====== ======= =====
+South edge, M5 pins               1138   5000    23%
+Top of the band, one data pair    654    1376    48%
+Top of the band, check pair       334    1376    24%
+Between the tiers, one data pair  396    1376    29%
+Across the band, beside pair 2    210    917     23%
+SRAM pin edge, M4                 267    1750    15%
+================================= ====== ======= =====
+
+At the top of the band a data pair carries its 128 write bits, which its
+four SRAMs share, 512 read bits if the sub-bank multiplexer sits in the
+band, 8 row bits, the write enable, four chip enables and the clock. At 70%
+use that needs 934 tracks, which M5 over the pair and M3 in a channel of
+8.4 um or more give. Across the band only the check bytes, the row and
+enables and the merge selects run between pairs, since the pins of each
+word lie under its own pair.
+
+5.3 Outline
+-----------
+
+The outline is set for a starting utilization of 52%, counted as sign-off
+counts it. At the floorplan the cells with their scan flops take
+2350 um2, the taps 186 um2 and the SRAMs 25281 um2, 27816 um2 in all, so the
+core needs 53492 um2. The width is five pairs of two SRAMs and a channel,
+and the height two tiers and the band. The channel is made 21.64 um, two
+and a half times its track minimum, so that the sub-bank multiplexers and
+the hold buffers of the SRAM inputs have room next to the pins. That gives
+a width of 275.4 um, and the height, rounded up to eight rows (2.16 um), is
+194.4 um, for 51.96%.
+
+5.4 Pins, power and scan
+------------------------
+
+The pins are on M5 along the south edge, on tracks clear of the supply
+straps. Under each data pair are its write bus, every byte after its
+enable, on the west half and its read bus on the east half, both in bit
+order. The command, clock, reset, status and scan ports are under pair 2.
+
+The grid has M1 and M2 rails on every row and M5 straps of 0.12 um, VDD and
+VSS 0.072 um apart, every 5.4 um over the whole bank. The straps meet the
+rails and the SRAMs' M4 supply stripes, and they are the bank's supply pins.
+
+Every flop is a scan flop (``SDFHx1`` to ``SDFHx3``, whose only output is
+QN, so the chains invert). Chain ``c`` takes the ``c``-th quarter of the
+flops from the west, ordered by nearest neighbour from ``scan_in[c]``, and
+ends at ``scan_out[c]``. No chain ends on the first stage of a
+synchronizer.
