@@ -446,12 +446,18 @@ module strand_tag_pipe
   logic [SET_BITS-1:0] issue_set;
   op_t                 issue_op;
 
-  assign issue_pick  = issue_arrival;
-  assign issue_index = candidate_index[issue_pick];
+  // The choice between the candidates leaves out the new request's own
+  // checks. The pick is right whenever something issues, and it lets the
+  // memory address and read enable settle before those checks.
+  logic lookup_wanted;
+
+  assign issue_pick    = !replay_ready;
+  assign issue_index   = candidate_index[issue_pick];
+  assign lookup_wanted = ready && !hold && (fill_valid || replay_valid || request_valid);
 
   always_comb begin
     issue_op = '0;
-    if (issue_fill) begin
+    if (fill_ready) begin
       issue_op.kind      = fill_own ? KIND_OWN : KIND_FILL;
       issue_op.line      = fill_line;
       issue_op.io        = fill_own ? owner_io : miss_io[fill_tag[1:0]];
@@ -479,7 +485,7 @@ module strand_tag_pipe
     end
   end
 
-  assign issue_set = issue_fill ? fill_line[SET_BITS-1:0] : candidate_line[issue_pick][SET_BITS-1:0];
+  assign issue_set = fill_ready ? fill_line[SET_BITS-1:0] : candidate_line[issue_pick][SET_BITS-1:0];
 
   // Egress room
   always_comb begin
@@ -544,7 +550,7 @@ module strand_tag_pipe
   logic [255:0]            tag_read_data [3];
 
   assign tag_write     = p_tag_write || init_active;
-  assign tag_enable    = tag_write || issue_any;
+  assign tag_enable    = tag_write || lookup_wanted;
   assign tag_address   = init_active ? init_count[SET_BITS-1:0] : p_tag_write ? p_set : issue_set;
   assign tag_write_row = init_active ? '0 : p_codeword;
 
@@ -595,7 +601,7 @@ module strand_tag_pipe
 
     strand_age_ram u_age_ram (
       .clk           (clk),
-      .read_enable   (issue_any && issue_set[0] == 1'(m)),
+      .read_enable   (lookup_wanted && issue_set[0] == 1'(m)),
       .read_address  (issue_set[SET_BITS-1:1]),
       .read_data     (age_read_data[m]),
       .write_enable  (write_enable),
