@@ -1,0 +1,172 @@
+# ============================================================================
+# scan_stitch.tcl : top's scan chains, stitched by placed location
+# ============================================================================
+
+set block [ord::get_db_block]
+
+# Chains 16 to 19 take the clk flops and chain 20 the ring_clk flops.
+set core_chains {16 17 18 19}
+set ring_chain  20
+set strip_width 10.0
+
+proc clock_port {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set gate [$driver getInst]
+    set input [$gate findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$gate findITerm A]
+    }
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# ----------------------------------------------------------------------------
+# Flops by domain
+# ----------------------------------------------------------------------------
+
+set flops {clk {} ring_clk {}}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set port [clock_port [$inst findITerm CLK]]
+  if {![dict exists $flops $port]} {
+    error "scan_stitch: [$inst getName] is clocked from '$port'"
+  }
+  dict lappend flops $port $inst
+}
+
+# A synchronizer's first stage is followed in its chain by its own second
+# stage, so that its output still reaches one flop only.
+proc chain_units {insts} {
+  set next_stage {}
+  foreach inst $insts {
+    if {[string match *_meta* [$inst getName]]} {
+      foreach load [[[$inst findITerm QN] getNet] getITerms] {
+        if {[[$load getMTerm] getName] eq "D" && [string match SDFH* [[[$load getInst] getMaster] getName]]} {
+          dict set next_stage $inst [$load getInst]
+        }
+      }
+    }
+  }
+  set seconds [dict values $next_stage]
+  set units {}
+  foreach inst $insts {
+    if {$inst in $seconds} {
+      continue
+    }
+    if {[dict exists $next_stage $inst]} {
+      lappend units [list $inst [dict get $next_stage $inst]]
+    } else {
+      lappend units [list $inst]
+    }
+  }
+  return $units
+}
+
+# Snake through strips of strip_width, north then south, west to east
+proc snake_order {units strip_width} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set keyed {}
+  foreach unit $units {
+    lassign [[lindex $unit 0] getLocation] x y
+    set strip [expr {int($x / ($strip_width * $dbu))}]
+    set rank [expr {$strip % 2 ? $y : -$y}]
+    lappend keyed [list $strip $rank $unit]
+  }
+  lmap entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] { lindex $entry 2 }
+}
+
+# ----------------------------------------------------------------------------
+# Stitching
+# ----------------------------------------------------------------------------
+
+# The port buffers were put in before the chains existed. A chain starts
+# behind its scan_in buffer, and the tie that the RTL puts on a top scan_out
+# is removed together with its buffer.
+proc chain_start {block index} {
+  set port [$block findBTerm "scan_in\[$index\]"]
+  set net [$port getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "scan_in\[$index\]"]
+    $port connect $net
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 1} {
+    set buffer [[lindex $loads 0] getInst]
+    if {[string match BUF* [[$buffer getMaster] getName]]} {
+      set net [[$buffer findITerm Y] getNet]
+    }
+  }
+  return $net
+}
+
+proc remove_unloaded {net} {
+  while {$net ne "NULL" && [$net getBTermCount] == 0} {
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        return
+      }
+      set driver $iterm
+    }
+    odb::dbNet_destroy $net
+    if {$driver eq "NULL"} {
+      return
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm A]
+    set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+    odb::dbInst_destroy $inst
+  }
+}
+
+proc stitch {index units} {
+  set block [ord::get_db_block]
+  set previous [chain_start $block $index]
+  set length 0
+  foreach unit $units {
+    foreach inst $unit {
+      [$inst findITerm SI] connect $previous
+      set output [$inst findITerm QN]
+      set previous [$output getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "[$inst getName]_scan_q"]
+        $output connect $previous
+      }
+      incr length
+    }
+  }
+
+  set scan_out [$block findBTerm "scan_out\[$index\]"]
+  set tied [$scan_out getNet]
+  $scan_out disconnect
+  $scan_out connect $previous
+  remove_unloaded $tied
+  puts [format "scan_stitch: chain %2d  %5d flops" $index $length]
+}
+
+set core_units [snake_order [chain_units [dict get $flops clk]] $strip_width]
+set ring_units [snake_order [chain_units [dict get $flops ring_clk]] $strip_width]
+
+set chains [llength $core_chains]
+set total  [llength $core_units]
+foreach index $core_chains {
+  set part [lsearch $core_chains $index]
+  set first [expr {$part * $total / $chains}]
+  set last  [expr {($part + 1) * $total / $chains - 1}]
+  stitch $index [lrange $core_units $first $last]
+}
+stitch $ring_chain $ring_units

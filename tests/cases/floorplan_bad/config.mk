@@ -1,0 +1,3 @@
+export DIE_AREA          = 0 0 52 32
+export CORE_AREA         = 0 0 52 32
+export MAX_ROUTING_LAYER = M7
