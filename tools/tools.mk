@@ -57,7 +57,7 @@ $(BUILD)/synth.v: $(RTL_FILES) $(SDC) $(TOOLS_DIR)/synth.tcl
 	DESIGN=$(DESIGN) SYNTH_OUT=$(BUILD) LIB_DIR=$(LIB_DIR) THREADS=$(THREADS) \
 	SDC=$(SDC) RTL_FILES="$(RTL_FILES)" MACRO_LIBS="$(MACRO_LIBS)" \
 	BLOCK_LIBS="$(BLOCK_LIBS)" BLACKBOXES="$(BLACKBOXES_$(DESIGN))" \
-	timeout 600 gatesyn $(TOOLS_DIR)/synth.tcl > $(BUILD)/synth.log 2>&1 \
+	timeout 180 gatesyn $(TOOLS_DIR)/synth.tcl > $(BUILD)/synth.log 2>&1 \
 	  || { tail -20 $(BUILD)/synth.log; exit 1; }
 	grep -h "FLOW-040" $(BUILD)/synth.log
 	cat $(BUILD)/synth_vt.txt
@@ -67,7 +67,9 @@ $(BUILD)/synth.v: $(RTL_FILES) $(SDC) $(TOOLS_DIR)/synth.tcl
 # ----------------------------------------------------------------------------
 
 # The layout flow takes the netlist as its synthesis result. Naming that
-# result with -o stops make from rebuilding it from the RTL.
+# result with -o stops make from rebuilding it from the RTL. The time limits
+# are about four times the bank's run times, and together stay under the
+# 20 minutes that CI has for synthesis and placement.
 ORFS_WORK    := $(abspath $(BUILD))/orfs
 ORFS_RESULTS := $(ORFS_WORK)/results/asap7/$(DESIGN)/base
 ORFS_REPORTS := $(ORFS_WORK)/reports/asap7/$(DESIGN)/base
@@ -85,14 +87,14 @@ $(BUILD)/2_floorplan.def: $(BUILD)/synth.v $(SDC) $(FLOW_FILES)
 	mkdir -p $(ORFS_RESULTS)
 	cp $(BUILD)/synth.v $(ORFS_RESULTS)/1_2_yosys.v
 	cp $(SDC) $(ORFS_RESULTS)/1_2_yosys.sdc
-	timeout 900 $(ORFS) floorplan
-	timeout 300 $(ORFS) 2_floorplan.odb.def
+	timeout 180 $(ORFS) floorplan
+	timeout 60 $(ORFS) 2_floorplan.odb.def
 	cp $(ORFS_RESULTS)/2_floorplan.odb.def $@
 
 $(BUILD)/3_place.def: $(BUILD)/2_floorplan.def $(FLOW_FILES)
 	$(ORFS) clean_place
-	timeout 1200 $(ORFS) place
-	timeout 300 $(ORFS) 3_3_place_gp.odb.def 3_place.odb.def
+	timeout 360 $(ORFS) place
+	timeout 60 $(ORFS) 3_3_place_gp.odb.def 3_place.odb.def
 	cp $(ORFS_RESULTS)/3_3_place_gp.odb.def $(BUILD)/3_3_place_gp.def
 	cp $(ORFS_RESULTS)/3_place.odb.def $@
 	cp $(ORFS_REPORTS)/3_place_* $(BUILD)/
