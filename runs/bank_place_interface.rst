@@ -9,11 +9,13 @@ Bank placement on the committed RTL
 1 Result
 ========
 
-Runs bank-p4 and bank-p5 placed the committed bank RTL, whose sub-bank
-selects are copied per column and whose merge selects are decoded per word
-into registers. Both meet the placement target of WNS >= -45 ps at SS with
-scan flops, clock gates, 5% derates and 27 ps of uncertainty, with ideal
-clocks. Run bank-p5 is the current database, ``build/strand_bank/3_place.def``.
+Runs bank-p4 to bank-p6 placed the bank RTL whose sub-bank selects are
+copied per column and whose merge selects are decoded per word into
+registers. Run bank-p5 also had edits of the SEC-DED encoder and the package
+that were not yet committed. All three meet the placement target of
+WNS >= -45 ps at SS with scan flops, clock gates, 5% derates and 27 ps of
+uncertainty, with ideal clocks. Run bank-p6, from a clean clone of commit
+a040865, is the current database, ``build/strand_bank/3_place.def``.
 
 The runs are compared below.
 
@@ -23,7 +25,11 @@ Run       Change                  WNS      TNS      Hold   Cells Area   Util.
 ========= ======================= ======== ======== ====== ===== ====== ======
 bank-p4   committed RTL           -34.5    -178.1   1.1    17499 2444.3 52.13
 bank-p5   scan_en port buffer     -22.8    -172.3   2.8    17115 2418.3 52.08
+bank-p6   clean clone, a040865    0.0      0.0      -0.1   17416 2438.0 52.12
 ========= ======================= ======== ======== ====== ===== ====== ======
+
+The worst setup slack of bank-p6 is +0.6 ps, again on a path from
+``cmd_valid`` to ``access_merge_select``.
 
 2 Interface paths
 =================
@@ -85,8 +91,9 @@ case on ``scan_en`` for one repair after stitching, which builds its tree of
 =============
 
 Hold is judged with ideal clocks only. The equivalence of the placed netlist
-with the RTL was proved (run bank-e1, ``scan_en`` held at 0). The early
-sign-off check passed (run bank-x1) only with ``[[timing.port]]`` entries
-for the bank added to a scratch copy of ``signoff/strand_bank.toml``. The
-shift-mode paths are constrained but were not repaired, since the flow
-holds ``scan_en`` at 0.
+with the RTL was proved for bank-p5 and bank-p6 (runs bank-e1 and bank-e2,
+``scan_en`` held at 0). The early sign-off check passed (runs bank-x1 and
+bank-x2) only with ``[[timing.port]]`` entries for the bank added to a
+scratch copy of ``signoff/strand_bank.toml``. Without them it fails on the
+port delays, drivers and loads (run bank-x0). The shift-mode paths are
+constrained but were not repaired, since the flow holds ``scan_en`` at 0.

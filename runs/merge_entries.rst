@@ -12,8 +12,8 @@ Merge entries per bank
 The bank was synthesized once for each value of ``MERGE_ENTRIES`` from 1 to
 4, each from a copy of ``rtl/strand_pkg.sv`` under
 ``build/strand_bank/merge_N/`` (``make -f tools/tools.mk bank-merge-entries``).
-The committed package was not changed. The runs are bank-m1 to bank-m4, at
-SS and 889 ps with the functional constraints.
+The committed package was not changed. The runs are bank-m1 to bank-m4, on the
+RTL of commit a040865, at SS and 889 ps with the functional constraints.
 
 The counts of the first synthesis are listed below. Cells and area include
 the 20 SRAMs (25281 um2), and scan flops are not yet swapped in.
@@ -21,17 +21,17 @@ the 20 SRAMs (25281 um2), and scan flops are not yet swapped in.
 ============= ====== ========= =========== ======
 MERGE_ENTRIES Cells  Registers Area (um2)  SLVT
 ============= ====== ========= =========== ======
-1             12043  2264      26465.3     12.6%
-2             14144  2858      26861.2     12.9%
-3             15929  3452      27235.7     10.0%
-4             18581  4046      27649.9     11.1%
+1             12180  2264      26489.1     10.8%
+2             14434  2858      26890.9     16.0%
+3             16532  3452      27271.2     13.2%
+4             18834  4046      27681.8     10.0%
 ============= ====== ========= =========== ======
 
 Each entry adds 594 registers (512 data bits, 64 byte enables, 8 poison
-bits and the per-word selects) and about 2000 cells. The synthesis estimate
-misses the clock by 11 to 24 ps in every case, always on the output path of
-``rd_valid``, where the estimate counts the clock tree against the output
-budget.
+bits and the per-word selects) and 2100 to 2300 cells. The synthesis
+estimate misses the clock by 11 to 28 ps in every case, always on an output
+path (``rd_valid`` or ``rd_data``), where the estimate counts the clock tree
+against the output budget.
 
 2 Floorplan
 ===========
