@@ -339,21 +339,21 @@ package strand_model;
   // --------------------------------------------------------------------------
   // Registers
   // --------------------------------------------------------------------------
-  localparam int REG_SCRATCH      = 8'h00;
-  localparam int REG_IO_WAYS      = 8'h01;
-  localparam int REG_IO_GROW      = 8'h02;
-  localparam int REG_IO_SHRINK    = 8'h03;
-  localparam int REG_INJECT       = 8'h04;
-  localparam int REG_INJECT_WORDS = 8'h05;
-  localparam int REG_TAG_FIXED    = 8'h06;
-  localparam int REG_TAG_LOST     = 8'h07;
-  localparam int REG_DATA_FIXED   = 8'h08;
-  localparam int REG_DATA_LOST    = 8'h09;
-  localparam int REG_POISONED     = 8'h0A;
-  localparam int REG_WALKS        = 8'h0B;
-  localparam int REG_IO_UNREAD    = 8'h0C;
-  localparam int REG_CORE_MISSES  = 8'h0D;
-  localparam int REG_EPOCHS       = 8'h0E;
+  localparam int REG_SCRATCH      = 'h00;
+  localparam int REG_IO_WAYS      = 'h01;
+  localparam int REG_IO_GROW      = 'h02;
+  localparam int REG_IO_SHRINK    = 'h03;
+  localparam int REG_INJECT       = 'h04;
+  localparam int REG_INJECT_WORDS = 'h05;
+  localparam int REG_TAG_FIXED    = 'h06;
+  localparam int REG_TAG_LOST     = 'h07;
+  localparam int REG_DATA_FIXED   = 'h08;
+  localparam int REG_DATA_LOST    = 'h09;
+  localparam int REG_POISONED     = 'h0A;
+  localparam int REG_WALKS        = 'h0B;
+  localparam int REG_IO_UNREAD    = 'h0C;
+  localparam int REG_CORE_MISSES  = 'h0D;
+  localparam int REG_EPOCHS       = 'h0E;
   localparam int REGISTER_COUNT   = 15;
 
   localparam int STATUS_DONE      = 0;

@@ -144,6 +144,7 @@ module strand_slice_tb;
   real                  period_ns;
   real                  ring_period_ns;
   longint               cycle_limit;
+  bit                   settings_ready = 1'b0;
   int                   max_errors;
   bit                   trace;
   strand_random         rng;
@@ -170,7 +171,6 @@ module strand_slice_tb;
   longint  core_release_at;
   bit      ring_reset_active;
   longint  ring_reset_at;
-  longint  ring_release_at;
 
   // Upstream sender
   item_t   requests[$];
@@ -187,7 +187,6 @@ module strand_slice_tb;
   bit      noise;
   bit      accept_logging;
   longint  accept_log[$];
-  longint  last_accept;
   logic [7:0] inject_words;
   bit      inject_armed;
   logic [15:0] next_id;
@@ -274,6 +273,7 @@ module strand_slice_tb;
   // ==========================================================================
   initial begin
     clk = 1'b0;
+    wait (settings_ready);
     #(period_ns / 4.0);
     forever begin
       #(period_ns / 2.0) clk = 1'b1;
@@ -283,6 +283,7 @@ module strand_slice_tb;
 
   initial begin
     ring_clk = 1'b0;
+    wait (settings_ready);
     #(1.3);
     forever begin
       #(ring_period_ns / 2.0) ring_clk = 1'b1;
@@ -291,7 +292,7 @@ module strand_slice_tb;
   end
 
   // ==========================================================================
-  // Core clock side: drive at the falling edge, sample at three quarters
+  // Core clock side: drive at the falling edge, sample a quarter period later
   // ==========================================================================
   function automatic bit credit_allowed();
     case (down_mode)
@@ -336,7 +337,6 @@ module strand_slice_tb;
       return;
     if (item.kind == ITEM_FILL)
       return;
-    last_accept = cycle;
     if (trace)
       $display("%0d in  %h %h %h", cycle, in_hdr, in_be, in_data[63:0]);
     if (accept_logging)
@@ -764,7 +764,7 @@ module strand_slice_tb;
     requests.push_back(item);
   endfunction
 
-  // A message presented while the ingress loop is down; it must be dropped.
+  // Messages presented while the ingress loop is down must be dropped.
   function automatic logic [15:0] probe_read(line_t line);
     item_t item;
     item = '0;
@@ -817,8 +817,7 @@ module strand_slice_tb;
     return requests.size() != 0 || reads.size() != 0 || memory_pending.size() != 0 || fills_ready.size() != 0;
   endfunction
 
-  // Wait until everything asked has been answered and the slice has given
-  // back every credit; then nothing may be left inside it.
+  // Wait until every request is answered and every credit has come back.
   task automatic settle(int limit = 6000, string where = "");
     int quiet;
     quiet = 0;
@@ -850,8 +849,8 @@ module strand_slice_tb;
     error($sformatf("ingress loop not up %s after %0d cycles", where, limit));
   endtask
 
-  // Credits after a loop comes up: one a cycle from its first cycle, one for
-  // each free slot. Slots that requests sent meanwhile give back come on top.
+  // After a loop comes up, one credit a cycle from its first cycle for each
+  // free slot. Slots that requests sent meanwhile give back come on top.
   task automatic check_ramp(int expected_requests, int expected_fills, string where, int refilled = 0);
     longint start;
     int     count;
@@ -993,7 +992,6 @@ module strand_slice_tb;
     ring_rst_n_drive = 1;
     @(ring_done);
     ring_reset_active = 0;
-    ring_release_at = ring_cycle;
 
     @(cycle_done);
     rst_n_drive = 1;
@@ -1056,7 +1054,7 @@ module strand_slice_tb;
       @(ring_done);
   endtask
 
-  // One access. status is -1 when no response came within limit ring cycles.
+  // One access. The status is -1 when no response came within limit ring cycles.
   task automatic ring_access(bit write, int address, logic [15:0] value, output int status,
                              output logic [15:0] data, output int latency, input int limit = 120);
     packet_t answer;
@@ -1573,7 +1571,7 @@ module strand_slice_tb;
     void'(read_line(line_x, 0, EXPECT_MISS));
     settle(1000, "after reading the stale-fill line");
 
-    // Two misses of one line and a full miss table; fills in another order
+    // Two misses of one line, a full miss table and fills out of order
     memory_hold = 1;
     clear_logs();
     ids.push_back(read_line(make_line(30'h0600, 8'h62), 0, EXPECT_MISS));
@@ -1921,7 +1919,6 @@ module strand_slice_tb;
   // Run: core_reset
   // ==========================================================================
   task automatic ring_poll();
-    logic [15:0] value;
     while (ring_poll_run) begin
       register_expect(REG_IO_GROW, registers.value[REG_IO_GROW], "while traffic runs");
       ring_poll_count++;
@@ -1936,7 +1933,6 @@ module strand_slice_tb;
     logic [15:0] value;
     int     status;
     int     latency;
-    longint up;
     int     offsets[4];
 
     start_up();
@@ -1980,7 +1976,7 @@ module strand_slice_tb;
     if (status != STATUS_DONE && status != STATUS_IN_RESET)
       error($sformatf("access cut by the core reset ended with status %0d", status));
 
-    // During the reset: only the ring domain answers
+    // Only the ring domain answers during the reset
     wait_ring_cycles(6);
     void'(probe_read(dirty[0]));
     probe_write(dirty[1], rng.line_data());
@@ -2065,7 +2061,7 @@ module strand_slice_tb;
       begin
         wait_cycles(400);
         for (int round = 0; round < 2; round++) begin
-          // A ring reset in the middle of an access; the access may be lost
+          // Ring reset in the middle of an access, which may be lost
           fork
             ring_access(round, round == 0 ? REG_IO_GROW : REG_IO_SHRINK, 16'h0077, status, value, latency, 40);
             begin
@@ -2082,8 +2078,7 @@ module strand_slice_tb;
           ring_rst_n_drive = 1;
           @(ring_done);
           ring_reset_active = 0;
-          ring_release_at = ring_cycle;
-          registers.reset_ring();
+                registers.reset_ring();
           ring_received.delete();
 
           // First ring cycle after the two synchronizer stages
@@ -2178,7 +2173,7 @@ module strand_slice_tb;
       error($sformatf("read after the tag correction took %0d clocks, expected %0d", latency, HIT_LATENCY));
     register_expect(REG_TAG_FIXED, 1, "after one corrected tag row");
 
-    // Uncorrectable tag entry: invalid, never written back, counted
+    // Uncorrectable tag entry is dropped and counted
     line_d = make_line(30'h0D03, 8'h13);
     register_write(REG_INJECT, 16'h8003);
     write_line(line_d, 0, rng.line_data());
@@ -2346,7 +2341,7 @@ module strand_slice_tb;
     end
     settle(2000, "after the preload");
 
-    // Withheld credits: the egress fills, issue stops, nothing is lost
+    // Withheld credits stop issue and lose nothing
     for (int round = 0; round < 3; round++) begin
       ids.delete();
       completion_order.delete();
@@ -2428,7 +2423,6 @@ module strand_slice_tb;
     logic [5:0]  tag;
     int     rate;
     longint span;
-    longint down_at;
 
     start_up();
     memory_delay_min = 10;
@@ -2453,7 +2447,7 @@ module strand_slice_tb;
     if (request_credits != REQUEST_SLOTS - 3)
       error($sformatf("%0d request credits held with 3 reads waiting", request_credits));
 
-    // The upstream drops its link; messages in that time are dropped
+    // Messages are dropped while the upstream link is down
     in_link_drive = 0;
     wait_cycles(4);
     void'(probe_read(hits[0]));
@@ -2498,7 +2492,6 @@ module strand_slice_tb;
           void'(read_line(make_line(30'h1330 + index + 4 * round, 8'h60 + index), 0, EXPECT_MISS));
       wait_cycles(12 + 7 * round);
       out_crd_link_drive = 0;
-      down_at = cycle;
       if (round == 1)
         in_link_drive = 0;
       wait_cycles(30);
@@ -2550,7 +2543,6 @@ module strand_slice_tb;
     core_release_at = 0;
     ring_reset_active = 1;
     ring_reset_at = 0;
-    ring_release_at = 0;
     request_credits = 0;
     fill_credits = 0;
     blocked_requests = 0;
@@ -2559,7 +2551,6 @@ module strand_slice_tb;
     in_up_since = 0;
     noise = 0;
     accept_logging = 0;
-    last_accept = 0;
     inject_words = 0;
     inject_armed = 0;
     next_id = 0;
@@ -2604,6 +2595,7 @@ module strand_slice_tb;
     rng = new(64'(seed) ^ 64'h5354_5241_4E44);
     lines = new();
     registers = new();
+    settings_ready = 1;
     $display("strand_slice_tb: run %s, seed %0d, clk %0.3f ns", test_name, seed, period_ns);
 
     case (test_name)
