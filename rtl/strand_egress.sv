@@ -25,7 +25,7 @@ module strand_egress
   localparam int QUEUE_ENTRIES = EGRESS_ENTRIES - 1;
   localparam int CREDIT_BITS   = 5;
 
-  localparam logic [CREDIT_BITS-1:0]  CREDIT_MAX = '1;
+  localparam logic [CREDIT_BITS-1:0] CREDIT_MAX = '1;
 
   // ==========================================================================
   // Credits and send
@@ -56,8 +56,8 @@ module strand_egress
     end
   end
 
-  // A downstream stop with more slots than CREDIT_MAX only loses the excess,
-  // which it gets back as messages drain.
+  // Credits beyond CREDIT_MAX are dropped, which only caps the messages in
+  // flight at that number.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_link   <= 1'b0;
