@@ -40,8 +40,10 @@ Port            Dir   Width  Function
 ``scan_out``    out   21     Scan chain outputs
 =============== ===== ====== ===============================================
 
-Each reset passes a two-flop synchronizer in its own domain. A reset must be
-held for at least four cycles of its clock, and the clock must run during
+Each reset passes a two-flop synchronizer in its own domain, and the clock
+must run during reset. ``ring_rst_n`` must be held for at least four
+``ring_clk`` cycles. ``rst_n`` must be held for at least 24 ``clk`` cycles,
+which is four ``ring_clk`` cycles, so that the ring node sees every core
 reset. Scan chain ``4*b+c`` is chain ``c`` of bank ``b`` (0 to 15), chains 16
 to 19 are the top level's core-clock chains and chain 20 is the ring-clock
 chain. In functional mode the scan outputs carry no information.
@@ -96,7 +98,8 @@ The ingress header is laid out as below. Bits not listed are ignored.
 Bits        Field   Meaning
 =========== ======= =========================================================
 3:0         opcode  1 read, 2 full-line write, 3 partial write, 4 fill
-4           io      1 for an I/O (DMA) request, 0 for a core request
+4           io      Requests: 1 for an I/O (DMA) request, 0 for a core
+                    request. Ignored on fills
 51:8        addr    Byte address, bits 5:0 ignored
 67:52       id      Requester ID, returned with read data
 73:68       tag     Fills only: the tag of the miss or ownership request
@@ -104,7 +107,8 @@ Bits        Field   Meaning
 
 The set index is ``addr[13:6]`` and the tag is ``addr[43:14]``. Opcodes 1 to
 3 belong to the request class and opcode 4 to the fill class. A message with
-another opcode is dropped and its credit is returned. ``in_be`` is read only
+another opcode spends a request-class credit, is dropped, and that credit is
+returned. ``in_be`` is read only
 for a partial write. A partial write with every byte enabled behaves as a
 full-line write, and one with no byte enabled completes without effect.
 
@@ -162,7 +166,8 @@ The rules are these.
 4. A receiver returns a credit only while the loop is up.
 
 The slice holds 8 request-class slots and 12 fill-class slots. The fill class
-has one slot for every miss-table entry and every merge entry, so every fill
+has one slot for every miss-table entry (4) and every merge entry (2 in each
+of the 4 banks), so every fill
 that the slice has asked for can always be accepted, whatever the state of
 the egress. ``in_crd_link`` rises only after the core reset has ended and the
 tag invalidation walk has finished (256 cycles). ``out_link`` is high while
@@ -230,8 +235,8 @@ merge entry waits for its fill           ORed and the later bytes win
 partial write to a bank with no free     waits in the replay queue
 merge entry, or to a set in which a
 merge entry holds another line
-read that misses while the miss table    waits in the replay queue
-is full
+read while the miss table is full,       waits in the replay queue
+whether it would hit or miss
 read that misses on a line already in    takes a second entry and sends a
 the miss table                           second miss request
 write, or allocation, of a line in the   marks every miss-table entry of
@@ -380,7 +385,9 @@ ends, the tag walk invalidates every line in 256 cycles, then
 packets throughout.
 
 A ring reset alone clears the ring node and ``SCRATCH``. Packets on the ring
-are lost, and ``ring_out_valid`` is low while it lasts. The core domain keeps
+are lost, and ``ring_out_valid`` is low while it lasts. The ring node's
+synchronizer ends its reset two ``ring_clk`` cycles after ``ring_rst_n``
+rises, and a packet may start in the next cycle. The core domain keeps
 its state and its traffic. A handshake that the ring reset cuts completes in
 the core domain, and the ring node starts no new access until the
 acknowledge of the old one has fallen.

@@ -32,8 +32,7 @@ module strand_bank
   output logic [BANK_CHAINS-1:0] scan_out
 );
 
-  localparam logic [2:0] BANK_FORWARD = 3'd6;
-  localparam int         SUBBANKS     = 4;
+  localparam int SUBBANKS = 4;
 
   // ==========================================================================
   // Input register

@@ -90,7 +90,8 @@ package strand_pkg;
     BANK_WRITE       = 3'd2,
     BANK_MERGE_READ  = 3'd3,
     BANK_MERGE_STORE = 3'd4,
-    BANK_MERGE_WRITE = 3'd5
+    BANK_MERGE_WRITE = 3'd5,
+    BANK_FORWARD     = 3'd6
   } bank_op_t;
 
   // Ring packets

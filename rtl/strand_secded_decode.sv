@@ -23,7 +23,7 @@ module strand_secded_decode #(
     index = 0;
     while (index < DATA_WIDTH) begin
       if ((position & (position - 1)) != 0) begin
-        mask[index] = position[check_index];
+        mask[index] = ((position >> check_index) & 1) == 1;
         index = index + 1;
       end
       position = position + 1;

@@ -92,8 +92,6 @@ module strand_tag_pipe
   localparam int AGE_FIELD   = WAYS * AGE_BITS;
   localparam int CODE_BITS   = ENTRY_DATA_BITS + ENTRY_CHECK_BITS;
 
-  localparam logic [2:0] FORWARD_COMMAND = 3'd6;
-
   typedef enum logic [2:0] {
     KIND_READ,
     KIND_WRITE,
@@ -1052,7 +1050,7 @@ module strand_tag_pipe
           second_data    = 1'b1;
           second_push    = 1'b1;
         end else begin
-          first_op       = allocate ? BANK_WRITE : FORWARD_COMMAND;
+          first_op       = allocate ? BANK_WRITE : BANK_FORWARD;
           first_forward  = 1'b1;
           first_data     = 1'b1;
         end

@@ -47,3 +47,21 @@ model = ["sim/fakeram7_256x256.sv"]
 [[macro]]
 name  = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.sv"]
+
+# Partition budgets, the same for all four instances. The bank keeps 222 ps
+# of each 889 ps transfer and the top level the rest.
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.667]
+output_ns = [0.0, 0.667]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 7.5]
+output_ns = [0.0, 7.5]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
