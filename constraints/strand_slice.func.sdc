@@ -95,6 +95,11 @@ for {set chain 0} {$chain <= 20} {incr chain} {
   set_output_delay {*}$clock -min   0 [get_ports "scan_out\[$chain\]"]
 }
 
+# The chains carry no information in this mode, so the scan ports have no
+# setup check here. Their hold check stays, and the shift mode times both.
+set_false_path -setup -from [get_ports {scan_in[*]}]
+set_false_path -setup -to   [get_ports {scan_out[*]}]
+
 set_input_delay  {*}$core_clock -max 356 [get_ports scan_en]
 set_input_delay  {*}$core_clock -min   0 [get_ports scan_en]
 set_input_delay  {*}$ring_clock -max 356 [get_ports scan_en] -add_delay

@@ -39,10 +39,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) \
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Four banks of 275.400 x 190.080 um with channels of 11.988 and 11.880 um,
-# a west column of 85.968 um and an east column of 14.040 um
-export DIE_AREA  = 0 0 662.796 392.040
-export CORE_AREA = 0 0 662.796 392.040
+# Four banks of 275.400 x 194.400 um with channels of 11.988 and 11.880 um,
+# a west column of 83.268 um and an east column of 14.040 um
+export DIE_AREA  = 0 0 660.096 400.680
+export CORE_AREA = 0 0 660.096 400.680
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
@@ -61,9 +61,17 @@ export PRE_IO_PLACEMENT_TCL          = $(DESIGN_DIR)/pins.tcl
 export IO_PLACER_H                   = M4 M6
 export IO_PLACER_V                   = M5 M7
 export POST_GLOBAL_PLACE_TCL         = $(DESIGN_DIR)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL          = $(DESIGN_DIR)/repair.tcl
 
 export PLACE_DENSITY                      = 0.62
 export GPL_TIMING_DRIVEN                  = 1
 export GPL_ROUTABILITY_DRIVEN             = 1
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export TNS_END_PERCENT                    = 100
+
+# ----------------------------------------------------------------------------
+# Clock
+# ----------------------------------------------------------------------------
+
+export PRE_CTS_TCL           = $(DESIGN_DIR)/htree.tcl
+export MIN_CLK_ROUTING_LAYER = M6

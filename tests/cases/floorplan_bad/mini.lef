@@ -1,3 +1,6 @@
+# ============================================================================
+# mini.lef : bank, SRAM and logic views of the small layout
+# ============================================================================
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;

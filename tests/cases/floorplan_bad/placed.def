@@ -1,3 +1,6 @@
+# ============================================================================
+# placed.def : small layout with seven faults for the floorplan check
+# ============================================================================
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;

@@ -1,0 +1,172 @@
+# ============================================================================
+# htree.tcl : clk H-tree to the bank taps and the columns
+# ============================================================================
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [$block getDbUnitsPerMicron]
+
+set trunk_cell  BUFx24_ASAP7_75t_R
+set branch_cell BUFx16f_ASAP7_75t_R
+set tap_skew_limit 15.0
+
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
+proc inst_box {name} {
+  set box [[[ord::get_db_block] findInst $name] getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lmap edge [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {$edge / double($dbu)} }
+}
+
+# A buffer goes on the row under the point, snapped to the site grid, and is
+# fixed there so that later legalization moves the other cells.
+proc place_buffer {name master x y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set px [expr {round($x * $dbu)}]
+    set py [expr {round($y * $dbu)}]
+    if {$px >= [$box xMin] && $px < [$box xMax] && $py >= [$box yMin] && $py < [$box yMax]} {
+      set site [[$row getSite] getWidth]
+      set px [expr {[$box xMin] + ($px - [$box xMin]) / $site * $site}]
+      $inst setOrient [$row getOrient]
+      $inst setLocation $px [$box yMin]
+      $inst setPlacementStatus FIRM
+      return $inst
+    }
+  }
+  error "htree: no row under $name at ($x, $y)"
+}
+
+proc connect {net_name driver loads} {
+  set block [ord::get_db_block]
+  set net [odb::dbNet_create $block $net_name]
+  $net setSigType CLOCK
+  [$driver findITerm Y] connect $net
+  foreach iterm $loads {
+    $iterm connect $net
+  }
+  return $net
+}
+
+# ----------------------------------------------------------------------------
+# Fixed points
+# ----------------------------------------------------------------------------
+
+# Each node sits in the horizontal channel between the clock pins of a
+# north and a south bank, and the root midway between the nodes, so the
+# four bank taps see the same path. The root is at the middle of the array
+# when the banks' clock pins are at the middle of their edges. The column
+# buffers sit just outside the array, on the channel's axis.
+lassign [inst_box u_bank_0] array_west north_low
+lassign [inst_box u_bank_3] east_low south_low array_east
+set channel_y [expr {([lindex [inst_box u_bank_2] 3] + $north_low) / 2}]
+
+set bank_pins {}
+foreach bank {u_bank_0 u_bank_1 u_bank_2 u_bank_3} {
+  dict set bank_pins $bank [[$block findInst $bank] findITerm clk]
+}
+set west_x [lindex [pin_centre [dict get $bank_pins u_bank_0]] 0]
+set east_x [lindex [pin_centre [dict get $bank_pins u_bank_1]] 0]
+set root_x [expr {($west_x + $east_x) / 2}]
+
+set root        [place_buffer htree_root        $trunk_cell  $root_x $channel_y]
+set west_node   [place_buffer htree_west_node   $branch_cell $west_x $channel_y]
+set east_node   [place_buffer htree_east_node   $branch_cell $east_x $channel_y]
+set west_column [place_buffer htree_west_column $branch_cell [expr {$array_west - 3.0}] $channel_y]
+set east_column [place_buffer htree_east_column $branch_cell [expr {$array_east + 3.0}] $channel_y]
+
+# ----------------------------------------------------------------------------
+# Nets
+# ----------------------------------------------------------------------------
+
+# Every sink leaves the clk net, which then drives the root alone. Sinks
+# west of the root go to the west column's tap and the rest to the east
+# column's.
+set clock_net [[$block findBTerm clk] getNet]
+set west_sinks {}
+set east_sinks {}
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] getName] eq "strand_bank"} {
+    $iterm disconnect
+    continue
+  }
+  set x [lindex [pin_centre $iterm] 0]
+  if {$x < $root_x} {
+    lappend west_sinks $iterm
+  } else {
+    lappend east_sinks $iterm
+  }
+  $iterm disconnect
+}
+[$root findITerm A] connect $clock_net
+
+set trunk_nets [list \
+  [connect htree_trunk $root [lmap buffer [list $west_node $west_column $east_node $east_column] { $buffer findITerm A }]] \
+  [connect htree_west_banks $west_node [list [dict get $bank_pins u_bank_0] [dict get $bank_pins u_bank_2]]] \
+  [connect htree_east_banks $east_node [list [dict get $bank_pins u_bank_1] [dict get $bank_pins u_bank_3]]]]
+set west_tap [connect htree_west_tap $west_column $west_sinks]
+set east_tap [connect htree_east_tap $east_column $east_sinks]
+
+# ----------------------------------------------------------------------------
+# Routing rule
+# ----------------------------------------------------------------------------
+
+# The trunk and the bank taps get double width and spacing. The flow keeps
+# clock nets above the leaves on M6 and M7, where the clk pin already is.
+create_ndr -name htree -width {M6:M7 *2} -spacing {M6:M7 *2}
+foreach net [concat $trunk_nets [list $clock_net]] {
+  assign_ndr -ndr htree -net [$net getName]
+}
+set_dont_touch [get_cells htree_*]
+set_dont_touch [get_nets {clk htree_trunk htree_west_banks htree_east_banks}]
+
+# ----------------------------------------------------------------------------
+# Tree builder
+# ----------------------------------------------------------------------------
+
+# The tree builder works only below the column taps, the clock gates and
+# ring_clk. A gated net gets a tree only if it is listed.
+set tree_nets [list [$west_tap getName] [$east_tap getName] [[[$block findBTerm ring_clk] getNet] getName]]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated ne "NULL"} {
+      lappend tree_nets [$gated getName]
+    }
+  }
+}
+set ::env(CTS_ARGS) [list -clk_nets $tree_nets -sink_clustering_enable -repair_clock_nets -apply_ndr none]
+
+# ----------------------------------------------------------------------------
+# Tap arrivals
+# ----------------------------------------------------------------------------
+
+# Arrival of the rising edge at each bank clock pin at the slow corner, with
+# the trunk estimated on M6
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M6
+estimate_parasitics -placement
+
+set report [open $::env(REPORTS_DIR)/4_htree_taps.rpt w]
+puts $report [format "%-10s %12s" bank "arrival (ps)"]
+set arrivals {}
+foreach bank {u_bank_0 u_bank_1 u_bank_2 u_bank_3} {
+  set arrival [get_property [get_pins $bank/clk] arrival_max_rise]
+  lappend arrivals $arrival
+  puts $report [format "%-10s %12.1f" $bank $arrival]
+}
+set tap_skew [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+puts $report [format "%-10s %12.1f   limit %.1f" skew $tap_skew $tap_skew_limit]
+close $report
+puts "htree: bank taps within [format %.1f $tap_skew] ps"
+if {$tap_skew > $tap_skew_limit} {
+  error "htree: the bank taps are [format %.1f $tap_skew] ps apart, $tap_skew_limit allowed"
+}
