@@ -38,7 +38,6 @@ module strand_bank
   // Input register
   // ==========================================================================
 
-  logic                     input_clk;
   logic [MERGE_ENTRIES-1:0] command_entry;
   logic [2:0]               access_op;
   logic [MERGE_ENTRIES-1:0] access_merge_select [WORDS];
@@ -81,14 +80,10 @@ module strand_bank
     end
   end
 
-  strand_clock_gate u_input_gate (
-    .clk         (clk),
-    .enable      (cmd_valid),
-    .test_enable (scan_en),
-    .gated_clk   (input_clk)
-  );
-
-  always_ff @(posedge input_clk) begin
+  // The input register loads every cycle. A clock gate here would need
+  // cmd_valid at its enable ahead of the gate's early clock, which the
+  // partition budget leaves no time for.
+  always_ff @(posedge clk) begin
     access_sub        <= cmd_sub;
     access_row        <= cmd_row;
     access_entry      <= command_entry;
