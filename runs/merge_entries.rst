@@ -40,3 +40,19 @@ The bank outline of ``doc/spec.rst`` section 5 is sized for 2 entries. At
 the floorplan each further entry adds about 430 um2 of cells with their scan
 flops, 0.8% of the core, so 3 entries start at about 52.8% and 4 at about
 53.6%. Both stay inside the 50 to 54% that the floorplan step accepts.
+
+3 Choice
+========
+
+``MERGE_ENTRIES`` stays at 2. The fill buffer of the top level holds one
+slot for every miss-table entry and every merge entry of the four banks, so
+that every fill that the slice has asked for can be accepted whatever the
+state of the egress. Each further merge entry per bank therefore adds four
+fill slots of 572 bits to the top. The first synthesis of the top at 2
+entries (run top-s1, commit 684bf9e) gave 52636 cells, of which 52442 are
+neither buffers nor ties, against the ceiling of 54000 that the sign-off
+size check derives from the specification's 36000. Three entries would add
+about 4400 cells to the top and pass that ceiling, so 2 is the largest value
+that both levels accept. The bank then places at about 17400 cells, below
+its estimate of 24000, and the slice as a whole at about 122000 (run
+bank-p6 and the top's placement).

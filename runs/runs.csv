@@ -18,3 +18,4 @@ bank-m1,2026-12-20,a040865,bank,synth,-11,,,,,26489.1,12180,MERGE_ENTRIES=1 from
 bank-m2,2026-12-20,a040865,bank,synth,-16,,,,,26890.9,14434,MERGE_ENTRIES=2 from a copy of the package
 bank-m3,2026-12-20,a040865,bank,synth,-20,,,,,27271.2,16532,MERGE_ENTRIES=3 from a copy of the package
 bank-m4,2026-12-20,a040865,bank,synth,-28,,,,,27681.8,18834,MERGE_ENTRIES=4 from a copy of the package
+bank-p7,2026-12-20,4e67ddb,bank,place,0.0,0.0,-0.2,,,2445.9,16825,input register without clock gate and shallower encoder parity; worst setup +47.9; utilization 52.14%
