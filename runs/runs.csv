@@ -19,3 +19,4 @@ bank-m2,2026-12-20,a040865,bank,synth,-16,,,,,26890.9,14434,MERGE_ENTRIES=2 from
 bank-m3,2026-12-20,a040865,bank,synth,-20,,,,,27271.2,16532,MERGE_ENTRIES=3 from a copy of the package
 bank-m4,2026-12-20,a040865,bank,synth,-28,,,,,27681.8,18834,MERGE_ENTRIES=4 from a copy of the package
 bank-p7,2026-12-20,4e67ddb,bank,place,0.0,0.0,-0.2,,,2445.9,16825,input register without clock gate and shallower encoder parity; worst setup +47.9; utilization 52.14%
+top-s1,2026-12-20,684bf9e,top,synth,5,,,,,18530.2,52636,first synthesis of the top with the banks as black boxes; 21087 registers; 52442 cells neither buffers nor ties; latest path in_link to in_crd_req
