@@ -295,16 +295,15 @@ package strand_model;
         age[way] = 0;
     endfunction
 
-    // Returns the victim way. The evicted line, if any, is given back.
-    function int allocate(line_t address, bit io_request, int io_ways, bit make_dirty,
-                          output bit evicted, output line_t victim_line,
-                          output bit victim_dirty, output bit victim_unread);
+    // Victim way and the ages after the candidates have aged
+    function int choose(bit io_request, int io_ways, output int aged[16]);
       int low;
       int high;
       int victim;
       int oldest;
       low = io_request ? 16 - io_ways : 0;
       high = io_request ? 15 : 15 - io_ways;
+      aged = age;
       victim = -1;
       for (int way = low; way <= high; way++)
         if (victim < 0 && !valid[way])
@@ -312,14 +311,30 @@ package strand_model;
       if (victim < 0) begin
         oldest = 0;
         for (int way = low; way <= high; way++)
-          if (age[way] > oldest)
-            oldest = age[way];
+          if (aged[way] > oldest)
+            oldest = aged[way];
         for (int way = low; way <= high; way++)
-          age[way] += 3 - oldest;
+          aged[way] += 3 - oldest;
         for (int way = high; way >= low; way--)
-          if (age[way] == 3)
+          if (aged[way] == 3)
             victim = way;
       end
+      return victim;
+    endfunction
+
+    function int next_victim(bit io_request, int io_ways);
+      int aged[16];
+      return choose(io_request, io_ways, aged);
+    endfunction
+
+    // Returns the victim way. The evicted line, if any, is given back.
+    function int allocate(line_t address, bit io_request, int io_ways, bit make_dirty,
+                          output bit evicted, output line_t victim_line,
+                          output bit victim_dirty, output bit victim_unread);
+      int victim;
+      int aged[16];
+      victim = choose(io_request, io_ways, aged);
+      age = aged;
       evicted = valid[victim];
       victim_line = line[victim];
       victim_dirty = valid[victim] && dirty[victim];
@@ -410,6 +425,13 @@ package strand_model;
     function void reset_core();
       for (int address = 1; address < REGISTER_COUNT; address++)
         value[address] = reset_value(address);
+    endfunction
+
+    // Events that a run causes, as a counter sees them
+    function void count(int address, int events = 1);
+      int total;
+      total = int'(value[address]) + events;
+      value[address] = total > 65535 ? 16'hFFFF : 16'(total);
     endfunction
 
     // Value after a write, which the response carries

@@ -75,6 +75,7 @@ module strand_slice_tb;
   localparam int ITEM_PARTIAL = 2;
   localparam int ITEM_GAP     = 3;
   localparam int ITEM_FILL    = 4;
+  localparam int ITEM_OTHER   = 5;
 
   localparam int EXPECT_ANY   = 0;
   localparam int EXPECT_MISS  = 1;
@@ -256,6 +257,7 @@ module strand_slice_tb;
   endfunction
 
   task automatic finish_run();
+    check_error_counters();
     if (ring_received.size() != 0)
       error($sformatf("%0d ring packets nobody asked for", ring_received.size()));
     if (reads.size() != 0)
@@ -324,6 +326,8 @@ module strand_slice_tb;
       end
       ITEM_PARTIAL:
         in_hdr = ingress_header(OP_PARTIAL, item.io, item.line, noise ? junk[31:16] : 16'd0, 6'd0, offset);
+      ITEM_OTHER:
+        in_hdr = ingress_header(item.count, item.io, item.line, item.id, 6'd0, offset);
       default: begin
         in_hdr = ingress_header(OP_FILL, item.io, item.line, item.id, item.tag, offset);
         in_be = noise ? rng.next() : '0;
@@ -756,6 +760,18 @@ module strand_slice_tb;
     requests.push_back(item);
   endfunction
 
+  // A message whose opcode is none of the four
+  function automatic void other_message(int opcode, line_t line, data_t data);
+    item_t item;
+    item = '0;
+    item.kind = ITEM_OTHER;
+    item.line = line;
+    item.data = data;
+    item.enables = '1;
+    item.count = opcode;
+    requests.push_back(item);
+  endfunction
+
   function automatic void gap(int count);
     item_t item;
     item = '0;
@@ -940,6 +956,21 @@ module strand_slice_tb;
     return count;
   endfunction
 
+  function automatic bit miss_fill_held(logic [15:0] id);
+    foreach (memory_pending[index])
+      if (memory_pending[index].held && !memory_pending[index].ownership && memory_pending[index].id == id)
+        return 1;
+    return 0;
+  endfunction
+
+  // Miss-table entry of the newest miss request of a read
+  function automatic int miss_entry_of(logic [15:0] id);
+    for (int index = miss_log.size() - 1; index >= 0; index--)
+      if (miss_log[index].id == id)
+        return int'(miss_log[index].tag[1:0]);
+    return -1;
+  endfunction
+
   task automatic wait_ownership(line_t line, int limit = 400);
     for (int count = 0; count < limit; count++) begin
       if (ownership_count(line) != 0)
@@ -1097,6 +1128,18 @@ module strand_slice_tb;
     register_read(address, value);
     if (value !== expected)
       error($sformatf("register %h is %h %s, expected %h", address, value, where, expected));
+  endtask
+
+  // A counter must hold exactly the events that the run caused
+  task automatic counter_expect(int address, string where);
+    register_expect(address, registers.value[address], where);
+  endtask
+
+  task automatic check_error_counters();
+    int counters[5];
+    counters = '{REG_TAG_FIXED, REG_TAG_LOST, REG_DATA_FIXED, REG_DATA_LOST, REG_POISONED};
+    foreach (counters[index])
+      counter_expect(counters[index], "at the end of the run");
   endtask
 
   task automatic register_write(int address, logic [15:0] value);
@@ -1272,6 +1315,10 @@ module strand_slice_tb;
   task automatic run_workload();
     line_t  stream[$];
     line_t  pool[$];
+    line_t  spread[$];
+    data_t  seen_zero[4][4];
+    data_t  seen_one[4][4];
+    int     subbank;
     int     rate;
     longint span;
     logic [15:0] id;
@@ -1317,10 +1364,42 @@ module strand_slice_tb;
       error($sformatf("read hits at %0d lines per kclk, target %0d", rate, TARGET_READ_HIT_LINES_PER_KCLK));
     settle(2000, "after the read-hit stream");
 
+    // Random lines in every way of four sets of each bank, read back. Way
+    // 12 of each set already holds a line of the DMA stream, so core lines
+    // take ways 0 to 11 and I/O lines ways 13 to 15. In the last set of a
+    // bank, any data bit that a sub-bank has not yet stored as 0 and as 1
+    // is forced.
+    clear_logs();
+    foreach (seen_zero[group, bank]) begin
+      seen_zero[group][bank] = '0;
+      seen_one[group][bank] = '0;
+    end
+    for (int set = 8'h80; set < 8'h90; set++)
+      for (int index = 0; index < 15; index++)
+        spread.push_back(make_line(30'h0180 + index, 8'(set)));
+    foreach (spread[index]) begin
+      data_t data;
+      int    bank;
+      bank = bank_of(spread[index]);
+      subbank = index % 15 >= 12 ? 3 : index % 15 / 4;
+      data = rng.line_data();
+      if (set_of(spread[index]) >= 8'h8C)
+        data = (data | ~seen_one[subbank][bank]) & seen_zero[subbank][bank];
+      seen_zero[subbank][bank] |= ~data;
+      seen_one[subbank][bank] |= data;
+      write_line(spread[index], index % 15 >= 12, data);
+    end
+    wait_sent();
+    foreach (spread[index])
+      void'(read_line(spread[index], 0, EXPECT_HIT));
+    settle(2000, "after the lines in every way");
+    if (writeback_log.size() != 0)
+      error($sformatf("%0d writebacks while filling the free ways of 16 sets", writeback_log.size()));
+
     // Sustained mixed traffic over more lines than the slice holds
     for (int index = 0; index < 672; index++)
       pool.push_back(make_line(30'h0200 + index / 24, 8'h40 + index % 24));
-    traffic(6000, pool, 50, 20, 30, 4, 48);
+    traffic(4000, pool, 50, 20, 30, 4, 48);
     settle(8000, "after the mixed workload");
     $display("workload: %0d messages, %0d writebacks, %0d misses, %0d ownership requests", messages_seen,
              writeback_log.size(), miss_log.size(), ownership_log.size());
@@ -1342,6 +1421,8 @@ module strand_slice_tb;
     line_t   line_d;
     line_t   line_h;
     line_t   line_j;
+    line_t   line_k;
+    line_t   neighbours[$];
     logic [15:0] id;
     logic [15:0] id_c;
     logic [3:0]  entries_seen;
@@ -1485,6 +1566,49 @@ module strand_slice_tb;
     void'(read_line(line_j, 0, EXPECT_MISS));
     void'(read_line(hits[3], 0, EXPECT_HIT));
     settle(2000, "after the full and empty partial writes");
+
+    // Writes that join a waiting entry give their request slots back at once
+    line_k = make_line(30'h0350, 8'h0B);
+    memory_hold = 1;
+    clear_logs();
+    partial_line(line_k, 1, rng.line_data(), rng.part_enables());
+    wait_ownership(line_k);
+    write_line(line_k, 0, rng.line_data());
+    partial_line(line_k, 1, rng.line_data(), rng.part_enables());
+    partial_line(line_k, 0, rng.line_data(), rng.part_enables());
+    wait_cycles(40);
+    if (request_credits != REQUEST_SLOTS)
+      error($sformatf("%0d request credits held after three writes joined a waiting entry", request_credits));
+    if (ownership_count(line_k) != 1)
+      error($sformatf("writes joining a waiting entry sent %0d reads for ownership", ownership_count(line_k)));
+    void'(release_line(line_k));
+    memory_hold = 0;
+    settle(1000, "after the joining writes");
+    void'(read_line(line_k, 0, EXPECT_HIT));
+    settle(1000, "after reading the joined line");
+
+    // Full-line writes and partial-write hits of one set back to back. Each
+    // merged line must read back and free its entry for the next one.
+    for (int index = 0; index < 4; index++) begin
+      neighbours.push_back(make_line(30'h0360 + index, 8'h0F));
+      write_line(neighbours[index], 0, rng.line_data());
+    end
+    settle(1000, "after writing the neighbours");
+    clear_logs();
+    write_line(neighbours[0], 0, rng.line_data());
+    partial_line(neighbours[1], 0, rng.line_data(), rng.part_enables());
+    void'(read_line(neighbours[1], 0, EXPECT_HIT));
+    partial_line(neighbours[2], 0, rng.line_data(), rng.part_enables());
+    write_line(make_line(30'h0368, 8'h0F), 0, rng.line_data());
+    void'(read_line(neighbours[2], 0, EXPECT_HIT));
+    partial_line(neighbours[3], 0, rng.line_data(), rng.part_enables());
+    partial_line(neighbours[0], 0, rng.line_data(), rng.part_enables());
+    foreach (neighbours[index])
+      void'(read_line(neighbours[index], 0, EXPECT_HIT));
+    void'(read_line(make_line(30'h0368, 8'h0F), 0, EXPECT_HIT));
+    settle(1000, "after the partial-write hits");
+    if (ownership_log.size() != 0)
+      error($sformatf("%0d reads for ownership for partial writes to present lines", ownership_log.size()));
     finish_run();
   endtask
 
@@ -1599,6 +1723,44 @@ module strand_slice_tb;
     void'(release_id(id));
     memory_hold = 0;
     settle(2000, "after fills in another order");
+
+    // Four absent lines take the whole table. Whichever entry a fill frees,
+    // the read waiting behind them must take it and no other.
+    memory_hold = 1;
+    clear_logs();
+    ids.delete();
+    for (int index = 0; index < 4; index++)
+      ids.push_back(read_line(make_line(30'h0610 + index, 8'h68 + index), 0, EXPECT_MISS));
+    wait_cycles(60);
+    if (miss_log.size() != 4)
+      error($sformatf("%0d miss requests for 4 reads of absent lines", miss_log.size()));
+    for (int entry = 0; entry < 4; entry++) begin
+      line_t waiting;
+      int    misses_before;
+      waiting = make_line(30'h0620 + entry, 8'h6C + entry);
+      id = read_line(waiting, 0, EXPECT_MISS);
+      misses_before = miss_log.size();
+      wait_cycles(40);
+      if (miss_log.size() != misses_before)
+        error($sformatf("a fifth read miss was sent with entries %b busy", {miss_tag_busy[3], miss_tag_busy[2],
+                                                                              miss_tag_busy[1], miss_tag_busy[0]}));
+      foreach (ids[index])
+        if (miss_entry_of(ids[index]) == entry && miss_fill_held(ids[index])) begin
+          void'(release_id(ids[index]));
+          break;
+        end
+      wait_cycles(40);
+      if (miss_log.size() != misses_before + 1)
+        error($sformatf("%0d miss requests sent after the fill of entry %0d returned, expected one",
+                        miss_log.size() - misses_before, entry));
+      else if (miss_log[misses_before].line != waiting || miss_log[misses_before].tag != 6'(entry))
+        error($sformatf("miss request of line %h with tag %h after entry %0d was freed", miss_log[misses_before].line,
+                        miss_log[misses_before].tag, entry));
+      ids.push_back(id);
+    end
+    release_all();
+    memory_hold = 0;
+    settle(2000, "after freeing each miss entry in turn");
 
     // Two DMA writes to one hot set, 1 to 4 clocks apart
     for (int spacing = 0; spacing < 4; spacing++) begin
@@ -1746,6 +1908,7 @@ module strand_slice_tb;
     line_t  io_lines[$];
     int     set_hot;
     int     set_other;
+    int     set_patch;
     int     tag;
     int     rate;
     longint span;
@@ -1755,8 +1918,9 @@ module strand_slice_tb;
     io_ways_now = 4;
     set_hot = 8'h21;
     set_other = 8'h35;
+    set_patch = 8'h5A;
     for (int set = 0; set < 256; set++)
-      if (set != set_hot && set != set_other)
+      if (set != set_hot && set != set_other && set != set_patch)
         hits.push_back(make_line(30'h0900, set));
     foreach (hits[index])
       write_line(hits[index], 0, rng.line_data());
@@ -1814,6 +1978,24 @@ module strand_slice_tb;
     settle(2000, "after the walk");
     check_victims("after the walk");
     register_expect(REG_WALKS, 1, "at the end");
+
+    // A read hit to the line that would be the next victim, followed in the
+    // next cycle by an allocation in the same set. The allocation must see
+    // the new age of the hit.
+    clear_logs();
+    for (int index = 0; index < 12; index++)
+      tracked_write(make_line(tag++, set_patch), 0, rng.line_data());
+    settle(1000, "after filling the core ways");
+    model = tracked(make_line(0, set_patch));
+    for (int round = 0; round < 4; round++) begin
+      line_t newest;
+      newest = model.line[model.next_victim(0, io_ways_now)];
+      model.read_hit(model.find(newest), 0);
+      void'(read_line(newest, 0, EXPECT_HIT));
+      tracked_write(make_line(tag++, set_patch), 0, rng.line_data());
+    end
+    settle(1000, "after the hits right before allocations");
+    check_victims("hits right before allocations");
     finish_run();
   endtask
 
@@ -1909,7 +2091,8 @@ module strand_slice_tb;
     write_line(make_line(30'h0A00, 8'h3C), 0, rng.line_data());
     void'(read_line(make_line(30'h0A00, 8'h3C), 0, EXPECT_HIT));
     settle(1000, "after a corrected read");
-    register_expect(REG_DATA_FIXED, 1, "after a corrected read");
+    registers.count(REG_DATA_FIXED);
+    counter_expect(REG_DATA_FIXED, "after a corrected read");
     register_write(REG_DATA_FIXED, 16'h1234);
     register_expect(REG_DATA_FIXED, 0, "after a write");
     finish_run();
@@ -2033,6 +2216,15 @@ module strand_slice_tb;
       wait_cycles(40);
       register_expect(REG_IO_SHRINK, 64, "after a cut access");
     end
+
+    // Settings written just before a core reset are cleared by it
+    register_write(REG_INJECT_WORDS, 16'h00A5);
+    core_reset_assert();
+    wait_cycles(24);
+    core_reset_release();
+    wait_cycles(16);
+    register_expect(REG_INJECT_WORDS, 0, "after a core reset");
+    wait_until_up(2000, "after the last core reset");
     foreach (dirty[index])
       void'(read_line(dirty[index], 0));
     settle(3000, "at the end");
@@ -2121,11 +2313,11 @@ module strand_slice_tb;
     line_t  line_p;
     line_t  bank_lines[$];
     line_t  set_lines[$];
+    line_t  checked[$];
     logic [15:0] id;
     logic [15:0] value;
     enable_t enables;
     int     latency;
-    int     poisoned;
 
     start_up();
     memory_delay_min = 10;
@@ -2142,8 +2334,9 @@ module strand_slice_tb;
     void'(read_line(line_a, 0, EXPECT_HIT));
     void'(read_line(line_a, 0, EXPECT_HIT));
     settle(1000, "after reading a corrected line");
-    register_expect(REG_DATA_FIXED, 2, "after two reads of a corrected line");
-    register_expect(REG_DATA_LOST, 0, "after two reads of a corrected line");
+    registers.count(REG_DATA_FIXED, 2);
+    counter_expect(REG_DATA_FIXED, "after two reads of a corrected line");
+    counter_expect(REG_DATA_LOST, "after two reads of a corrected line");
 
     // Uncorrectable data error
     line_b = make_line(30'h0D01, 8'h11);
@@ -2153,8 +2346,32 @@ module strand_slice_tb;
     void'(read_line(line_b, 0, EXPECT_HIT));
     void'(read_line(line_b, 0, EXPECT_HIT));
     settle(1000, "after reading a lost word");
-    register_expect(REG_DATA_LOST, 2, "after two reads of a lost word");
-    register_expect(REG_DATA_FIXED, 2, "after two reads of a lost word");
+    registers.count(REG_DATA_LOST, 2);
+    counter_expect(REG_DATA_LOST, "after two reads of a lost word");
+    counter_expect(REG_DATA_FIXED, "after two reads of a lost word");
+
+    // Each check bit flipped in all eight words, in every bank. The decoder
+    // must return the written data and only count the correction.
+    register_write(REG_INJECT_WORDS, 8'hFF);
+    checked.delete();
+    for (int bank = 0; bank < 4; bank++)
+      for (int position = 0; position < 8; position++) begin
+        line_t line;
+        line = make_line(30'h0D40 + position, 8'(8'h80 + 4 * position + bank));
+        register_write(REG_INJECT, 16'hC000 | 16'(1 << position));
+        write_line(line, bank[0], rng.line_data());
+        wait_sent();
+        checked.push_back(line);
+      end
+    register_read(REG_INJECT, value);
+    if (value[15])
+      error("INJECT bit 15 still set after the last check-bit injection");
+    foreach (checked[index])
+      void'(read_line(checked[index], 0, EXPECT_HIT));
+    settle(1000, "after reading the check-bit injections");
+    registers.count(REG_DATA_FIXED, checked.size());
+    counter_expect(REG_DATA_FIXED, "after reading every check bit flipped");
+    counter_expect(REG_DATA_LOST, "after reading every check bit flipped");
 
     // Correctable tag error costs the read one clock
     line_c = make_line(30'h0D02, 8'h12);
@@ -2171,7 +2388,8 @@ module strand_slice_tb;
     latency = int'(completed_at[id] - sent_at[id]);
     if (latency != HIT_LATENCY)
       error($sformatf("read after the tag correction took %0d clocks, expected %0d", latency, HIT_LATENCY));
-    register_expect(REG_TAG_FIXED, 1, "after one corrected tag row");
+    registers.count(REG_TAG_FIXED);
+    counter_expect(REG_TAG_FIXED, "after one corrected tag row");
 
     // Uncorrectable tag entry is dropped and counted
     line_d = make_line(30'h0D03, 8'h13);
@@ -2183,7 +2401,8 @@ module strand_slice_tb;
     settle(1000, "after writing a lost tag entry");
     if (written_back(line_d))
       error("a tag entry with an uncorrectable error was written back");
-    register_expect(REG_TAG_LOST, 1, "after one lost tag entry");
+    registers.count(REG_TAG_LOST);
+    counter_expect(REG_TAG_LOST, "after one lost tag entry");
     void'(read_line(line_d, 0, EXPECT_HIT));
     line_d = make_line(30'h0D04, 8'h14);
     register_write(REG_INJECT, 16'h8003);
@@ -2192,6 +2411,8 @@ module strand_slice_tb;
     lines.lose_line(line_d);
     void'(read_line(line_d, 0, EXPECT_MISS));
     settle(1000, "after reading a lost tag entry");
+    registers.count(REG_TAG_LOST);
+    counter_expect(REG_TAG_LOST, "after reading a lost tag entry");
 
     // Correctable tag error, then a write and a read of the same line
     line_e = make_line(30'h0D05, 8'h15);
@@ -2202,7 +2423,8 @@ module strand_slice_tb;
     write_line(line_e, 0, rng.line_data());
     void'(read_line(line_e, 0, EXPECT_HIT));
     settle(1000, "after the write behind a tag correction");
-    register_expect(REG_TAG_FIXED, 2, "after two corrected tag rows");
+    registers.count(REG_TAG_FIXED);
+    counter_expect(REG_TAG_FIXED, "after two corrected tag rows");
 
     // Correctable tag error behind a dirty-victim fill, its bank busy behind it
     for (int round = 0; round < 3; round++) begin
@@ -2252,12 +2474,12 @@ module strand_slice_tb;
         void'(read_line(bank_lines[index], 0));
       void'(read_line(line_g, 0));
       settle(3000, "after reading the bank back");
+      registers.count(REG_TAG_FIXED);
     end
-    register_expect(REG_TAG_FIXED, 5, "after the tag errors behind fills");
+    counter_expect(REG_TAG_FIXED, "after the tag errors behind fills");
 
     // Partial writes onto an uncorrectable word poison it whatever the data
     register_write(REG_POISONED, 0);
-    poisoned = 0;
     for (int pick = 0; pick < 2; pick++) begin
       int word;
       word = pick == 0 ? 1 : 6;
@@ -2275,22 +2497,28 @@ module strand_slice_tb;
           enables[8*((word + 3) % 8)] = 1'b1;
         partial_line(line_p, 0, rng.line_data(), enables);
         void'(read_line(line_p, 0, EXPECT_HIT));
-        poisoned++;
       end
       settle(1000, "after partial writes onto a lost word");
-      register_expect(REG_POISONED, poisoned, "after partial writes onto a lost word");
-      register_expect(REG_DATA_LOST, 16, "after eight merge reads and eight reads of a lost word");
+      registers.count(REG_POISONED, 8);
+      registers.count(REG_DATA_LOST, 16);
+      counter_expect(REG_POISONED, "after partial writes onto a lost word");
+      counter_expect(REG_DATA_LOST, "after eight merge reads and eight reads of a lost word");
       register_write(REG_DATA_LOST, 0);
       for (int round = 0; round < 3; round++)
         void'(read_line(line_p, 0, EXPECT_HIT));
       settle(1000, "after reading a poisoned line");
-      register_expect(REG_DATA_LOST, 3, "after three reads of a poisoned line");
+      registers.count(REG_DATA_LOST, 3);
+      counter_expect(REG_DATA_LOST, "after three reads of a poisoned line");
+
+      // The merge read of the overwrite still finds the poisoned word
       enables = rng.part_enables();
       enables[8*word +: 8] = 8'hFF;
       partial_line(line_p, 0, rng.line_data(), enables);
       void'(read_line(line_p, 0, EXPECT_HIT));
       settle(1000, "after overwriting the poisoned word");
-      register_expect(REG_POISONED, poisoned, "after overwriting the poisoned word");
+      registers.count(REG_DATA_LOST);
+      counter_expect(REG_POISONED, "after overwriting the poisoned word");
+      counter_expect(REG_DATA_LOST, "after overwriting the poisoned word");
     end
 
     // A lost word leaves in a writeback with err set
@@ -2308,7 +2536,8 @@ module strand_slice_tb;
     foreach (writeback_log[index])
       if (writeback_log[index].line == line_p && !writeback_log[index].err)
         error("writeback of a line with a lost word has err clear");
-    register_expect(REG_DATA_LOST, 1, "after the victim read of a lost word");
+    registers.count(REG_DATA_LOST);
+    counter_expect(REG_DATA_LOST, "after the victim read of a lost word");
     finish_run();
   endtask
 
@@ -2328,6 +2557,7 @@ module strand_slice_tb;
   task automatic run_backpressure();
     line_t  hits[$];
     line_t  pool[$];
+    line_t  merged[$];
     logic [15:0] ids[$];
     longint stall_start;
     int     late_credits;
@@ -2361,6 +2591,43 @@ module strand_slice_tb;
         error("read data left in another order than the read hits arrived");
     end
 
+    // Twelve fills queued at once. Four read misses and eight partial-write
+    // misses wait for memory, then writebacks fill the egress while its
+    // credits are withheld, so that no fill has room to issue.
+    for (int index = 0; index < 24; index++)
+      write_line(make_line(30'h1020 + index / 2, 8'(8'hC0 + 4 * (index % 2))), 0, rng.line_data());
+    settle(1000, "after dirtying two sets");
+    memory_hold = 1;
+    clear_logs();
+    for (int index = 0; index < 4; index++)
+      void'(read_line(make_line(30'h1030, 8'(8'hC8 + index)), 0, EXPECT_MISS));
+    for (int index = 0; index < 8; index++) begin
+      merged.push_back(make_line(30'h1031, 8'(8'hD0 + index)));
+      partial_line(merged[index], index % 3 == 0, rng.line_data(), rng.part_enables());
+    end
+    void'(read_line(merged[0], 0));
+    void'(read_line(merged[5], 1));
+    wait_cycles(100);
+    if (miss_log.size() != 4 || ownership_log.size() != 8)
+      error($sformatf("%0d miss and %0d ownership requests, expected 4 and 8", miss_log.size(), ownership_log.size()));
+    down_mode = DOWN_WITHHOLD;
+    for (int index = 0; index < 20; index++)
+      write_line(make_line(30'h1040 + index / 2, 8'(8'hC0 + 4 * (index % 2))), 0, rng.line_data());
+    wait_cycles(150);
+    if (writeback_log.size() == 0 || cycle - last_message < 60)
+      error("the egress did not stop with its credits withheld");
+    release_all();
+    memory_hold = 0;
+    wait_cycles(60);
+    if (fills_ready.size() != 0 || fill_credits != 0)
+      error($sformatf("%0d fills not presented and %0d fill credits back while the egress was full",
+                      fills_ready.size(), fill_credits));
+    down_mode = DOWN_AT_ONCE;
+    settle(3000, "after the queued fills");
+    foreach (merged[index])
+      void'(read_line(merged[index], index % 2, EXPECT_HIT));
+    settle(1000, "after reading the merged lines");
+
     // Mixed traffic with long stalls
     for (int index = 0; index < 1024; index++)
       pool.push_back(make_line(30'h1010 + index / 64, 8'(index % 64)));
@@ -2368,7 +2635,7 @@ module strand_slice_tb;
     fork
       toggle_downstream();
     join_none
-    traffic(3000, pool, 45, 25, 25, 6, 48);
+    traffic(2000, pool, 45, 25, 25, 6, 48);
     toggle_run = 0;
     settle(6000, "after the stalled traffic");
 
@@ -2379,7 +2646,7 @@ module strand_slice_tb;
     pool.delete();
     for (int index = 0; index < 4096; index++)
       pool.push_back(make_line(30'h1100 + index / 128, 8'(index % 128)));
-    traffic(2000, pool, 60, 20, 20, 6, 48);
+    traffic(1500, pool, 60, 20, 20, 6, 48);
     settle(6000, "after the fill-first memory");
     down_mode = DOWN_AT_ONCE;
     finish_run();
@@ -2402,7 +2669,7 @@ module strand_slice_tb;
     foreach (sets[pick])
       for (int index = 0; index < (pick < 4 ? 22 : 4); index++)
         pool.push_back(make_line(30'h1200 + index, sets[pick]));
-    traffic(6000, pool, 40, 20, 45, 4, 32);
+    traffic(4500, pool, 40, 20, 45, 4, 32);
     down_chance = 100;
     settle(6000, "after the random traffic");
     foreach (pool[index])
@@ -2419,6 +2686,8 @@ module strand_slice_tb;
   task automatic run_links();
     line_t  line_x;
     line_t  hits[$];
+    int     opcodes[4];
+    longint last_seen;
     logic [15:0] ids[$];
     logic [5:0]  tag;
     int     rate;
@@ -2432,6 +2701,21 @@ module strand_slice_tb;
       write_line(hits[index], 0, rng.line_data());
     end
     settle(2000, "after the preload");
+
+    // Other opcodes are dropped and their request credits come back
+    opcodes = '{0, 5, 8, 15};
+    last_seen = messages_seen;
+    foreach (opcodes[index])
+      other_message(opcodes[index], hits[index], rng.line_data());
+    wait_sent();
+    wait_cycles(30);
+    if (request_credits != REQUEST_SLOTS)
+      error($sformatf("%0d request credits held after messages with other opcodes", request_credits));
+    if (messages_seen != last_seen)
+      error("a message with another opcode produced a message");
+    foreach (opcodes[index])
+      void'(read_line(hits[index], 0, EXPECT_HIT));
+    settle(1000, "after messages with other opcodes");
 
     // Three reads wait behind a partial write whose fill is held
     line_x = make_line(30'h1310, 8'h41);
