@@ -17,6 +17,7 @@
     "rtl/strand_ingress_order.sv",
     "rtl/strand_ingress.sv",
     "rtl/strand_egress.sv",
+    "rtl/strand_egress_room.sv",
     "rtl/strand_io_ctrl.sv",
     "rtl/strand_csr.sv",
     "rtl/strand_ring_node.sv",

@@ -279,6 +279,14 @@ table has an entry for it beyond those that reads in compare and decide may
 still take, and a read in decide that has hit takes none. A read that would
 hit therefore also waits while the table is full.
 
+The egress room is counted beside the issue stage, and the egress reports
+each message that leaves from a register, so the count learns of a departure
+two cycles after it. A read hit holds its room from issue in cycle 1 until
+that report reaches the count after cycle 9, which is nine messages in
+flight at one read a clock. The egress therefore holds eight messages in its
+queue and one in its output register. No signal crosses the die from the
+east column to the issue stage within a cycle.
+
 The egress room that each operation reserves at issue is listed below. Room
 that the outcome does not need is returned one cycle after decide.
 

@@ -6,10 +6,9 @@ module strand_egress
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         link_enable,
   input  logic         scan_en,
-  output logic [3:0]   room,
-  input  logic [1:0]   reserve_count,
-  input  logic [1:0]   unreserve_count,
+  output logic         departed,
   input  logic         push_valid,
   input  logic [47:0]  push_hdr,
   input  logic [511:0] push_data,
@@ -21,8 +20,7 @@ module strand_egress
   input  logic         out_crd_link
 );
 
-  // The output register is one of the EGRESS_ENTRIES messages
-  localparam int QUEUE_ENTRIES = EGRESS_ENTRIES - 1;
+  localparam int QUEUE_ENTRIES = EGRESS_QUEUE;
   localparam int CREDIT_BITS   = 5;
 
   localparam logic [CREDIT_BITS-1:0] CREDIT_MAX = '1;
@@ -58,13 +56,15 @@ module strand_egress
 
   // Credits beyond CREDIT_MAX are dropped, which only caps the messages in
   // flight at that number.
+  // The link falls with the core reset itself, a cycle ahead of the reset
+  // that this unit takes, and rises only once this unit is out of reset.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_link   <= 1'b0;
       credits    <= '0;
       send_ready <= 1'b0;
     end else begin
-      out_link   <= 1'b1;
+      out_link   <= link_enable;
       credits    <= credits_next;
       send_ready <= holding_next && (credits_next != '0);
     end
@@ -170,16 +170,16 @@ module strand_egress
   end
 
   // ==========================================================================
-  // Room
+  // Departures
   // ==========================================================================
 
-  // A push turns one reservation into one occupied message, so only the
-  // reservations, their releases and sent messages move the room.
+  // Sent messages are reported from a register, so the wire back to the
+  // room counter beside the issue stage has a cycle of its own.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      room <= 4'(EGRESS_ENTRIES);
+      departed <= 1'b0;
     end else begin
-      room <= room - 4'(reserve_count) + 4'(unreserve_count) + 4'(sent);
+      departed <= sent;
     end
   end
 

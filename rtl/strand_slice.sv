@@ -44,6 +44,7 @@ module strand_slice
   logic core_rst_n;
   logic ring_reset_n;
   logic bank_rst_n;
+  logic egress_rst_n;
   logic core_in_reset;
 
   strand_reset_sync u_core_reset_sync (
@@ -58,10 +59,12 @@ module strand_slice
     .rst_out_n (ring_reset_n)
   );
 
-  // The bank reset is registered once more here because the banks sit far
-  // from the synchronizer. It reaches them one cycle later.
+  // The bank and egress resets are registered once more here because the
+  // banks and the east column sit far from the synchronizer. They reach
+  // them one cycle later.
   always_ff @(posedge clk) begin
     bank_rst_n    <= core_rst_n;
+    egress_rst_n  <= core_rst_n;
     core_in_reset <= !core_rst_n;
   end
 
@@ -345,13 +348,23 @@ module strand_slice
   // Egress
   // ==========================================================================
 
-  strand_egress u_egress (
+  logic departed;
+
+  strand_egress_room u_egress_room (
     .clk             (clk),
     .rst_n           (core_rst_n),
-    .scan_en         (scan_en),
-    .room            (room),
     .reserve_count   (reserve_count),
     .unreserve_count (unreserve_count),
+    .departed        (departed),
+    .room            (room)
+  );
+
+  strand_egress u_egress (
+    .clk             (clk),
+    .rst_n           (egress_rst_n),
+    .link_enable     (core_rst_n),
+    .scan_en         (scan_en),
+    .departed        (departed),
     .push_valid      (push_valid),
     .push_hdr        (push_hdr),
     .push_data       (push_data),

@@ -203,7 +203,6 @@ module strand_tag_pipe
   logic                       p_push;
   logic [OUT_HDR_BITS-1:0]    p_hdr;
   logic [ID_BITS-1:0]         p_id;
-  logic                       p_from_bank;
 
   // Access stage age write
   logic                       a_age_write;
@@ -1082,18 +1081,15 @@ module strand_tag_pipe
   // Message pushed to the egress at return
   logic                    push;
   logic [OUT_HDR_BITS-1:0] hdr;
-  logic                    from_bank;
   logic [LINE_BITS-1:0]    victim_line;
 
   assign victim_line = {victim_entry[TAG_BITS-1:0], d_set};
 
   always_comb begin
-    push      = 1'b0;
-    hdr       = '0;
-    from_bank = 1'b0;
+    push = 1'b0;
+    hdr  = '0;
     if (read_hit) begin
       push                              = 1'b1;
-      from_bank                         = 1'b1;
       hdr[OUT_OPCODE_LSB +: 3]          = MSG_DATA;
       hdr[OUT_ID_LSB +: ID_BITS]        = d_op.id;
     end else if (read_miss) begin
@@ -1108,12 +1104,10 @@ module strand_tag_pipe
       hdr[OUT_TAG_LSB +: MISS_TAG_BITS] = {2'b10, d_set[1:0], d_op.entry};
     end else if (writeback) begin
       push                              = 1'b1;
-      from_bank                         = 1'b1;
       hdr[OUT_OPCODE_LSB +: 3]          = MSG_WRITEBACK;
       hdr[OUT_LINE_LSB +: LINE_BITS]    = victim_line;
     end else if (is_fill || (is_token && d_op.push)) begin
       push                              = 1'b1;
-      from_bank                         = 1'b1;
       hdr[OUT_OPCODE_LSB +: 3]          = MSG_DATA;
       hdr[OUT_ID_LSB +: ID_BITS]        = d_op.id;
       hdr[OUT_ID_LSB + ID_BITS]         = 1'b1;
@@ -1228,7 +1222,6 @@ module strand_tag_pipe
       p_merge_entry   <= d_op.entry;
       p_hdr           <= hdr;
       p_id            <= read_miss ? d_op.id : '0;
-      p_from_bank     <= from_bank;
     end
   end
 
@@ -1429,8 +1422,6 @@ module strand_tag_pipe
     .dispatch_push      (p_push),
     .dispatch_hdr       (p_hdr),
     .dispatch_id        (p_id),
-    .dispatch_from_bank (p_from_bank),
-    .dispatch_bank      (p_cmd_bank),
     .rd_valid           (rd_valid),
     .rd_data            (rd_data),
     .rd_check           (rd_check),

@@ -11,8 +11,6 @@ module strand_tag_return
   input  logic                    dispatch_push,
   input  logic [OUT_HDR_BITS-1:0] dispatch_hdr,
   input  logic [ID_BITS-1:0]      dispatch_id,
-  input  logic                    dispatch_from_bank,
-  input  logic [1:0]              dispatch_bank,
 
   // Bank read buses
   input  logic [BANKS-1:0]        rd_valid,
@@ -34,11 +32,9 @@ module strand_tag_return
 );
 
   // Access (a), read (r) and return (t) stages
-  logic                    stage_push      [3];
-  logic [OUT_HDR_BITS-1:0] stage_hdr       [3];
-  logic [ID_BITS-1:0]      stage_id        [3];
-  logic                    stage_from_bank [3];
-  logic [1:0]              stage_bank      [3];
+  logic                    stage_push [3];
+  logic [OUT_HDR_BITS-1:0] stage_hdr  [3];
+  logic [ID_BITS-1:0]      stage_id   [3];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -53,29 +49,36 @@ module strand_tag_return
   end
 
   always_ff @(posedge clk) begin
-    stage_hdr[0]       <= dispatch_hdr;
-    stage_id[0]        <= dispatch_id;
-    stage_from_bank[0] <= dispatch_from_bank;
-    stage_bank[0]      <= dispatch_bank;
+    stage_hdr[0] <= dispatch_hdr;
+    stage_id[0]  <= dispatch_id;
     for (int s = 1; s < 3; s++) begin
-      stage_hdr[s]       <= stage_hdr[s - 1];
-      stage_id[s]        <= stage_id[s - 1];
-      stage_from_bank[s] <= stage_from_bank[s - 1];
-      stage_bank[s]      <= stage_bank[s - 1];
+      stage_hdr[s] <= stage_hdr[s - 1];
+      stage_id[s]  <= stage_id[s - 1];
     end
   end
 
-  // Push at return
-  logic return_err;
+  // Push at return. At most one bank returns a line in a cycle, so the read
+  // buses are merged by their valids and no bank select crosses the die.
+  logic                 return_err;
+  logic                 bank_returns;
+  logic [DATA_BITS-1:0] bank_data;
 
-  assign return_err = stage_from_bank[2] && rd_err[stage_bank[2]];
-  assign push_valid = stage_push[2];
+  assign return_err   = |(rd_valid & rd_err);
+  assign bank_returns = |rd_valid;
+  assign push_valid   = stage_push[2];
+
+  always_comb begin
+    bank_data = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      bank_data = bank_data | (rd_data[b] & {DATA_BITS{rd_valid[b]}});
+    end
+  end
 
   always_comb begin
     push_hdr              = stage_hdr[2];
     push_hdr[OUT_ERR_BIT] = stage_hdr[2][OUT_ERR_BIT] || return_err;
-    if (stage_from_bank[2]) begin
-      push_data = rd_data[stage_bank[2]];
+    if (bank_returns) begin
+      push_data = bank_data;
     end else begin
       push_data = {{(DATA_BITS - ID_BITS){1'b0}}, stage_id[2]};
     end
@@ -87,8 +90,12 @@ module strand_tag_return
   assign poisoned   = |rd_poison;
 
   // Checks
-  assert property (@(posedge clk) disable iff (!rst_n)
-    stage_push[2] && stage_from_bank[2] |-> rd_valid[stage_bank[2]]);
+  logic carries_line;
+
+  assign carries_line = (stage_hdr[2][2:0] == MSG_DATA) || (stage_hdr[2][2:0] == MSG_WRITEBACK);
+
+  assert property (@(posedge clk) disable iff (!rst_n) bank_returns |-> stage_push[2] && carries_line);
+  assert property (@(posedge clk) disable iff (!rst_n) stage_push[2] && carries_line |-> bank_returns);
   assert property (@(posedge clk) disable iff (!rst_n) rd_valid != '0 |-> $onehot(rd_valid));
 
 endmodule
