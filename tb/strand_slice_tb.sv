@@ -1814,9 +1814,13 @@ module strand_slice_tb;
   task automatic run_ioways();
     longint epoch_end;
     longint measured;
+    int      unread_plan[9];
+    int      miss_plan[9];
     int      unread_goal;
     int      misses;
     int      expected_ways;
+    int      fewest;
+    int      most;
     int      grow;
     int      shrink;
     int      io_set;
@@ -1834,14 +1838,20 @@ module strand_slice_tb;
     register_write(REG_IO_GROW, grow);
     register_write(REG_IO_SHRINK, shrink);
 
-    // Four epochs of unread DMA evictions, then six of core misses
+    // Two epochs of core misses shrink the mask to 2 ways, then unread DMA
+    // evictions grow it to 8. Epochs 2 and 8 have both, so the mask grows
+    // in epoch 2 and shrinks in epoch 8, where it is full.
+    unread_plan = '{1, 1, 5, 5, 5, 5, 5, 5, 5};
+    miss_plan   = '{9, 9, 9, 0, 0, 0, 0, 0, 9};
+    fewest = io_ways_now;
+    most = io_ways_now;
     epoch_end = core_release_at + EPOCH_CYCLES;
     io_set = 8'h80;
     core_set = 8'hC0;
     tag = 30'h0800;
-    for (int epoch = 0; epoch < 10; epoch++) begin
-      unread_goal = epoch <= 4 ? 5 : 1;
-      misses = epoch >= 4 ? 9 : 0;
+    foreach (unread_plan[epoch]) begin
+      unread_goal = unread_plan[epoch];
+      misses = miss_plan[epoch];
       while (cycle < epoch_end - EPOCH_CYCLES + 400)
         @(cycle_done);
       register_expect(REG_IO_WAYS, io_ways_now, $sformatf("in epoch %0d", epoch));
@@ -1893,10 +1903,12 @@ module strand_slice_tb;
       $display("ioways: epoch %0d, %0d unread evictions, %0d core misses, %0d to %0d ways", epoch,
                unread_evictions, misses, io_ways_now, expected_ways);
       io_ways_now = expected_ways;
+      fewest = io_ways_now < fewest ? io_ways_now : fewest;
+      most = io_ways_now > most ? io_ways_now : most;
       epoch_end += EPOCH_CYCLES;
     end
-    if (io_ways_now != 2)
-      error("the mask did not reach 2 ways");
+    if (fewest != 2 || most != 8)
+      error($sformatf("the mask went from %0d to %0d ways, not from 2 to 8", fewest, most));
     finish_run();
   endtask
 
