@@ -40,13 +40,14 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) \
 # ----------------------------------------------------------------------------
 
 # Four banks of 275.400 x 194.400 um with channels of 11.988 and 11.880 um,
-# a west column of 83.268 um and an east column of 14.040 um
-export DIE_AREA  = 0 0 660.096 400.680
-export CORE_AREA = 0 0 660.096 400.680
+# a west column of 85.536 um and an east column of 14.040 um
+export DIE_AREA  = 0 0 662.364 400.680
+export CORE_AREA = 0 0 662.364 400.680
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
+export PRE_FLOORPLAN_TCL   = $(DESIGN_DIR)/dont_use.tcl
 export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/macro_place.tcl
 export MACRO_ROWS_HALO_X   = 1.0
 export MACRO_ROWS_HALO_Y   = 1.0

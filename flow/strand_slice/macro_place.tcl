@@ -1,5 +1,5 @@
 # ============================================================================
-# macro_place.tcl : bank array, west-column SRAMs and blockages
+# macro_place.tcl : bank array, SRAMs, blockages and the egress fence
 # ============================================================================
 
 set block [ord::get_db_block]
@@ -13,7 +13,7 @@ set die_height [expr {[$die dy] / double($dbu)}]
 # ----------------------------------------------------------------------------
 
 # West column width and vertical channel, on the 0.054 um site grid
-set west_column      83.268
+set west_column      85.536
 set vertical_channel 11.988
 set channel_limit    12.0
 
