@@ -468,3 +468,176 @@ QN, so the chains invert). Chain ``c`` takes the ``c``-th quarter of the
 flops from the west, ordered by nearest neighbour from ``scan_in[c]``, and
 ends at ``scan_out[c]``. No chain ends on the first stage of a
 synchronizer.
+
+6 Floorplan and clocking
+========================
+
+6.1 Arrangement
+---------------
+
+The top level is 662.364 by 400.68 um. The four banks form a 2 by 2 array
+with a vertical and a horizontal channel between them, and the top's own
+logic fills a column on each side of the array. The north banks
+(``u_bank_0`` west, ``u_bank_1`` east) are placed R0 and the south banks
+(``u_bank_2``, ``u_bank_3``) MX, so that every bank's interface edge faces
+the horizontal channel. The array is flush with the north and south edges
+of the die, and no cell is placed over a bank.
+
+The regions are listed below from west to east, in um.
+
+==================== ============== ========= ===========================================
+Region               x              Width     Contents
+==================== ============== ========= ===========================================
+West column          0 to 85.536    85.536    Tag and age SRAMs, ingress, tag pipeline,
+                                              merge and miss tables, dispatch, I/O way
+                                              controller, CSR and ring node
+West banks           85.536         275.4     ``u_bank_0`` over ``u_bank_2``
+Vertical channel     360.936        11.988    Clock trunk from the ``clk`` pin
+East banks           372.924        275.4     ``u_bank_1`` over ``u_bank_3``
+East column          648.324        14.04     Egress queue and output registers
+==================== ============== ========= ===========================================
+
+The placed top level is shown below.
+
+.. figure:: strand_slice_placed.png
+
+   The slice after placement, with the banks in pink and the SRAMs in green
+
+The horizontal channel runs from y = 194.4 to 206.28 um, 11.88 um (44
+rows), across the whole array. It carries the top's buses to and from the
+banks' interface edges, their repeaters and the clock H-tree. Global
+placement is kept out of both channels by soft blockages, so only repair
+buffers and clock cells are placed there. The buses also use M6 over the
+channel-side edges of the banks, where the banks route only up to M5.
+
+The three tag SRAMs and the two age SRAMs stand against the west edge,
+mirrored (MY) so that their pins face east, with the tag pipeline beside
+the pins. Tags 0 and 1 are stacked from the north edge, and tag 2 and the
+two age SRAMs from the south edge. The band between them, from 151.2 to
+232.68 um, lies level with the horizontal channel and holds the west pins
+and the ingress.
+
+The egress registers and the gates that serve only them (about 9800
+cells) are fenced into the east column. Without the fence,
+global placement spreads every cell from the middle of the die and the
+bank array pushes the whole egress into the larger west column.
+
+6.2 Outline
+-----------
+
+The outline is set for a starting utilization of 52% in the top's own
+region, which is the die less the bank outlines and the two channels,
+counted as sign-off counts it (cells with scan flops, taps and macros).
+The synthesis of run top-s2 (53,252 cells, 21,642 of them registers) gives
+the areas below, in um2.
+
+==================================== ==========
+Item                                 Area
+==================================== ==========
+Cells with scan flops                11511
+Taps and end caps                    302
+Tag and age SRAMs                    8941
+Total                                20754
+==================================== ==========
+
+The height is two banks and the horizontal channel, 2 x 194.4 + 11.88 =
+400.68 um. The region at 52% needs 39911 um2, or 99.6 um of columns over
+that height. The east column holds the egress alone, about 2020 um2 with
+scan flops, and is made 14.04 um so that the fence has room for the
+egress, its port buffers and the column's clock tree at about 37%. The
+west column takes the rest, 85.536 um (1584 sites). With the vertical
+channel of 11.988 um the width is 662.364 um, a ratio of 1.65, and the die
+area is 265396 um2. The region is 39898 um2, for 52.0%, and the channels
+take 11347 um2.
+
+The floorplan check (``scripts/check_floorplan.py``) holds a placed layout
+to a start between 50 and 54%, counting the cells that synthesis made, and
+to at most 64% with the repair buffers of placement.
+
+6.3 Pins
+--------
+
+The pins are grouped by interface, each group in bit order. They are
+placed on M4 and M6 on the west and east edges, and ``clk`` on M7 on the
+south edge.
+
+=================================================== ====== ===============================
+Ports                                               Edge   Place
+=================================================== ====== ===============================
+``in_*``, ``ring_in_*``, ``rst_n``, ``ring_rst_n``,  West   Band between the SRAM stacks
+``ring_clk``, ``scan_en``, ``scan_in``
+``out_*``, ``ring_out_*``, ``scan_out``             East   Whole edge
+``clk``                                             South  Middle of the bank array, under
+                                                           the vertical channel
+=================================================== ====== ===============================
+
+The west pins stay off the SRAMs' edge because the SRAMs block M1 to M4
+there.
+
+6.4 Clock
+---------
+
+``clk`` rises through the vertical channel to the root buffer of an
+H-tree in the horizontal channel. The root drives one trunk east and west
+to two nodes, each between the clock pins of a north and a south bank, so
+the four bank taps have equal paths. Each bank's clock pin is on its
+interface edge, 148 um from the bank's west edge, and the root is placed
+midway between the nodes. The same trunk continues to a buffer at each
+edge of the array, which feeds the tree of that column.
+
+The H-tree cells are listed below.
+
+===================== =================== ================================
+Cell                  Master              Drives
+===================== =================== ================================
+``htree_root``        BUFx24_ASAP7_75t_R  Trunk to both nodes and columns
+``htree_west_node``   BUFx16f_ASAP7_75t_R ``u_bank_0`` and ``u_bank_2``
+``htree_east_node``   BUFx16f_ASAP7_75t_R ``u_bank_1`` and ``u_bank_3``
+``htree_west_column`` BUFx16f_ASAP7_75t_R West column tree
+``htree_east_column`` BUFx16f_ASAP7_75t_R East column tree
+===================== =================== ================================
+
+The trunk and the bank taps are routed on M6 and M7 with double width and
+spacing. The tree builder works only below the column buffers, the clock
+gates and ``ring_clk``, and its trees are matched to the insertion of the
+banks, which is the H-tree to the bank pin plus the bank's own tree.
+
+The four bank taps must lie within 15 ps of each other at SS. The H-tree
+script reports their arrivals and stops the flow when they do not. The
+insertion at any register is at most 595 ps and the skew across the slice
+at most 100 ps. On the placed layout the taps came out 4.0 ps apart, at
+321 to 325 ps, which leaves about 270 ps of the 595 ps for the bank's own
+tree. The bank's views give about 210 to 250 ps, so the bank registers see
+about 535 to 575 ps.
+
+6.5 Power
+---------
+
+Each rail may drop 3% of the supply, of which 2.0% is the top level's and
+1.0% the bank's. The slice is fed from bumps above it, one VDD and one VSS
+bump every 40 um, staggered. The top level's grid is listed below.
+
+======== ============ ========= ===========================================
+Layer    Width (um)   Pitch     Use
+======== ============ ========= ===========================================
+M1, M2   0.018        0.54      Rails on every row
+M5       0.12         10.8      Columns and channels, over the SRAMs
+M6       0.288        21.6      Whole die, onto the banks' M5 straps
+M7       0.544        21.6      Whole die
+M8       1.6          40        Under the bumps, VDD and VSS 20 um apart
+M9       1.6          40        Under the bumps, VDD and VSS 20 um apart
+======== ============ ========= ===========================================
+
+M8 and M9 carry only power, and signals stay on M7 and below. The vias
+between M6 and M7 use a cut pitch of 0.078 um and those between M8 and M9
+0.114 um, as the rule deck needs.
+
+6.6 Scan
+--------
+
+The top level's flops are swapped for scan flops after the floorplan and
+stitched by placed location after global placement. Chains 16 to 19 take
+the ``clk`` flops in four equal parts along a path that snakes north and
+south through strips 10 um wide from west to east. Chain 20 takes the
+``ring_clk`` flops. Each synchronizer's first stage is followed in its
+chain by its own second stage. Chains 0 to 15 pass through the banks.

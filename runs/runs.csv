@@ -20,3 +20,28 @@ bank-m3,2026-12-20,a040865,bank,synth,-20,,,,,27271.2,16532,MERGE_ENTRIES=3 from
 bank-m4,2026-12-20,a040865,bank,synth,-28,,,,,27681.8,18834,MERGE_ENTRIES=4 from a copy of the package
 bank-p7,2026-12-20,4e67ddb,bank,place,0.0,0.0,-0.2,,,2445.9,16825,input register without clock gate and shallower encoder parity; worst setup +47.9; utilization 52.14%
 top-s1,2026-12-20,684bf9e,top,synth,5,,,,,18530.2,52636,first synthesis of the top with the banks as black boxes; 21087 registers; 52442 cells neither buffers nor ties; latest path in_link to in_crd_req
+top-p1,2026-12-20,6d73cfd,top,place,-1309.8,-1805933.9,,,,,,flow and RTL in the working tree; bank abstract 275.4 x 190.08 with budget Liberty; no fence; every cell in the west column; see top_place_trial.rst
+top-p2,2026-12-20,338d391,top,place,-5895.1,-11352299.9,,,,,,egress registers alone fenced into the east column; egress gates left in the west
+top-p3,2026-12-20,0658bff,top,place,-1765.4,-3459827.2,,,,,,fence takes the egress registers and the gates that serve only them
+top-x1,2026-12-20,0658bff,top,early,,,,,,,,signoff --early on top-p3 with no bank views: SIGNOFF PARTIAL
+top-p4,2026-12-20,a040865,top,place,-1413.6,-3858861.5,,,,13810.7,86423,outline 660.096 x 400.68 for the 194.4 um bank; start utilization 52.3%
+top-p5,2026-12-20,c31202f,top,place,-931.4,-521673.9,,,,,,setup repair before detailed placement
+top-p6,2026-12-20,6d08e92,top,place,-1593.5,-674066.0,,,,,,no setup check on the scan ports in func mode
+top-p7,2026-12-20,d6daf13,top,place,-1961.6,-983568.2,,,,,,cells legalized before the repair; up to 210 um of displacement
+top-pA,2026-12-20,d6daf13,top,place,-787.4,-1789111.6,,0.0927,,,,top-p7 without routability-driven placement
+top-pB,2026-12-20,d6daf13,top,place,-1743.4,-3681406.7,,0.0972,,,,top-pA without timing-driven placement
+top-pC,2026-12-20,d6daf13,top,place,-1593.5,-674066.0,,0.0957,,,,top-p6 again from the netlist of top-pA; same to the picosecond
+top-pD,2026-12-20,d6daf13,top,place,-789.5,-1251595.6,,0.0927,,,,top-pC without routability-driven placement
+top-gA,2026-12-20,d6daf13,top,grt,-1996.3,-3700486.6,,,,,,global route of top-pA: 16% of the die over capacity; up to 660% at (631.6 206.3)
+top-gC,2026-12-20,d6daf13,top,grt,-1940.9,-1957883.4,,,,,,global route of top-pC: 5% of the die over capacity; up to 439% at (643.0 206.3)
+top-gD,2026-12-20,d6daf13,top,grt,-1617.0,-3143016.4,,,,,,global route of top-pD: 14% of the die over capacity; up to 849% at (644.1 206.3)
+top-p8,2026-12-20,d6daf13,top,place,-1593.5,-674066.0,,,,12774.2,75742,top-pC through the make rules
+top-x2,2026-12-20,4e67ddb,top,early,,,,,,,,signoff --early on top-p8 with the bank's views: SIGNOFF PARTIAL
+top-p9,2026-12-20,4e67ddb,top,place,-615.3,-1005579.2,,0.0903,,,,bank views from build/strand_bank/views; 1719 repair buffers on barred xp cells
+top-s2,2026-12-20,a721e0b,top,synth,1,,,,,18739.0,53252,synthesis of the current database; 21642 registers; SLVT 4.7%
+top-pE,2026-12-20,a721e0b,top,place,-511.1,-739425.7,,,,,,barred cells kept out of the floorplan and placement repairs; make rules stop at 360 s so run directly
+top-pF,2026-12-20,a721e0b,top,place,-813.3,-719293.7,,,,,,top-pE with the cells legalized before the repair
+top-pG,2026-12-20,a721e0b,top,place,-1008.3,-1037700.7,,,,,,top-pE with global placement to 5% overflow
+top-x3,2026-12-20,a721e0b,top,early,,,,,,,,signoff --early on top-pE: SIGNOFF PARTIAL; 5 checks passed
+top-pH,2026-12-20,a721e0b,top,place,-520.6,-802620.7,,0.0982,,13029.6,70784,outline 662.364 x 400.68 for 52.0% on top-s2; start 51.7% after repair; build/strand_slice/3_place.def
+top-x4,2026-12-20,a721e0b,top,early,,,,,,,,signoff --early on top-pH with the bank's views: SIGNOFF PARTIAL; lock placement exceptions constrained sdc passed
