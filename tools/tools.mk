@@ -31,7 +31,9 @@ CLOCKS_strand_slice     := clk ring_clk
 # Glitches and crossings between the two clocks are left to sign-off.
 EQ_OPTIONS_strand_slice := control_rule: off
 
-DESIGN_JSON := designs/$(DESIGN).json
+DESIGN_JSON_strand_bank  := designs/strand_bank.json
+DESIGN_JSON_strand_slice := design.json
+DESIGN_JSON := $(DESIGN_JSON_$(DESIGN))
 RTL_FILES   ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 SDC         ?= constraints/$(DESIGN).func.sdc
 MACRO_LIBS  ?= $(foreach macro,$(MACROS_$(DESIGN)),$(LIB_DIR)/$(macro).lib)
@@ -73,7 +75,9 @@ $(BUILD)/synth.v: $(RTL_FILES) $(SDC) $(TOOLS_DIR)/synth.tcl
 ORFS_WORK    := $(abspath $(BUILD))/orfs
 ORFS_RESULTS := $(ORFS_WORK)/results/asap7/$(DESIGN)/base
 ORFS_REPORTS := $(ORFS_WORK)/reports/asap7/$(DESIGN)/base
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The layout flow's own steps run one at a time, whatever -j the caller
+# gave, because they share files between steps.
+ORFS = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(abspath flow/$(DESIGN)/config.mk) \
        WORK_HOME=$(ORFS_WORK) NUM_CORES=$(THREADS) \
        OPENROAD_EXE=$(shell command -v laypnr) \
