@@ -106,8 +106,8 @@ set_input_delay  {*}$ring_clock -min    0 [get_ports scan_en] -add_delay
 # ----------------------------------------------------------------------------
 
 # rst_n and ring_rst_n are asynchronous to both clocks. Each meets only the
-# first stage of a two-flop synchronizer, so the path is bounded to one core
-# period and has no hold check.
+# first stage of a two-flop synchronizer, so the path is bounded to the
+# functional core period of 889 ps and has no hold check.
 set reset_inputs [get_ports {rst_n ring_rst_n}]
 set_max_delay 889 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
@@ -118,15 +118,15 @@ set_false_path -hold -from $reset_inputs
 
 # The request reaches the CSR through a synchronizer, and the ring node holds
 # the write flag, register and write data steady while the request is high.
-# Each path is bounded to one core period and has no hold check.
+# Each path is bounded to the functional core period and has no hold check.
 set ring_to_core [get_pins {u_csr.u_request_sync.sync_meta*/D u_csr.held_write*/D u_csr.held_register*/D}]
 set_max_delay 889 -ignore_clock_latency -from [get_clocks ring_clk] -to $ring_to_core
 set_false_path -hold -from [get_clocks ring_clk] -to $ring_to_core
 
 # The acknowledge and the core reset state reach the ring node through
 # synchronizers, and the CSR holds the read data and the no-register flag
-# steady while the acknowledge is high. Each path is bounded to one core
-# period and has no hold check.
+# steady while the acknowledge is high. Each path is bounded to the
+# functional core period and has no hold check.
 set core_to_ring [get_pins {u_ring_node.u_acknowledge_sync.sync_meta*/D u_ring_node.u_core_reset_sync.sync_meta*/D u_ring_node.response_data*/D u_ring_node.response_status*/D}]
 set_max_delay 889 -ignore_clock_latency -from [get_clocks clk] -to $core_to_ring
 set_false_path -hold -from [get_clocks clk] -to $core_to_ring

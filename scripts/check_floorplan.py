@@ -2,12 +2,7 @@
 # ============================================================================
 # check_floorplan.py : placed slice held to floorplan and scan targets
 # ============================================================================
-"""Check a placed DEF of the slice top against its floorplan targets.
-
-usage: check_floorplan.py --def PLACED.def --targets TARGETS.toml
-                          --config CONFIG.mk [--bank-config CONFIG.mk]
-                          --lef FILE [--lef FILE ...]
-"""
+"""Check a placed DEF of the slice top against its floorplan targets."""
 
 import argparse
 import fnmatch
