@@ -58,7 +58,8 @@ floorplan_case = --def tests/cases/floorplan_$(1)/placed.def \
   --targets tests/cases/floorplan_$(1)/targets.toml \
   --config tests/cases/floorplan_$(1)/config.mk \
   --bank-config tests/cases/floorplan_$(1)/bank_config.mk \
-  --lef tests/cases/floorplan_$(1)/mini.lef
+  --lef tests/cases/floorplan_$(1)/mini.lef \
+  --lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef
 
 # ----------------------------------------------------------------------------
 # Models
