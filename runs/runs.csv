@@ -45,3 +45,5 @@ top-pG,2026-12-20,a721e0b,top,place,-1008.3,-1037700.7,,,,,,top-pE with global p
 top-x3,2026-12-20,a721e0b,top,early,,,,,,,,signoff --early on top-pE: SIGNOFF PARTIAL; 5 checks passed
 top-pH,2026-12-20,a721e0b,top,place,-520.6,-802620.7,,0.0982,,13029.6,70784,outline 662.364 x 400.68 for 52.0% on top-s2; start 51.7% after repair; build/strand_slice/3_place.def
 top-x4,2026-12-20,a721e0b,top,early,,,,,,,,signoff --early on top-pH with the bank's views: SIGNOFF PARTIAL; lock placement exceptions constrained sdc passed
+top-pI,2026-12-20,117f097,top,place,-562.4,-1339058.7,,,,,,top-pH with the east column at 19.98 um and the west at 79.596 um
+top-pJ,2026-12-20,117f097,top,place,-519.6,-1345478.8,,,,,,top-pH with a placement density of 0.70

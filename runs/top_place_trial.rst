@@ -50,6 +50,8 @@ top-pE   p9 with the platform's barred cells kept out       -511.1   -739426
 top-pF   pE with the cells legalized before the repair      -813.3   -719294
 top-pG   pE with global placement to 5% overflow            -1008.3  -1037701
 top-pH   pE on the outline for 52.0% (west column 85.536)   -520.6   -802621
+top-pI   pH with an east column of 19.98 um                 -562.4   -1339059
+top-pJ   pH with a placement density of 0.70                -519.6   -1345479
 ======== ================================================== ======== =========
 
 Runs top-p1 to top-p6 each synthesized the RTL as it stood in the working
@@ -79,7 +81,8 @@ drove a wire of 615 ps. The floorplan and detailed placement steps of the
 flow do not bar them by themselves, so both now set the platform's list
 before they repair. That took WNS from -615 ps to -511 ps (top-pE).
 
-Legalizing first (top-pF) and a tighter global placement (top-pG) were both
+Legalizing first (top-pF), a tighter global placement (top-pG), a wider
+east column (top-pI) and a higher placement density (top-pJ) were all
 worse. Routability-driven placement costs WNS (top-pC against top-pD) but
 global routing of the two gave 5% of the die over capacity with it and 14%
 without it, so it stays on.
