@@ -9,9 +9,12 @@ module strand_egress
   input  logic         link_enable,
   input  logic         scan_en,
   output logic         departed,
-  input  logic         push_valid,
-  input  logic [47:0]  push_hdr,
-  input  logic [511:0] push_data,
+  input  logic         return_push,
+  input  logic [47:0]  return_hdr,
+  input  logic [15:0]  return_id,
+  input  logic         bank_returns,
+  input  logic         bank_err,
+  input  logic [511:0] bank_data,
   output logic         out_valid,
   output logic [47:0]  out_hdr,
   output logic [511:0] out_data,
@@ -24,6 +27,42 @@ module strand_egress
   localparam int CREDIT_BITS   = 5;
 
   localparam logic [CREDIT_BITS-1:0] CREDIT_MAX = '1;
+
+  // ==========================================================================
+  // Return stage
+  // ==========================================================================
+
+  // The header of each message is registered here, in the east column, a
+  // cycle before its push, so that only the read buses arrive in the push
+  // cycle itself.
+  logic         push_valid;
+  logic [47:0]  push_hdr;
+  logic [511:0] push_data;
+  logic [47:0]  return_hdr_q;
+  logic [15:0]  return_id_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      push_valid <= 1'b0;
+    end else begin
+      push_valid <= return_push;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    return_hdr_q <= return_hdr;
+    return_id_q  <= return_id;
+  end
+
+  always_comb begin
+    push_hdr              = return_hdr_q;
+    push_hdr[OUT_ERR_BIT] = return_hdr_q[OUT_ERR_BIT] || bank_err;
+    if (bank_returns) begin
+      push_data = bank_data;
+    end else begin
+      push_data = {496'b0, return_id_q};
+    end
+  end
 
   // ==========================================================================
   // Credits and send
@@ -182,5 +221,13 @@ module strand_egress
       departed <= sent;
     end
   end
+
+  // Checks
+  logic carries_line;
+
+  assign carries_line = (return_hdr_q[2:0] == MSG_DATA) || (return_hdr_q[2:0] == MSG_WRITEBACK);
+
+  assert property (@(posedge clk) disable iff (!rst_n) bank_returns |-> push_valid && carries_line);
+  assert property (@(posedge clk) disable iff (!rst_n) push_valid && carries_line |-> bank_returns);
 
 endmodule

@@ -138,9 +138,12 @@ module strand_slice
   logic [3:0]              room;
   logic [1:0]              reserve_count;
   logic [1:0]              unreserve_count;
-  logic                    push_valid;
-  logic [OUT_HDR_BITS-1:0] push_hdr;
-  logic [DATA_BITS-1:0]    push_data;
+  logic                    return_push;
+  logic [OUT_HDR_BITS-1:0] return_hdr;
+  logic [ID_BITS-1:0]      return_id;
+  logic                    bank_returns;
+  logic                    bank_err;
+  logic [DATA_BITS-1:0]    bank_data;
 
   logic [BANKS-1:0]        cmd_valid;
   logic [2:0]              cmd_op;
@@ -202,9 +205,12 @@ module strand_slice
     .room            (room),
     .reserve_count   (reserve_count),
     .unreserve_count (unreserve_count),
-    .push_valid      (push_valid),
-    .push_hdr        (push_hdr),
-    .push_data       (push_data),
+    .return_push     (return_push),
+    .return_hdr      (return_hdr),
+    .return_id       (return_id),
+    .bank_returns    (bank_returns),
+    .bank_err        (bank_err),
+    .bank_data       (bank_data),
     .cmd_valid       (cmd_valid),
     .cmd_op          (cmd_op),
     .cmd_sub         (cmd_sub),
@@ -365,9 +371,12 @@ module strand_slice
     .link_enable     (core_rst_n),
     .scan_en         (scan_en),
     .departed        (departed),
-    .push_valid      (push_valid),
-    .push_hdr        (push_hdr),
-    .push_data       (push_data),
+    .return_push     (return_push),
+    .return_hdr      (return_hdr),
+    .return_id       (return_id),
+    .bank_returns    (bank_returns),
+    .bank_err        (bank_err),
+    .bank_data       (bank_data),
     .out_valid       (out_valid),
     .out_hdr         (out_hdr),
     .out_data        (out_data),
