@@ -86,7 +86,13 @@ ORFS = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 floorplan: $(BUILD)/2_floorplan.def
 place: $(BUILD)/3_place.def
 
-$(BUILD)/2_floorplan.def: $(BUILD)/synth.v $(SDC) $(FLOW_FILES)
+# The top places in about 20 minutes and reads the bank's views, so new
+# views floorplan it again.
+PLACE_TIMEOUT_strand_bank  := 360
+PLACE_TIMEOUT_strand_slice := 1800
+BLOCK_VIEWS_strand_slice   := $(wildcard build/strand_bank/views/strand_bank*)
+
+$(BUILD)/2_floorplan.def: $(BUILD)/synth.v $(SDC) $(FLOW_FILES) $(BLOCK_VIEWS_$(DESIGN))
 	rm -rf $(ORFS_WORK)
 	mkdir -p $(ORFS_RESULTS)
 	cp $(BUILD)/synth.v $(ORFS_RESULTS)/1_2_yosys.v
@@ -97,7 +103,7 @@ $(BUILD)/2_floorplan.def: $(BUILD)/synth.v $(SDC) $(FLOW_FILES)
 
 $(BUILD)/3_place.def: $(BUILD)/2_floorplan.def $(FLOW_FILES)
 	$(ORFS) clean_place
-	timeout 360 $(ORFS) place
+	timeout $(PLACE_TIMEOUT_$(DESIGN)) $(ORFS) place
 	timeout 60 $(ORFS) 3_3_place_gp.odb.def 3_place.odb.def
 	cp $(ORFS_RESULTS)/3_3_place_gp.odb.def $(BUILD)/3_3_place_gp.def
 	cp $(ORFS_RESULTS)/3_place.odb.def $@
