@@ -2533,6 +2533,36 @@ module strand_slice_tb;
       counter_expect(REG_DATA_LOST, "after overwriting the poisoned word");
     end
 
+    // Whole-word overwrites of lost words, in both merge entries
+    for (int round = 0; round < 2; round++) begin
+      line_t pair[2];
+      int clean;
+      clean = 7 * round;
+      foreach (pair[entry]) begin
+        pair[entry] = make_line(30'h0F40 + round, 8'h60 + 8'(16 * entry) + 8'(round));
+        arm_data_injection(~8'(1 << clean), 8'h03, 1);
+        write_line(pair[entry], 0, rng.line_data());
+        settle(1000, "after injecting lost words");
+      end
+
+      // Two partial writes back to back hold both entries of the bank. Every
+      // lost word is wholly enabled and the clean word only in part, so a
+      // poison flag from either write is wrong.
+      foreach (pair[entry]) begin
+        enables = '1;
+        enables[8*clean +: 8] = rng.next();
+        if (enables == '1)
+          enables[8*clean] = 1'b0;
+        partial_line(pair[entry], 0, rng.line_data(), enables);
+      end
+      foreach (pair[entry])
+        void'(read_line(pair[entry], 0, EXPECT_HIT));
+      settle(1000, "after overwriting lost words");
+      registers.count(REG_DATA_LOST, 2);
+      counter_expect(REG_POISONED, "after overwriting lost words");
+      counter_expect(REG_DATA_LOST, "after overwriting lost words");
+    end
+
     // A lost word leaves in a writeback with err set
     line_p = make_line(30'h0F10, 8'h38);
     arm_data_injection(8'h04, 8'h03, 1);
