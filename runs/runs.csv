@@ -47,3 +47,5 @@ top-pH,2026-12-20,a721e0b,top,place,-520.6,-802620.7,,0.0982,,13029.6,70784,outl
 top-x4,2026-12-20,a721e0b,top,early,,,,,,,,signoff --early on top-pH with the bank's views: SIGNOFF PARTIAL; lock placement exceptions constrained sdc passed
 top-pI,2026-12-20,117f097,top,place,-562.4,-1339058.7,,,,,,top-pH with the east column at 19.98 um and the west at 79.596 um
 top-pJ,2026-12-20,117f097,top,place,-519.6,-1345478.8,,,,,,top-pH with a placement density of 0.70
+top-p10,2026-12-20,5f07ff4,top,place,-490.2,-452228.2,,,,,,egress room beside issue; read buses merged by valid; header registered in the egress; repair's own figure -200.7 ps and 121 ends; see top_place_return_stage.rst
+top-p11,2026-12-20,5f07ff4,top,place,-970.8,-1140101.9,,,,,,top-p10 with repair_design -max_wire_length 120 before the setup repair; worse at the output ports; taken back
