@@ -641,3 +641,201 @@ the ``clk`` flops in four equal parts along a path that snakes north and
 south through strips 10 um wide from west to east. Chain 20 takes the
 ``ring_clk`` flops. Each synchronizer's first stage is followed in its
 chain by its own second stage. Chains 0 to 15 pass through the banks.
+
+7 Protocol and pipeline models
+==============================
+
+Two explicit-state models, written for Rumur, check the rules of this
+document and of the interface document at the smallest sizes at which
+operations collide. The message model (``model/strand_messages.m``) has no
+timing, and the pipeline model (``model/strand_pipeline.m``) runs the tag
+pipeline clock by clock. ``make model`` builds both checkers and runs each
+on four threads. It fails on a failed check, a deadlock or a cover that the
+search never reaches. The models run outside CI.
+
+7.1 Message model
+-----------------
+
+The message model holds the tables of one set and the messages at the
+slice's ports and between its tables. A requester stream sends reads,
+full-line writes and partial writes. Memory reads a line when a miss or
+ownership request arrives, answers those requests in any order and takes
+writebacks in egress order. A fill of a line that no request names lets
+the modelled lines be evicted. Data is a write version per line, counted
+from the memory copy. A message that no state expects, such as a fill whose
+tag names no outstanding entry, is an error.
+
+Its sizes are listed below.
+
+======================== ==========================================
+Item                     Size
+======================== ==========================================
+Sets                     1
+Ways                     2
+Lines                    2, and lines that no request names
+Merge entries            1
+Miss-table entries       2
+Request buffer           2
+Egress queue             2 messages
+Requests held by memory  2
+Fill slots               3
+Write versions           3
+======================== ==========================================
+
+The model checks that a line is in one way at most, that a dirty line is
+never requested from memory, that a clean line equals memory and that a
+line with no work pending holds its last write. A read must return the
+version of its line when it was ordered, a partial write must merge into
+the latest version, and requests to one line must issue in arrival order.
+Every state with work pending must let some message move. The search
+reaches each of these cases:
+
+- a partial-write miss whose line a read fill allocates before the
+  ownership fill, and the same with the fills in the other order
+- a stale read fill after a write, eviction and writeback of its line
+- two misses of one line whose fills return out of order
+- fills that arrive while the egress holds only miss requests and memory
+  takes no more requests
+
+It explores 11,697,668 states in 100 s and finds no error. Ages are left
+out, so any valid way that no merge entry holds may be the victim, and an
+invalid way is taken first. Timing, tag and data errors, the I/O mask,
+credits and other sets are also left out.
+
+7.2 Pipeline model
+------------------
+
+The pipeline model holds one set of two ways with its merge entry, miss
+table and replay queue, and the issue, compare, decide and dispatch stages.
+Each stage holds an operation and a slot token. Tag and age rows are written
+in dispatch, and a bank command reaches the bank in the next cycle. Lookups
+of a second set in the same bank take the issue slots that the modelled set
+leaves empty. Each of them allocates with a dirty victim and may hold for a
+tag error, and one is in flight at most. Correctable tag errors appear in
+the stored row at any time, and a fill arrives in the cycle in which it
+issues.
+
+Its sizes are listed below.
+
+======================== ==========================================
+Item                     Size
+======================== ==========================================
+Sets                     1, and lookups of a second set in its bank
+Ways                     2
+Lines                    2, and lines that no request names
+Ages                     2 bits per way
+Start states             8, both ways full and way 0 oldest
+Merge entries            1
+Miss-table entries       1
+Request buffer           2
+======================== ==========================================
+
+The model checks that no two bank commands reach the bank in one cycle and
+that no bank command reaches a way whose new line an earlier operation's
+token has still to write. At decide, the tag row and ages that a lookup
+uses must equal those of a sequential model that applies each operation at
+its decide. No lookup may issue in a cycle with a tag write, a read miss
+must find a free miss entry, and a merged write must not leave ahead of a
+join of its entry. Requests to one line must issue in arrival order, and
+with the pipeline empty and memory owing nothing, a request must be able
+to issue unless all is idle.
+
+It explores 20,529,967 states in about 210 s on a shared machine and finds
+no error. The I/O mask, touched bits, hot sets, fill counters and the walk,
+uncorrectable tag errors, injection, egress room and data values are left
+out, as are two misses of one line and the row rewrite of a first core read.
+
+7.3 Findings
+------------
+
+The rules leave the points below open, and the models decide them as shown.
+Rule numbers refer to section 3.3.
+
+==================================== ========================================
+Point                                Decision
+==================================== ========================================
+Age memory read in its write cycle   Returns the old row, as the macro does
+Write to a line that both the        Joins the replay queue
+replay queue and a waiting merge
+entry hold
+Joins under rule 6                   Do not block their set, as they never
+                                     need a second bank cycle
+Token that waits out a hold          Takes the first issue slot after it
+Merged write dispatched in the       Frees its way for that decision
+cycle of a decision
+Lookup directly behind a held        Holds as well, even when decide applies
+lookup of its set                    the corrected row
+Lookup with a correctable error      Rewrites its row, so it holds a slot
+==================================== ========================================
+
+Each change below was tried in a model and gives the counterexample shown.
+The first two are changes that the rules must take, and the rest confirm a
+rule.
+
+================================== ============================================
+Change                             Counterexample
+================================== ============================================
+Compare bypasses only dispatch,    A write miss puts X in way 0. A read of X
+as rule 5 says                     hits and writes its ages from dispatch, and
+                                   a second read of X issues in that cycle and
+                                   reads the old age row. In its compare
+                                   cycle the first read is in access, so it
+                                   decides with stale ages.
+A lookup issues beside the         A write miss of X with a dirty victim is
+waiting token, or the token        followed by a lookup of the second set that
+moves on during the hold           holds for a tag error, so the write's token
+                                   waits. A read of X issued beside the
+                                   returning token, or the token moving into
+                                   the held compare stage, sends two bank
+                                   commands in one cycle.
+Rule 6 checks the line alone       A write miss of X reads its dirty victim in
+                                   way 0 and X becomes the oldest line. A
+                                   write of Y right behind it chooses way 0
+                                   and reads it before X is written.
+Fills leave rule 6, or joins       A write joins the merge entry of X right
+ignore it                          behind X's ownership fill, and the merged
+                                   write leaves before the joined bytes.
+Reads in compare and decide do     Two reads of X miss back to back with one
+not count against the miss table   free entry.
+No skid                            A lookup held in compare loses the ages
+                                   that it took from the access stage.
+No patch in decide                 A lookup misses the row that the operation
+                                   ahead writes in dispatch.
+A new request passes a replay      A read of X waits in the replay queue for
+entry of its own line              a miss entry, and a later write of X
+                                   issues ahead of it.
+A write joins a waiting merge      A read of X waits behind a partial-write
+entry past the replay queue        miss of X, and a later write of X joins the
+                                   entry and passes the read.
+Fill slots one below miss and      Two reads of X miss and a partial write of
+merge entries                      X asks for ownership, and memory answers
+                                   all three before any fill issues.
+A read-miss fill reserves one      A fill that evicts a dirty line issues with
+egress slot                        one slot free.
+Fills matched to entries by line   Two misses of X are outstanding across a
+                                   write, eviction and writeback of X, and one
+                                   read returns the other's data.
+Ownership fill always allocates    A read fill allocates X before the
+                                   ownership fill, and X lands in two ways.
+Allocation does not mark the miss  The ownership fill of X arrives before the
+table                              read fill of X, and X is dirty while its
+                                   read fill may still allocate.
+================================== ============================================
+
+Rule 5 must therefore also take the ages that the operation in access
+wrote, because the age memory returns the old row when it is written in
+its read cycle. A token that waits out a hold must take the first issue
+slot after the hold, and no lookup issues in that slot. Only a token of
+another set can carry a bank command while it waits, because rule 6 keeps
+every lookup of a set out of the cycle behind a write, fill or partial
+write of that set.
+
+Three rules turned out to be stricter than needed. Victim choice with no
+skip of the merge-held way never changes a victim, because the merged
+write that frees the way is always dispatched before a later lookup of its
+set decides. New requests that pass a ready replay head keep per-line
+order, because a request never passes an entry of its own line, so the
+replay priority serves only fairness. A write needs no mark of its own in
+the miss table, because a line that a read missed is only present again
+after an allocation, which marks it. Counting joins under rule 6 also
+passes.
