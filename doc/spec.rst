@@ -239,8 +239,10 @@ The pipeline has only these stalls and bypasses.
    set is held and the I/O mask has at least 2 ways, so a candidate remains.
 5. A lookup of a set that one of the operations ahead is writing takes their
    tag row and ages from a bypass. The compare stage takes the row of the
-   operation in dispatch, and the decide stage applies the entry and ages
-   that the operation in dispatch one cycle later writes.
+   operation in dispatch and the ages of the operations in dispatch and in
+   access, because an age row written in the cycle of its read is read old.
+   The decide stage applies the entry and ages that the operation in
+   dispatch one cycle later writes.
 6. No lookup issues while an operation of the same set that can need a
    second bank cycle (a write, a fill or a partial write) is in compare or
    decide. Once its token exists, any later lookup reaches the bank after the
@@ -252,7 +254,9 @@ The pipeline has only these stalls and bypasses.
 8. An operation whose tag row has a correctable error holds in decide for one
    clock, corrects the row and compares again. Its own tag write carries the
    correction, and the operations behind it wait that clock. The row of the
-   operation in compare during the held clock is kept in a skid register.
+   operation in compare during the held clock is kept in a skid register. A
+   token made during the held clock waits in a register of its own and takes
+   the first issue slot after the hold, ahead of any lookup.
 
 Rule 6 is stricter than a check of the line alone. A DMA write of line X can
 make X the oldest line of its set through the bypass, before X's data is in
