@@ -73,3 +73,4 @@ floorplan_case = --def tests/cases/floorplan_$(1)/placed.def \
 
 include tools/tools.mk
 include tools/gate.mk
+-include tools/checks.mk
