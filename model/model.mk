@@ -15,8 +15,10 @@ model: model-messages model-pipeline
 
 # The state is kept unpacked, which runs about 1.7 times faster, because both
 # models fit in memory
+# The model checker is the Debian package rumur
 $(MODEL_OUT)/strand_%.c: model/strand_%.m
 	@mkdir -p $(MODEL_OUT)
+	command -v rumur > /dev/null || { apt-get update && apt-get install -y rumur; }
 	rumur --threads $(MODEL_THREADS) --deadlock-detection stuck --pack-state off --output $@ $<
 
 .SECONDARY: $(MODEL_OUT)/strand_messages.c $(MODEL_OUT)/strand_pipeline.c
