@@ -38,7 +38,15 @@ RTL_FILES   ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$
 SDC         ?= constraints/$(DESIGN).func.sdc
 MACRO_LIBS  ?= $(foreach macro,$(MACROS_$(DESIGN)),$(LIB_DIR)/$(macro).lib)
 BLOCK_LIBS  ?=
-FLOW_FILES  := $(wildcard flow/$(DESIGN)/*)
+
+# Layout files by the stage that reads them. The rest serve floorplan and
+# placement.
+CTS_FILES    := $(wildcard flow/$(DESIGN)/clock* flow/$(DESIGN)/summary.tcl)
+ROUTE_FILES  := $(wildcard flow/$(DESIGN)/route*)
+FINISH_FILES := $(wildcard flow/$(DESIGN)/finish*)
+VIEW_FILES   := $(wildcard flow/$(DESIGN)/views*)
+FLOW_FILES   := $(filter-out $(CTS_FILES) $(ROUTE_FILES) $(FINISH_FILES) $(VIEW_FILES) \
+                  flow/$(DESIGN)/picture.tcl,$(wildcard flow/$(DESIGN)/*))
 
 bank-%:
 	$(MAKE) -f $(TOOLS_DIR)/tools.mk $* DESIGN=strand_bank
@@ -46,7 +54,7 @@ bank-%:
 slice-%:
 	$(MAKE) -f $(TOOLS_DIR)/tools.mk $* DESIGN=strand_slice
 
-.PHONY: synth floorplan place eq picture early merge-entries
+.PHONY: synth floorplan place cts grt route final views eq picture routed-picture early merge-entries
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -110,6 +118,81 @@ $(BUILD)/3_place.def: $(BUILD)/2_floorplan.def $(FLOW_FILES)
 	cp $(ORFS_REPORTS)/3_place_* $(BUILD)/
 	cat $(BUILD)/3_place_summary.txt
 
+# The stages after placement each start from the last one's database, so a
+# change to the clock settings reruns from the tree and one to the routing
+# settings from global routing. Detailed routing may take up to eight
+# threads. Repair after the tree keeps the reset gates in front of
+# registers, so that sign-off can pair each register's reset with the
+# synthesized netlist.
+ROUTE_THREADS ?= $(shell n=$$(nproc); echo $$(( n < 8 ? n : 8 )))
+LATE_REPAIR   := PNR_KEEP_RESET_GATES=1
+
+cts: $(BUILD)/4_cts.def
+grt: $(BUILD)/5_1_grt.def
+route: $(BUILD)/5_route.def
+final: $(BUILD)/final.def views
+
+$(BUILD)/4_cts.def: $(BUILD)/3_place.def $(CTS_FILES)
+	$(ORFS) clean_cts
+	timeout 1200 $(ORFS) $(LATE_REPAIR) cts
+	timeout 60 $(ORFS) 4_cts.odb.def
+	cp $(ORFS_RESULTS)/4_cts.odb.def $@
+	cp $(ORFS_REPORTS)/4_cts_summary.txt $(BUILD)/
+
+$(BUILD)/5_1_grt.def: $(BUILD)/4_cts.def $(ROUTE_FILES)
+	$(ORFS) clean_route
+	timeout 1800 $(ORFS) $(LATE_REPAIR) grt
+	timeout 60 $(ORFS) 5_1_grt.odb.def
+	cp $(ORFS_RESULTS)/5_1_grt.odb.def $@
+	cp $(ORFS_REPORTS)/5_1_grt_summary.txt $(BUILD)/
+
+$(BUILD)/5_route.def: $(BUILD)/5_1_grt.def
+	rm -f $(ORFS_RESULTS)/5_2_* $(ORFS_RESULTS)/5_3_* $(ORFS_RESULTS)/5_route.*
+	timeout 5400 $(ORFS) NUM_CORES=$(ROUTE_THREADS) route
+	timeout 60 $(ORFS) 5_route.odb.def
+	cp $(ORFS_RESULTS)/5_route.odb.def $@
+	grep -h "Number of violations\|antenna violations" $(ORFS_WORK)/logs/asap7/$(DESIGN)/base/5_2_route.log | tail -3
+
+$(BUILD)/final.def: $(BUILD)/5_route.def $(FINISH_FILES)
+	$(ORFS) clean_finish
+	timeout 1800 $(ORFS) finish
+	cp $(ORFS_RESULTS)/6_final.def $@
+	cp $(ORFS_RESULTS)/6_final.gds $(BUILD)/final.gds
+	cp $(ORFS_REPORTS)/6_final_summary.txt $(BUILD)/
+	cat $(BUILD)/6_final_summary.txt
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+
+# Each view is written in a session of its own, a timing view with one
+# corner's libraries loaded and an SDC without set_driving_cell.
+VIEWS          := $(BUILD)/views
+VIEW_CORNERS   := slow fast typical
+CORNER_slow    := SS
+CORNER_fast    := FF
+CORNER_typical := TT
+corner_libs     = $(foreach vt,R L SL,$(foreach group,AO INVBUF OA SIMPLE SEQ, \
+                    $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)VT_$(CORNER_$(1))_nldm_2[12]*))) $(MACRO_LIBS)
+VIEW_RUN        = ODB=$(ORFS_RESULTS)/6_final.odb SPEF=$(ORFS_RESULTS)/6_final.spef \
+                  VIEW_SDC=$(VIEWS)/$(DESIGN).views.sdc
+
+views: $(VIEWS)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib)
+
+$(VIEWS)/$(DESIGN).views.sdc: $(BUILD)/final.def $(SDC)
+	mkdir -p $(VIEWS)
+	grep -v "set_driving_cell" $(SDC) > $@
+
+$(VIEWS)/$(DESIGN).lef: $(VIEWS)/$(DESIGN).views.sdc $(VIEW_FILES)
+	$(VIEW_RUN) VIEW=lef VIEW_LIBS="$(call corner_libs,slow)" OUT=$@ \
+	timeout 600 laypnr -exit flow/$(DESIGN)/views.tcl > $(VIEWS)/lef.log 2>&1 \
+	  || { tail -20 $(VIEWS)/lef.log; exit 1; }
+
+$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN).views.sdc $(VIEW_FILES)
+	$(VIEW_RUN) VIEW=$* VIEW_LIBS="$(call corner_libs,$*)" OUT=$@ \
+	timeout 600 laypnr -exit flow/$(DESIGN)/views.tcl > $(VIEWS)/$*.log 2>&1 \
+	  || { tail -20 $(VIEWS)/$*.log; exit 1; }
+
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
@@ -172,6 +255,12 @@ picture: doc/$(DESIGN)_placed.png
 
 doc/$(DESIGN)_placed.png: $(BUILD)/3_place.def flow/$(DESIGN)/picture.tcl
 	DEF=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	timeout 300 openroad -exit -no_init flow/$(DESIGN)/picture.tcl > $(BUILD)/picture.log 2>&1
+
+routed-picture: doc/$(DESIGN)_routed.png
+
+doc/$(DESIGN)_routed.png: $(BUILD)/final.def flow/$(DESIGN)/picture.tcl
+	DEF=$< IMAGE=$@ WIRES=1 QT_QPA_PLATFORM=offscreen \
 	timeout 300 openroad -exit -no_init flow/$(DESIGN)/picture.tcl > $(BUILD)/picture.log 2>&1
 
 early: $(BUILD)/3_place.def
