@@ -6,6 +6,8 @@ export DESIGN_NAME     = strand_bank
 export DESIGN_NICKNAME = strand_bank
 export PLATFORM        = asap7
 
+export BANK_FLOW = $(patsubst %/,%,$(dir $(DESIGN_CONFIG)))
+
 export VERILOG_FILES = $(wildcard $(dir $(DESIGN_CONFIG))../../rtl/strand_*.sv)
 export SDC_FILE      = $(dir $(DESIGN_CONFIG))../../constraints/strand_bank.func.sdc
 
@@ -51,3 +53,10 @@ export POST_DETAIL_PLACE_TCL = $(dir $(DESIGN_CONFIG))report.tcl
 
 export PLACE_DENSITY       = 0.60
 export SKIP_REPORT_METRICS = 1
+
+# ----------------------------------------------------------------------------
+# Clock tree, routing and finishing
+# ----------------------------------------------------------------------------
+
+include $(BANK_FLOW)/clock.mk
+include $(BANK_FLOW)/route.mk

@@ -22,8 +22,15 @@ set check_height [expr {double([[[ord::get_db] findMaster fakeram_256x64] getHei
 # The left SRAM of a pair is mirrored so that both face the channel between
 # them. Sub-banks 0 and 1 are in the lower tier and 2 and 3 in the upper.
 set pair_pitch [expr {$die_width / 5}]
-set lower_tier [expr {$die_height - 2 * $data_height}]
 set upper_tier [expr {$die_height - $data_height}]
+
+# Stacked SRAMs stand two M4 pitches apart. The lowest read pin (rd_out[0])
+# lies 0.048 um above the SRAM's edge, and abutted, the SRAM below blocks M4
+# right up to it, where 0.072 um of wide-metal spacing is needed. One pitch
+# clears the pin but leaves the two blockages too close to each other. Whole
+# pitches keep the pins of both tiers on the M4 tracks.
+set stack_gap  0.096
+set lower_tier [expr {$upper_tier - $data_height - $stack_gap}]
 
 proc place_sram {inst pair sub_bank y pitch width} {
   if {$sub_bank % 2 == 0} {
@@ -55,9 +62,8 @@ foreach inst [$block getInsts] {
       # All four check SRAMs stack in the lower tier of the middle pair.
       # The upper tier above them stays empty.
       regexp {g_subbank\\?\[(\d)\\?\]} $name -> sub_bank
-      set y [expr {$lower_tier + ($sub_bank < 2 ? 0 : $check_height)}]
+      set y [expr {$lower_tier + ($sub_bank < 2 ? 0 : $check_height + $stack_gap)}]
       place_sram $inst 2 $sub_bank $y $pair_pitch $data_width
     }
   }
 }
-

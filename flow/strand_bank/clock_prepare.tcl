@@ -1,0 +1,31 @@
+# ============================================================================
+# clock_prepare.tcl : SRAM clock buffers, clock wire values
+# ============================================================================
+
+# The tree builder puts SRAMs on a macro tree of their own, clocked well
+# ahead of the registers. Each SRAM clock pin gets a buffer of its own
+# instead, which the builder balances with the registers like any other sink
+# with a delay behind it. The buffer stands at the lower end of the SRAM's
+# pin edge, nearest the registers, and drives the wire up the edge to the
+# clock pin at the top corner.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set index 0
+
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  lassign [[$inst findITerm clk] getAvgXY] found x y
+  set foot [expr {double([[$inst getBBox] yMin]) / $dbu + 1.0}]
+  insert_buffer -buffer_cell BUFx8_ASAP7_75t_L \
+    -load_pins [get_pins -of_objects [get_cells [$inst getName]] -filter "name == clk"] \
+    -location [list [expr {double($x) / $dbu}] $foot] \
+    -buffer_name sram_clock_$index -net_name sram_clock_$index
+  incr index
+}
+detailed_placement
+
+# The platform estimates clock wires at 51 ohm/um. The tree is routed on M4
+# and M5, and M5 has 19.
+set_wire_rc -clock -layer M5
