@@ -374,14 +374,17 @@ Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output carries
 covers a port buffer (about 25 ps at SS), a register's setup (about 40 ps)
 or clock-to-output (about 80 ps), and a wire to a register up to about 50
 um from its pin. The top level's 667 ps covers its launch register and a
-repeated route over half the slice. With the early delays at 0, each input
-path must exceed the register's hold time plus 8 ps by itself, which the
-port buffer does.
+repeated route over half the slice.
 
-Note that ``cmd_valid`` also enables the input register's clock gate. That
-check is against the gate's own clock pin, which the tree reaches before the
-registers, so this input has less than 195 ps by the depth of the tree below
-the gate.
+With the early delays at 0, each input path must also cover the hold time,
+the 8 ps of uncertainty and the register's lateness against the mean. Both
+clock paths carry the 5% derates with no credit for their common part, so
+an input path at FF needs 30 to 45 ps, one or two delay cells, and the same
+derates take about 25 ps from its setup at SS. The window between the two
+is then only some 20 to 40 ps of SS delay, and on a few data inputs it is
+narrower than one delay cell. Note that ``cmd_valid``, ``cmd_op``,
+``cmd_entry`` and ``rst_n`` pass a decode or reset gate before their
+registers, which narrows it further.
 
 5 Bank floorplan
 ================
@@ -395,7 +398,7 @@ pairs in the lower tier. The SRAMs form five pairs across the bank. In each
 pair the west SRAM is mirrored (MY) so that both face a vertical channel,
 since every SRAM pin is on one vertical edge on M4. Sub-banks 0 and 1 are in
 the lower tier and 2 and 3 in the upper tier, west and east in each pair. A
-band of 26.4 um along the south edge holds the interface pins and the
+band of 26.304 um along the south edge holds the interface pins and the
 datapath registers.
 
 The pairs are listed below from west to east. Each is 55.08 um wide with a
@@ -412,9 +415,14 @@ Pair  West edge    Contents
 4     220.32       Data word 3
 ===== ============ ==========================================================
 
-The lower tier starts at 26.4 um and the upper tier at 110.4 um. Left open,
-the upper tier of pair 2 drew the decoders of all four words into the middle
-of the bank and the read path missed the clock by 363 ps, so it has no rows.
+The upper tier starts at 110.4 um. The lower tier ends 0.096 um (two M4
+pitches) below it and starts at 26.304 um, and the check SRAMs stand at
+26.304 and 68.4 um. The gap is needed because each SRAM's lowest read pin
+lies 0.048 um above its edge, and an SRAM abutted below would block M4
+within the 0.072 um of wide-metal spacing.
+Left open, the upper tier of pair 2 drew the decoders of all four words into
+the middle of the bank and the read path missed the clock by 363 ps, so it
+has no rows.
 
 5.2 Track count
 ---------------
@@ -453,7 +461,7 @@ and the height two tiers and the band. The channel is made 21.64 um, two
 and a half times its track minimum, so that the sub-bank multiplexers and
 the hold buffers of the SRAM inputs have room next to the pins. That gives
 a width of 275.4 um, and the height, rounded up to eight rows (2.16 um), is
-194.4 um, for 51.96%.
+194.4 um, for 51.9%.
 
 5.4 Pins, power and scan
 ------------------------
@@ -466,12 +474,43 @@ order. The command, clock, reset, status and scan ports are under pair 2.
 The grid has M1 and M2 rails on every row and M5 straps of 0.12 um, VDD and
 VSS 0.072 um apart, every 5.4 um over the whole bank. The straps meet the
 rails and the SRAMs' M4 supply stripes, and they are the bank's supply pins.
+The top level feeds them where its M6 straps cross them, every 21.6 um, and
+the bank's drop from there is held to 1.0% of the supply.
 
 Every flop is a scan flop (``SDFHx1`` to ``SDFHx3``, whose only output is
 QN, so the chains invert). Chain ``c`` takes the ``c``-th quarter of the
 flops from the west, ordered by nearest neighbour from ``scan_in[c]``, and
 ends at ``scan_out[c]``. No chain ends on the first stage of a
 synchronizer.
+
+5.5 Clock tree and views
+------------------------
+
+The bank has its own tree from the ``clk`` pin, built of ``BUFx12``,
+``BUFx16f`` and ``BUFx24`` in SLVT with a skew limit of 30 ps. Each SRAM
+clock pin is driven by a ``BUFx8`` of its own at the lower end of the SRAM's
+pin edge, and the tree balances these buffers with the registers. The top
+level leaves the bank about 275 ps of its 595 ps insertion. The figures of
+the routed bank are listed below.
+
+============================================ ========
+Item                                         Value
+============================================ ========
+Mean register arrival at SS (ps)             230
+Mean register arrival at TT (ps)             177
+Mean register arrival at FF (ps)             149
+Skew between registers on a path (ps)        18
+Registers on port paths from the mean (ps)   11
+Clock slew at a register, TT (ps)            30
+============================================ ========
+
+The abstract (``strand_bank.lef``) and the timing views
+(``strand_bank_slow.lib``, ``strand_bank_typical.lib`` and
+``strand_bank_fast.lib`` from the SS, TT and FF libraries) are written from
+the routed bank. Each view comes from a session with one corner loaded, and
+from the functional SDC without its ``set_driving_cell`` lines, so that no
+driver delay enters the clock arcs. ``scan_en`` is left free in the views,
+which keeps the scan arcs, and the top level holds it per mode.
 
 6 Floorplan and clocking
 ========================
