@@ -49,3 +49,12 @@ top-pI,2026-12-20,117f097,top,place,-562.4,-1339058.7,,,,,,top-pH with the east 
 top-pJ,2026-12-20,117f097,top,place,-519.6,-1345478.8,,,,,,top-pH with a placement density of 0.70
 top-p10,2026-12-20,5f07ff4,top,place,-490.2,-452228.2,,,,,,egress room beside issue; read buses merged by valid; header registered in the egress; repair's own figure -200.7 ps and 121 ends; see top_place_return_stage.rst
 top-p11,2026-12-20,5f07ff4,top,place,-970.8,-1140101.9,,,,,,top-p10 with repair_design -max_wire_length 120 before the setup repair; worse at the output ports; taken back
+bank-c1,2026-12-20,4e67ddb,bank,cts,-723.3,-539347.3,-524.1,,,3102.9,23371,flow in the working tree; SRAM clock pins off during the tree and then on the nearest leaf net (some behind clock gates); taken back
+bank-c2,2026-12-20,4e67ddb,bank,cts,-5.2,-44.0,-4.9,,,2683.9,19321,a BUFx4 at each SRAM clock pin balanced with the registers; insertion 330 ps at SS
+bank-c3,2026-12-20,4e67ddb,bank,cts,9.1,0.0,4.3,,,2652.0,19186,SLVT BUFx12/16f/24 tree and the SRAM clock buffers at the foot of the pin edge; insertion 258 ps at SS
+bank-r1,2026-12-20,4e67ddb,bank,route,6.0,0.0,8.6,0,0,2825.4,20505,netlist of bank-c3 routed; hold buffers 9.8% of cell area; flow timing on extracted wires
+bank-so1,2026-12-20,4e67ddb,bank,signoff,6.0,,5.7,,10,2825.4,20505,whole run on bank-r1: SIGNOFF FAIL in routing (10 M4 spacing at stacked SRAMs) gatesim mutants (83.3%) record; see bank_route_signoff.rst
+bank-g2,2026-12-20,4e67ddb,bank,grt,,,,117,,,,stacked SRAMs 0.048 um apart; one net to the SRAMs of two pairs routed across them; global route stopped
+bank-r2,2026-12-20,4e67ddb,bank,route,2.2,0.0,-0.5,0,0,2728.6,20291,SRAMs 0.096 um apart; one buffer per pair on shared SRAM inputs; HB delay cells for hold; budgets read again at global route; hold buffers 6.9%; SLVT 48.9%
+bank-so2,2026-12-20,4e67ddb,bank,signoff,2.5,0.0,-2.7,,0,2728.6,20291,logic timing layout decks project on bank-r2: SIGNOFF FAIL only in slack (hold at FF on 7 inputs); DRC LVS IR (0.77%) pass; figures recorded in signoff.csv
+bank-so3,2026-12-20,4e67ddb,bank,signoff,,,,,,,,gatesim and mutants on bank-r2: mutants pass; gatesim 0 of 24 on assertions of the top's tag pipeline RTL from random starts
