@@ -188,6 +188,7 @@ module strand_slice_tb;
   bit      noise;
   bit      accept_logging;
   longint  accept_log[$];
+  longint  fill_log[$];
   logic [7:0] inject_words;
   bit      inject_armed;
   logic [15:0] next_id;
@@ -339,8 +340,11 @@ module strand_slice_tb;
       $display("%0d in  %h %h %h%0s", cycle, in_hdr, in_be, in_data[63:0], forced ? " (loop down)" : "");
     if (forced)
       return;
-    if (item.kind == ITEM_FILL)
+    if (item.kind == ITEM_FILL) begin
+      if (accept_logging)
+        fill_log.push_back(cycle);
       return;
+    end
     if (trace)
       $display("%0d in  %h %h %h", cycle, in_hdr, in_be, in_data[63:0]);
     if (accept_logging)
@@ -989,6 +993,26 @@ module strand_slice_tb;
     error($sformatf("no miss request of line %h after %0d cycles", line, limit));
   endtask
 
+  // Logging of the cycles in which requests and fills are taken
+  function automatic void start_accept_log();
+    accept_log.delete();
+    fill_log.delete();
+    accept_logging = 1;
+  endfunction
+
+  // The logged requests must have been taken at these offsets from the first.
+  function automatic void expect_offsets(longint offsets[$], string where);
+    accept_logging = 0;
+    if (accept_log.size() != offsets.size()) begin
+      error($sformatf("%s: %0d requests taken, %0d expected", where, accept_log.size(), offsets.size()));
+      return;
+    end
+    foreach (offsets[index])
+      if (accept_log[index] - accept_log[0] != offsets[index])
+        error($sformatf("%s: request %0d taken %0d cycles after the first, expected %0d", where, index,
+                        accept_log[index] - accept_log[0], offsets[index]));
+  endfunction
+
   function automatic bit written_back(line_t line);
     foreach (writeback_log[index])
       if (writeback_log[index].line == line)
@@ -1609,6 +1633,79 @@ module strand_slice_tb;
     settle(1000, "after the partial-write hits");
     if (ownership_log.size() != 0)
       error($sformatf("%0d reads for ownership for partial writes to present lines", ownership_log.size()));
+
+    // A write of a partial-write miss's line from one cycle before its
+    // ownership fill to three behind it. The line must end as the memory
+    // copy with both writes merged in arrival order.
+    for (int round = 0; round < 8; round++) begin
+      line_t  line;
+      int     offset;
+      longint fill_at;
+      line = make_line(30'h0370 + round, 8'h81 + 8'(4 * round));
+      offset = round % 4 == 0 ? -1 : round % 4;
+      memory_hold = 1;
+      clear_logs();
+      partial_line(line, 0, rng.line_data(), rng.part_enables());
+      wait_ownership(line);
+      wait_cycles(40);
+      start_accept_log();
+      if (offset < 0) begin
+        if (round < 4)
+          write_line(line, 0, rng.line_data());
+        else
+          partial_line(line, 0, rng.line_data(), rng.part_enables());
+        wait_cycles(1);
+        void'(release_line(line));
+      end else begin
+        void'(release_line(line));
+        if (offset > 1)
+          gap(offset);
+        if (round < 4)
+          write_line(line, 0, rng.line_data());
+        else
+          partial_line(line, 0, rng.line_data(), rng.part_enables());
+      end
+      memory_hold = 0;
+      wait_sent();
+      wait_cycles(4);
+      accept_logging = 0;
+      fill_at = fill_log.size() == 1 && accept_log.size() == 1 ? fill_log[0] : -100;
+      if (accept_log.size() != 1 || fill_log.size() != 1 || accept_log[0] - fill_at != offset)
+        error($sformatf("round %0d: the write was not taken %0d cycles from the ownership fill", round, offset));
+      settle(1000, "after a write beside an ownership fill");
+      void'(read_line(line, 0, EXPECT_HIT));
+      settle(1000, "after reading the merged line");
+    end
+
+    // A read that waits behind a partial-write miss of its line, then a
+    // write of the line. The read must return the merged line from before
+    // the write.
+    for (int round = 0; round < 4; round++) begin
+      line_t line;
+      line = make_line(30'h0380 + round, 8'hA1 + 8'(4 * round));
+      memory_hold = 1;
+      clear_logs();
+      partial_line(line, 0, rng.line_data(), rng.part_enables());
+      wait_ownership(line);
+      id = read_line(line, 0);
+      if (round[0])
+        gap(4);
+      if (round[1])
+        partial_line(line, 0, rng.line_data(), rng.part_enables());
+      else
+        write_line(line, 0, rng.line_data());
+      wait_cycles(60);
+      if (!reads.exists(id))
+        error("a read returned before the merged line of its partial write was written");
+      void'(release_line(line));
+      memory_hold = 0;
+      wait_read(id);
+      settle(1000, "after a read and a write behind a partial-write miss");
+      if (ownership_count(line) != 1)
+        error($sformatf("%0d reads for ownership of one partial-write miss", ownership_count(line)));
+      void'(read_line(line, 0, EXPECT_HIT));
+      settle(1000, "after reading the line behind the waiting read");
+    end
     finish_run();
   endtask
 
@@ -2008,6 +2105,28 @@ module strand_slice_tb;
     end
     settle(1000, "after the hits right before allocations");
     check_victims("hits right before allocations");
+
+    // The same with the allocation one to four cycles behind the hit, so
+    // that the hit's age row is in dispatch or in access at its compare
+    clear_logs();
+    for (int spacing = 1; spacing <= 4; spacing++) begin
+      line_t  oldest;
+      longint offsets[$];
+      oldest = model.line[model.next_victim(0, io_ways_now)];
+      model.read_hit(model.find(oldest), 0);
+      if (model.line[model.next_victim(0, io_ways_now)] == oldest)
+        error("the read hit does not change the next victim, so the case proves nothing");
+      start_accept_log();
+      void'(read_line(oldest, 0, EXPECT_HIT));
+      if (spacing > 1)
+        gap(spacing - 1);
+      tracked_write(make_line(tag++, set_patch), 0, rng.line_data());
+      wait_sent();
+      offsets = '{0, spacing};
+      expect_offsets(offsets, $sformatf("allocation %0d cycles behind a hit", spacing));
+    end
+    settle(1000, "after the spaced hits and allocations");
+    check_victims("allocations one to four cycles behind a hit");
     finish_run();
   endtask
 
@@ -2330,6 +2449,7 @@ module strand_slice_tb;
     logic [15:0] value;
     enable_t enables;
     int     latency;
+    strand_set_model model;
 
     start_up();
     memory_delay_min = 10;
@@ -2489,6 +2609,111 @@ module strand_slice_tb;
       registers.count(REG_TAG_FIXED);
     end
     counter_expect(REG_TAG_FIXED, "after the tag errors behind fills");
+
+    // A dirty-victim allocation and a lookup of another set of its bank that
+    // holds for a tag error. Behind them a read of the new line, or in the
+    // other order a write to the held set. Both need the bank in one cycle
+    // unless the token waits out the hold.
+    set_lines.delete();
+    bank_lines.delete();
+    for (int index = 0; index < 12; index++) begin
+      set_lines.push_back(make_line(30'h1000 + index, 8'hD2));
+      bank_lines.push_back(make_line(30'h1010 + index, 8'hD6));
+      write_line(set_lines[index], 0, rng.line_data());
+      write_line(bank_lines[index], 0, rng.line_data());
+    end
+    settle(2000, "after filling two sets of one bank");
+    for (int round = 0; round < 6; round++) begin
+      bit     reverse;
+      int     spacing;
+      line_t  held;
+      line_t  allocated;
+      longint offsets[$];
+      reverse = round[0];
+      spacing = round / 2;
+      held = reverse ? set_lines[round] : bank_lines[round];
+      allocated = make_line(30'h1020 + round, reverse ? 8'hD6 : 8'hD2);
+      if (reverse)
+        bank_lines.push_back(allocated);
+      else
+        set_lines.push_back(allocated);
+      register_write(REG_INJECT, 16'h8001);
+      write_line(held, 0, rng.line_data());
+      settle(1000, "after a tag injection");
+      start_accept_log();
+      write_line(allocated, 0, rng.line_data());
+      if (spacing > 0)
+        gap(spacing);
+      id = read_line(held, 0, EXPECT_HIT);
+      if (reverse)
+        write_line(set_lines[round + 6], 0, rng.line_data());
+      else
+        void'(read_line(allocated, 0, EXPECT_HIT));
+      wait_sent();
+      offsets = '{0, spacing + 1, spacing + 2};
+      expect_offsets(offsets, $sformatf("allocation and held lookup, round %0d", round));
+      settle(1000, "after an allocation beside a held lookup");
+      registers.count(REG_TAG_FIXED);
+      counter_expect(REG_TAG_FIXED, $sformatf("after the held lookup of round %0d", round));
+    end
+    foreach (set_lines[index])
+      void'(read_line(set_lines[index], 0));
+    foreach (bank_lines[index])
+      void'(read_line(bank_lines[index], 0));
+    settle(3000, "after reading both sets back");
+    counter_expect(REG_TAG_FIXED, "after the allocations beside held lookups");
+
+    // A read hit of the oldest line, a lookup of another set that holds for
+    // a tag error, and a read hit of the first set during the hold. The
+    // ages written by the last read must keep the first read's update.
+    clear_logs();
+    register_read(REG_IO_WAYS, value);
+    io_ways_now = int'(value);
+    for (int index = 0; index < 16 - io_ways_now; index++)
+      tracked_write(make_line(30'h1040 + index, 8'hC1), 0, rng.line_data());
+    line_e = make_line(30'h1060, 8'hC5);
+    write_line(line_e, 0, rng.line_data());
+    settle(2000, "after filling the tracked set");
+    model = tracked(make_line(0, 8'hC1));
+    for (int round = 0; round < 4; round++) begin
+      line_t  oldest;
+      line_t  other;
+      int     way;
+      longint offsets[$];
+      register_write(REG_INJECT, 16'h8001);
+      write_line(line_e, 0, rng.line_data());
+      settle(1000, "after a tag injection");
+      oldest = model.line[model.next_victim(0, io_ways_now)];
+      way = model.find(oldest);
+      model.read_hit(way, 0);
+      other = model.line[(way + 1 + round) % (16 - io_ways_now)];
+      model.read_hit(model.find(other), 0);
+      start_accept_log();
+      void'(read_line(oldest, 0, EXPECT_HIT));
+      if (round[0])
+        gap(1);
+      id = read_line(line_e, 0, EXPECT_HIT);
+      if (round[1])
+        gap(1);
+      void'(read_line(other, 0, EXPECT_HIT));
+      gap(8);
+      tracked_write(make_line(30'h1070 + round, 8'hC1), 0, rng.line_data());
+      wait_sent();
+      offsets.push_back(0);
+      offsets.push_back(1 + round[0]);
+      offsets.push_back(2 + round[0] + round[1]);
+      offsets.push_back(11 + round[0] + round[1]);
+      expect_offsets(offsets, $sformatf("hit, held lookup and hit, round %0d", round));
+      wait_read(id);
+      latency = int'(completed_at[id] - sent_at[id]);
+      if (latency != HIT_LATENCY + 1)
+        error($sformatf("round %0d: the lookup with a tag error took %0d clocks, expected %0d", round, latency,
+                        HIT_LATENCY + 1));
+      settle(1000, "after a hit during a hold");
+      registers.count(REG_TAG_FIXED);
+    end
+    check_victims("hits around a held lookup");
+    counter_expect(REG_TAG_FIXED, "after the hits around held lookups");
 
     // Partial writes onto an uncorrectable word poison it whatever the data
     register_write(REG_POISONED, 0);
