@@ -82,3 +82,14 @@ bank-scan-shift-selftest: $(BANK_SCAN_OUT)/bank.v $(BANK_SCAN_OUT)/chains.f
 	  --top $(BANK_SCAN_TOP) -nospecify > $(BANK_SCAN_OUT)/bad/run.log 2>&1
 	grep -m 5 'scan_out\[' $(BANK_SCAN_OUT)/bad/run.log
 	grep 'FAIL:' $(BANK_SCAN_OUT)/bad/run.log
+
+# ----------------------------------------------------------------------------
+# Tools present
+# ----------------------------------------------------------------------------
+
+.PHONY: tools-present
+
+tools-present:
+	for tool in signoff gatesyn laypnr poppy eqcheck openroad verilator; do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
