@@ -30,7 +30,7 @@ bench passes with read hits at 1000 per kclk.
 ========
 
 The figures below are from a separate timing session on the placed
-database (laypnr, placement parasitics, the flow's SDC at SS), with the
+database (the layout tool, placement parasitics, the flow's SDC at SS), with the
 repair's own figure beside it.
 
 ======= ========================================= ========= ========== =========
