@@ -20,7 +20,7 @@ help:
 # Tests run by CI
 # ----------------------------------------------------------------------------
 
-test: test-function test-flow test-early test-floorplan
+test: test-function test-flow test-early test-floorplan test-targets
 
 # Bench, mutants and the design description at both levels. The bank is
 # tested where it stands in the slice.
@@ -75,3 +75,50 @@ include tools/tools.mk
 include tools/gate.mk
 -include tools/checks.mk
 -include tools/bank_eco.mk tools/flat.mk tools/targets.mk tools/scan_top.mk
+
+# ----------------------------------------------------------------------------
+# Layout targets
+# ----------------------------------------------------------------------------
+
+.PHONY: test-targets targets-bank targets-slice
+
+# Good cases pass. Each bad case fails on its own figure alone, and a case
+# that cannot be read fails outright.
+targets_case = python3 scripts/check_targets.py --def tests/cases/$(1).def \
+  --lef tests/cases/targets_good/tiny.lef --bank-master bank_tiny
+targets_unreadable = output=$$($(call targets_case,$(1)) $(3) 2>&1); status=$$?; echo "$$output"; \
+  [ $$status -eq 1 ] && echo "$$output" | grep -q "^check_targets: cannot run on .*$(2)"
+
+test-targets:
+	$(call targets_case,targets_good/bank)
+	$(call targets_case,targets_good/slice) --region top
+	@for figure in utilization hold slvt; do \
+	  output=$$($(call targets_case,targets_bad/$$figure)); status=$$?; echo "$$output"; \
+	  failed=$$(echo "$$output" | grep -c ' FAIL '); \
+	  if [ $$status -ne 1 ] || [ $$failed -ne 1 ] || ! echo "$$output" | grep -q "^[a-z_]*$$figure[a-z_]* .* FAIL "; then \
+	    echo "test-targets: targets_bad/$$figure.def not rejected on $$figure alone"; exit 1; \
+	  fi; \
+	done
+	@$(call targets_unreadable,targets_bad/unknown_master,masters in no LEF)
+	@$(call targets_unreadable,targets_bad/slice_banks,3 instances of bank_tiny,--region top)
+	@$(call targets_unreadable,targets_bad/missing,No such file)
+
+targets_lef_dir   = $(FLOW_HOME)/platforms/asap7/lef
+targets_cell_lefs = $(foreach vt,R L SL,--lef $(targets_lef_dir)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+targets_bank      = $(targets_cell_lefs) --region core \
+  --lef $(targets_lef_dir)/fakeram_256x128.lef --lef $(targets_lef_dir)/fakeram_256x64.lef
+targets_slice     = $(targets_cell_lefs) --region top \
+  --lef $(targets_lef_dir)/fakeram7_256x256.lef --lef $(targets_lef_dir)/fakeregfile_128x64.lef \
+  --lef build/strand_bank/views/strand_bank.lef
+
+# Utilization is taken at the floorplan, hold buffers and SLVT once routed.
+# Both runs report before the rule fails.
+targets-bank targets-slice: targets-%:
+	@mkdir -p build/targets
+	@python3 scripts/check_targets.py --def build/strand_$*/2_floorplan.def $(targets_$*) \
+	  --checks utilization > build/targets/strand_$*.start.txt; start=$$?; \
+	cat build/targets/strand_$*.start.txt; \
+	python3 scripts/check_targets.py --def build/strand_$*/final.def $(targets_$*) \
+	  --checks hold,slvt > build/targets/strand_$*.final.txt; final=$$?; \
+	cat build/targets/strand_$*.final.txt; \
+	[ $$start -eq 0 ] && [ $$final -eq 0 ]
