@@ -222,12 +222,22 @@ module strand_egress
     end
   end
 
+  // Assertions wait for a first reset, because a random start state
+  // breaks them before the synchronized reset arrives.
+  logic reset_seen;
+  initial reset_seen = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Checks
   logic carries_line;
 
   assign carries_line = (return_hdr_q[2:0] == MSG_DATA) || (return_hdr_q[2:0] == MSG_WRITEBACK);
 
-  assert property (@(posedge clk) disable iff (!rst_n) bank_returns |-> push_valid && carries_line);
-  assert property (@(posedge clk) disable iff (!rst_n) push_valid && carries_line |-> bank_returns);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) bank_returns |-> push_valid && carries_line);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) push_valid && carries_line |-> bank_returns);
 
 endmodule

@@ -140,16 +140,26 @@ module strand_merge_table
     end
   end
 
+  // Assertions wait for a first reset, because a random start state
+  // breaks them before the synchronized reset arrives.
+  logic reset_seen;
+  initial reset_seen = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Checks
   for (genvar a = 0; a < ENTRIES; a++) begin : g_check
     for (genvar b = a + 1; b < ENTRIES; b++) begin : g_pair
-      assert property (@(posedge clk) disable iff (!rst_n)
+      assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
         entry_valid[a] && entry_valid[b] |-> entry_line[a][SET_BITS-1:0] != entry_line[b][SET_BITS-1:0]);
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) allocate |-> !entry_valid[slot(allocate_line[1:0], allocate_entry)]);
-  assert property (@(posedge clk) disable iff (!rst_n) free_valid |-> entry_valid[slot(free_bank, free_entry)]);
-  assert property (@(posedge clk) disable iff (!rst_n) resolve |-> entry_valid[slot(resolve_bank, resolve_entry)]);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) allocate |-> !entry_valid[slot(allocate_line[1:0], allocate_entry)]);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) free_valid |-> entry_valid[slot(free_bank, free_entry)]);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) resolve |-> entry_valid[slot(resolve_bank, resolve_entry)]);
 
 endmodule

@@ -69,8 +69,18 @@ module strand_miss_table
     end
   end
 
+  // Assertions wait for a first reset, because a random start state
+  // breaks them before the synchronized reset arrives.
+  logic reset_seen;
+  initial reset_seen = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Checks
-  assert property (@(posedge clk) disable iff (!rst_n) allocate |-> free_count != '0);
-  assert property (@(posedge clk) disable iff (!rst_n) release_valid |-> entry_valid[release_entry]);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) allocate |-> free_count != '0);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) release_valid |-> entry_valid[release_entry]);
 
 endmodule

@@ -466,10 +466,20 @@ module strand_slice
     .access_no_register (access_no_register)
   );
 
+  // Assertions wait for a first reset, because a random start state
+  // breaks them before the synchronized reset arrives.
+  logic reset_seen;
+  initial reset_seen = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // ==========================================================================
   // Checks
   // ==========================================================================
 
-  assert property (@(posedge clk) disable iff (!core_rst_n) cmd_valid != '0 |-> $onehot(cmd_valid));
+  assert property (@(posedge clk) disable iff (!core_rst_n || !reset_seen) cmd_valid != '0 |-> $onehot(cmd_valid));
 
 endmodule

@@ -1442,20 +1442,30 @@ module strand_tag_pipe
     .poisoned           (poisoned)
   );
 
+  // Assertions wait for a first reset, because a random start state
+  // breaks them before the synchronized reset arrives.
+  logic reset_seen;
+  initial reset_seen = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // ==========================================================================
   // Checks
   // ==========================================================================
 
-  assert property (@(posedge clk) disable iff (!rst_n) issue_any |-> !tag_write);
-  assert property (@(posedge clk) disable iff (!rst_n) token_wait_valid |-> !p_tag_write);
-  assert property (@(posedge clk) disable iff (!rst_n) hold |-> !skid_valid && !token_wait_valid);
-  assert property (@(posedge clk) disable iff (!rst_n) reserve_count != '0 |-> 4'(reserve_count) <= room);
-  assert property (@(posedge clk) disable iff (!rst_n) fire && d_lookup |-> $onehot0(entry_hit));
-  assert property (@(posedge clk) disable iff (!rst_n) fire && second |-> rewrite);
-  assert property (@(posedge clk) disable iff (!rst_n) d_lookup && !d_rechecked |-> patch_row == (p_tag_write && p_set == d_set));
-  assert property (@(posedge clk) disable iff (!rst_n) c_valid && c_op.kind != KIND_TOKEN && !skid_valid |->
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) issue_any |-> !tag_write);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) token_wait_valid |-> !p_tag_write);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) hold |-> !skid_valid && !token_wait_valid);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) reserve_count != '0 |-> 4'(reserve_count) <= room);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) fire && d_lookup |-> $onehot0(entry_hit));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) fire && second |-> rewrite);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) d_lookup && !d_rechecked |-> patch_row == (p_tag_write && p_set == d_set));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) c_valid && c_op.kind != KIND_TOKEN && !skid_valid |->
     bypass_row == (p_tag_write && p_set == c_set) && bypass_p_ages == (p_age_write && p_set == c_set)
     && (bypass_p_ages || bypass_a_ages == (a_age_write && a_set == c_set)));
-  assert property (@(posedge clk) disable iff (!rst_n) d_lookup && !d_rechecked |-> patch_ages == (p_age_write && p_set == d_set));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) d_lookup && !d_rechecked |-> patch_ages == (p_age_write && p_set == d_set));
 
 endmodule

@@ -65,9 +65,19 @@ module strand_tag_replay
     end
   end
 
+  // Assertions wait for a first reset, because a random start state
+  // breaks them before the synchronized reset arrives.
+  logic reset_seen;
+  initial reset_seen = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Checks
-  assert property (@(posedge clk) disable iff (!rst_n) pop |-> head_valid);
-  assert property (@(posedge clk) disable iff (!rst_n) push |-> count_after_pop < 4'(REQ_ENTRIES));
-  assert property (@(posedge clk) disable iff (!rst_n) push |-> !member[push_index]);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) pop |-> head_valid);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) push |-> count_after_pop < 4'(REQ_ENTRIES));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) push |-> !member[push_index]);
 
 endmodule

@@ -78,7 +78,17 @@ module strand_tag_return
   assign data_lost  = |(rd_check & rd_err);
   assign poisoned   = |rd_poison;
 
+  // Assertions wait for a first reset, because a random start state
+  // breaks them before the synchronized reset arrives.
+  logic reset_seen;
+  initial reset_seen = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Checks
-  assert property (@(posedge clk) disable iff (!rst_n) rd_valid != '0 |-> $onehot(rd_valid));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) rd_valid != '0 |-> $onehot(rd_valid));
 
 endmodule
