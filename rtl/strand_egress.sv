@@ -54,14 +54,13 @@ module strand_egress
     return_id_q  <= return_id;
   end
 
+  // The read buses are merged by their valids and are zero when no bank
+  // returns, so only the 16 bits of the identifier wait for bank_returns.
+  // A select of all 512 bits would hang on a bank's valid pin.
   always_comb begin
     push_hdr              = return_hdr_q;
     push_hdr[OUT_ERR_BIT] = return_hdr_q[OUT_ERR_BIT] || bank_err;
-    if (bank_returns) begin
-      push_data = bank_data;
-    end else begin
-      push_data = {496'b0, return_id_q};
-    end
+    push_data             = bank_data | {496'b0, return_id_q & {16{!bank_returns}}};
   end
 
   // ==========================================================================
@@ -239,5 +238,6 @@ module strand_egress
 
   assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) bank_returns |-> push_valid && carries_line);
   assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) push_valid && carries_line |-> bank_returns);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !bank_returns |-> bank_data == '0);
 
 endmodule
