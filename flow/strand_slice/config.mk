@@ -59,10 +59,12 @@ export POST_FLOORPLAN_TCL  = $(DESIGN_DIR)/scan_swap.tcl
 # ----------------------------------------------------------------------------
 
 export PRE_IO_PLACEMENT_TCL          = $(DESIGN_DIR)/pins.tcl
+export PRE_GLOBAL_PLACE_TCL          = $(DESIGN_DIR)/place_hold.tcl
 export IO_PLACER_H                   = M4 M6
 export IO_PLACER_V                   = M5 M7
-export POST_GLOBAL_PLACE_TCL         = $(DESIGN_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL         = $(DESIGN_DIR)/post_global_place.tcl
 export PRE_DETAIL_PLACE_TCL          = $(DESIGN_DIR)/repair.tcl
+export POST_DETAIL_PLACE_TCL         = $(DESIGN_DIR)/report.tcl
 
 export PLACE_DENSITY                      = 0.62
 export GPL_TIMING_DRIVEN                  = 1
@@ -71,8 +73,11 @@ export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export TNS_END_PERCENT                    = 100
 
 # ----------------------------------------------------------------------------
-# Clock
+# Clock tree, routing and finishing
 # ----------------------------------------------------------------------------
 
-export PRE_CTS_TCL           = $(DESIGN_DIR)/htree.tcl
 export MIN_CLK_ROUTING_LAYER = M6
+export SKIP_REPORT_METRICS   = 1
+
+include $(dir $(DESIGN_CONFIG))clock.mk
+include $(dir $(DESIGN_CONFIG))route.mk

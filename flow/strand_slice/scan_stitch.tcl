@@ -150,10 +150,21 @@ proc stitch {index units} {
     }
   }
 
+  # The scan_out ports are on the east edge. A buffer beside the last flop
+  # drives the port, so that the long wire is a net of its own and the
+  # flop's functional loads stay off it.
+  set last [$output getInst]
+  set driver [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] scan_out_driver_$index]
+  set port_net [odb::dbNet_create $block scan_out_chain_$index]
+  [$driver findITerm A] connect $previous
+  [$driver findITerm Y] connect $port_net
+  $driver setLocation {*}[$last getLocation]
+  $driver setPlacementStatus PLACED
+
   set scan_out [$block findBTerm "scan_out\[$index\]"]
   set tied [$scan_out getNet]
   $scan_out disconnect
-  $scan_out connect $previous
+  $scan_out connect $port_net
   remove_unloaded $tied
   puts [format "scan_stitch: chain %2d  %5d flops" $index $length]
 }
@@ -170,3 +181,6 @@ foreach index $core_chains {
   stitch $index [lrange $core_units $first $last]
 }
 stitch $ring_chain $ring_units
+
+# The scan_out drivers take their supplies from the grid's rules.
+global_connect

@@ -1,5 +1,5 @@
 # ============================================================================
-# htree.tcl : clk H-tree to the bank taps and the columns
+# clock_htree.tcl : clk H-tree to the bank taps and the columns
 # ============================================================================
 
 set block [ord::get_db_block]
@@ -143,7 +143,8 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set ::env(CTS_ARGS) [list -clk_nets $tree_nets -sink_clustering_enable -repair_clock_nets -apply_ndr none]
+set ::env(CTS_ARGS) [list -clk_nets $tree_nets -sink_clustering_enable -repair_clock_nets \
+                       -apply_ndr none -buf_list $::env(TOP_TREE_BUFFERS)]
 
 # ----------------------------------------------------------------------------
 # Tap arrivals
