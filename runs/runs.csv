@@ -58,3 +58,8 @@ bank-g2,2026-12-20,4e67ddb,bank,grt,,,,117,,,,stacked SRAMs 0.048 um apart; one 
 bank-r2,2026-12-20,4e67ddb,bank,route,2.2,0.0,-0.5,0,0,2728.6,20291,SRAMs 0.096 um apart; one buffer per pair on shared SRAM inputs; HB delay cells for hold; budgets read again at global route; hold buffers 6.9%; SLVT 48.9%
 bank-so2,2026-12-20,4e67ddb,bank,signoff,2.5,0.0,-2.7,,0,2728.6,20291,logic timing layout decks project on bank-r2: SIGNOFF FAIL only in slack (hold at FF on 7 inputs); DRC LVS IR (0.77%) pass; figures recorded in signoff.csv
 bank-so3,2026-12-20,4e67ddb,bank,signoff,,,,,,,,gatesim and mutants on bank-r2: mutants pass; gatesim 0 of 24 on assertions of the top's tag pipeline RTL from random starts
+top-p12,2026-12-20,5f07ff4,top,place,-786.5,-1227635.4,,,,13446.4,75387,east port buffers and repair buffers joined to the egress fence; the scan chains' last flops were pulled into the fence with their scan_out ports; taken back
+top-p13,2026-12-20,0dbcd9c,top,place,-907.4,-1511677.0,,,,13396.2,75134,only buffers join the fence; chain ends drive the east scan_out ports across the die with their functional loads on the same net
+top-p14,2026-12-20,e7ba609,top,place,-637.6,-1501675.1,,,,13315.7,74053,scan_out driver beside each chain end; egress push data without a 512-bit select; a pre-tree latency of -230 ps on the bank clock pins counted the bank's insertion twice; taken back
+top-p15,2026-12-20,e7ba609,top,place,-157.3,-43970.0,,,,13304.5,73575,soft channel blockages removed before the repair; legalization moved cells 0.3 um on average instead of 8.3
+top-p16,2026-12-20,0577797,top,place,-91.1,-1141.6,,,,13118.0,71980,top-p15 without the double-counted latency and with hold left to the tree; 49 ends miss; utilization 54.0% after repair
