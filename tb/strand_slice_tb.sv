@@ -212,6 +212,7 @@ module strand_slice_tb;
   writeback_record_t writeback_log[$];
 
   // Downstream receiver
+  int      down_slots;
   int      down_mode;
   int      down_chance;
   int      down_granted;
@@ -427,7 +428,7 @@ module strand_slice_tb;
     end
 
     // Downstream credit
-    if (out_link === 1'b1 && out_crd_link_drive && down_granted < DOWN_SLOTS && credit_allowed())
+    if (out_link === 1'b1 && out_crd_link_drive && down_granted < down_slots && credit_allowed())
       out_crd = 1'b1;
   endfunction
 
@@ -2217,6 +2218,60 @@ module strand_slice_tb;
         error($sformatf("access to register %h ended with status %0d, expected 2", unknown[index], status));
     end
 
+    // A request cut short upstream, as a ring reset there can leave it, is
+    // removed with no response and no effect
+    register_write(REG_SCRATCH, 16'h3C3C);
+    for (int pick = 0; pick < 2; pick++) begin
+      int address;
+      address = pick == 0 ? REG_SCRATCH : REG_IO_GROW;
+      ring_transmit.push_back({1'b1, ring_header(0, 1, 0, address, 0)});
+      ring_transmit.push_back({1'b0, 16'h0000});
+      while (ring_transmit.size() != 0)
+        @(ring_done);
+      wait_ring_cycles(16);
+      if (ring_received.size() != 0) begin
+        error($sformatf("request of register %h with no data flit was answered with %h %h", address,
+                        ring_received[0].header, ring_received[0].data));
+        ring_received.delete();
+      end
+      register_expect(address, registers.value[address], "after a request with no data flit");
+    end
+
+    // A packet that arrives while a response is due passes first, and the
+    // response follows it whole
+    for (int spacing = 0; spacing < 2; spacing++) begin
+      logic [15:0] written;
+      written = rng.next();
+      header = ring_header(rng.range(1, 63), rng.range(0, 1), 0, rng.range(0, 63), 0);
+      data = rng.next();
+      ring_transmit.push_back({1'b1, ring_header(0, 1, 0, REG_SCRATCH, 0)});
+      ring_transmit.push_back({1'b1, written});
+      repeat (spacing)
+        ring_transmit.push_back({1'b0, 16'h0000});
+      ring_transmit.push_back({1'b1, header});
+      ring_transmit.push_back({1'b1, data});
+      while (ring_transmit.size() != 0)
+        @(ring_done);
+      for (int count = 0; count < 16 && ring_received.size() < 2; count++)
+        @(ring_done);
+      expected = header;
+      expected[15:10] = header[15:10] - 1;
+      if (ring_received.size() != 2)
+        error($sformatf("%0d packets left the node for a response and a passing packet", ring_received.size()));
+      else begin
+        if (ring_received[0].header != expected || ring_received[0].data != data)
+          error($sformatf("passing packet %h %h left as %h %h, ahead of the response", header, data,
+                          ring_received[0].header, ring_received[0].data));
+        if (ring_received[1].header != ring_header(0, 1, 1, REG_SCRATCH, STATUS_DONE) ||
+            ring_received[1].data != written)
+          error($sformatf("response %h %h behind a passing packet, expected %h %h", ring_received[1].header,
+                          ring_received[1].data, ring_header(0, 1, 1, REG_SCRATCH, STATUS_DONE), written));
+      end
+      ring_received.delete();
+      void'(registers.write(REG_SCRATCH, written));
+    end
+    register_expect(REG_SCRATCH, registers.value[REG_SCRATCH], "after responses behind passing packets");
+
     // A counter with a count clears when written
     arm_data_injection(8'h01, 8'h10, 0);
     write_line(make_line(30'h0A00, 8'h3C), 0, rng.line_data());
@@ -2557,6 +2612,38 @@ module strand_slice_tb;
     settle(1000, "after the write behind a tag correction");
     registers.count(REG_TAG_FIXED);
     counter_expect(REG_TAG_FIXED, "after two corrected tag rows");
+
+    // A fill for ownership with a dirty victim takes a tag injection. A read
+    // of another line of its set follows the fill's slot token and holds for
+    // the error in the cycle in which the token dispatches the merged write.
+    for (int spacing = 3; spacing <= 5; spacing++) begin
+      line_t resident[$];
+      line_t merged;
+      logic [7:0] set;
+      set = 8'h16 + 8'(spacing);
+      for (int index = 0; index < 12; index++) begin
+        resident.push_back(make_line(30'h0D10 + index, set));
+        write_line(resident[index], 0, rng.line_data());
+      end
+      merged = make_line(30'h0D1F, set);
+      memory_hold = 1;
+      partial_line(merged, 0, rng.line_data(), rng.part_enables());
+      wait_ownership(merged);
+      wait_cycles(20);
+      register_write(REG_INJECT, 16'h8001);
+      void'(release_line(merged));
+      memory_hold = 0;
+      gap(spacing);
+      id = read_line(resident[11], 0);
+      wait_read(id);
+      settle(1000, "after a read behind a fill for ownership");
+      void'(read_line(merged, 0, EXPECT_HIT));
+      foreach (resident[index])
+        void'(read_line(resident[index], 0));
+      settle(1000, "after reading the set back");
+      registers.count(REG_TAG_FIXED);
+      counter_expect(REG_TAG_FIXED, $sformatf("after a tag injection into a fill for ownership, spacing %0d", spacing));
+    end
 
     // Correctable tag error behind a dirty-victim fill, its bank busy behind it
     for (int round = 0; round < 3; round++) begin
@@ -3053,6 +3140,32 @@ module strand_slice_tb;
         error("read data left in another order after the downstream link");
     end
 
+    // A downstream stop with more slots than the slice counts. The slice
+    // keeps 31 credits and drops the rest, so a stall lets out exactly 31
+    // messages. Taking the loop down clears the surplus on both sides.
+    down_slots = 40;
+    wait_cycles(60);
+    down_mode = DOWN_WITHHOLD;
+    if (down_granted != down_slots)
+      error($sformatf("%0d credits granted to the slice, expected %0d", down_granted, down_slots));
+    ids.delete();
+    completion_order.delete();
+    last_seen = messages_seen;
+    for (int index = 0; index < 48; index++)
+      ids.push_back(read_line(hits[index], 0, EXPECT_HIT));
+    wait_cycles(200);
+    if (messages_seen - last_seen != EGRESS_CREDITS)
+      error($sformatf("%0d messages left on %0d credits, expected %0d", messages_seen - last_seen, down_slots,
+                      EGRESS_CREDITS));
+    out_crd_link_drive = 0;
+    wait_cycles(6);
+    down_slots = DOWN_SLOTS;
+    down_mode = DOWN_AT_ONCE;
+    out_crd_link_drive = 1;
+    settle(3000, "after the stop with more slots");
+    if (completion_order != ids)
+      error("read data left in another order after the stop with more slots");
+
     // Full rate again once both loops are back
     read_stream(hits, 0, EXPECT_HIT, rate, span);
     if (rate < TARGET_READ_HIT_LINES_PER_KCLK)
@@ -3112,6 +3225,7 @@ module strand_slice_tb;
       miss_tag_busy[entry] = 0;
     for (int entry = 0; entry < 16; entry++)
       ownership_tag_busy[entry] = 0;
+    down_slots = DOWN_SLOTS;
     down_mode = DOWN_AT_ONCE;
     down_chance = 100;
     down_granted = 0;

@@ -26,6 +26,7 @@ package strand_tb_pkg;
   localparam int WALK_CYCLES     = 256;
   localparam int EPOCH_CYCLES    = 4096;
   localparam int HIT_LATENCY     = 8;
+  localparam int EGRESS_CREDITS  = 31;
 
   // Targets of the specification
   localparam int TARGET_READ_HIT_LINES_PER_KCLK  = 1000;
