@@ -27,7 +27,7 @@ test: test-function test-flow test-early test-floorplan test-targets
 test-function: test-function-slice test-function-bank
 
 test-function-slice test-function-bank: test-function-%:
-	signoff run signoff/strand_$*.toml --only lock,design,bench,mutants \
+	signoff run signoff/strand_$*.toml --only lock,design,bench,coverage,mutants \
 	  -j $(SIGNOFF_JOBS) --out $(CI_OUT)/strand_$*.function
 
 # The bank through placement, held to its constraints, macros and supplies,
