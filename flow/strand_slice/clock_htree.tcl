@@ -8,6 +8,12 @@ set dbu   [$block getDbUnitsPerMicron]
 
 set trunk_cell  BUFx24_ASAP7_75t_R
 set branch_cell BUFx16f_ASAP7_75t_R
+
+# The column taps reach the top's registers through the tree builder's
+# local trees and the clock gates, about 130 ps more than the bank's own
+# insertion behind its pin (run top-c3). The bank taps wait that much in a
+# chain of buffers.
+set bank_delay_cells 3
 set tap_skew_limit 15.0
 
 proc pin_centre {iterm} {
@@ -62,8 +68,14 @@ proc connect {net_name driver loads} {
 # Each node sits in the horizontal channel between the clock pins of a
 # north and a south bank, and the root midway between the nodes, so the
 # four bank taps see the same path. The root is at the middle of the array
-# when the banks' clock pins are at the middle of their edges. The column
-# buffers sit just outside the array, on the channel's axis.
+# when the banks' clock pins are at the middle of their edges. Each node
+# drives a bank buffer between the two bank pins and its column's buffer,
+# just outside the array on the channel's axis, so that a column tap is one
+# buffer and one leg behind the node. The local tree below the tap then
+# stands for the bank's own insertion (230 ps at SS). The clock gates hang
+# on a buffer of their own beside the column buffer, fed from the node as
+# well, because the tree builder does not balance gated branches against
+# free ones. A buffer at the clk pin drives the rise to the root.
 lassign [inst_box u_bank_0] array_west north_low
 lassign [inst_box u_bank_3] east_low south_low array_east
 set channel_y [expr {([lindex [inst_box u_bank_2] 3] + $north_low) / 2}]
@@ -75,45 +87,64 @@ foreach bank {u_bank_0 u_bank_1 u_bank_2 u_bank_3} {
 set west_x [lindex [pin_centre [dict get $bank_pins u_bank_0]] 0]
 set east_x [lindex [pin_centre [dict get $bank_pins u_bank_1]] 0]
 set root_x [expr {($west_x + $east_x) / 2}]
+set west_column_x [expr {$array_west - 3.0}]
+set east_column_x [expr {$array_east + 3.0}]
 
+set clock_pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set entry       [place_buffer htree_entry       $trunk_cell [expr {([$clock_pin_box xMin] + [$clock_pin_box xMax]) / 2.0 / $dbu}] [expr {double([$clock_pin_box yMax]) / $dbu + 1.0}]]
 set root        [place_buffer htree_root        $trunk_cell  $root_x $channel_y]
 set west_node   [place_buffer htree_west_node   $branch_cell $west_x $channel_y]
 set east_node   [place_buffer htree_east_node   $branch_cell $east_x $channel_y]
-set west_column [place_buffer htree_west_column $branch_cell [expr {$array_west - 3.0}] $channel_y]
-set east_column [place_buffer htree_east_column $branch_cell [expr {$array_east + 3.0}] $channel_y]
+set west_banks  [place_buffer htree_west_banks  $branch_cell $west_x [expr {$channel_y + 2.0}]]
+set east_banks  [place_buffer htree_east_banks  $branch_cell $east_x [expr {$channel_y + 2.0}]]
+set west_column [place_buffer htree_west_column $branch_cell $west_column_x $channel_y]
+set east_column [place_buffer htree_east_column $branch_cell $east_column_x $channel_y]
+set west_gates  [place_buffer htree_west_gates  $branch_cell $west_column_x [expr {$channel_y + 2.0}]]
+set east_gates  [place_buffer htree_east_gates  $branch_cell $east_column_x [expr {$channel_y + 2.0}]]
 
 # ----------------------------------------------------------------------------
 # Nets
 # ----------------------------------------------------------------------------
 
 # Every sink leaves the clk net, which then drives the root alone. Sinks
-# west of the root go to the west column's tap and the rest to the east
-# column's.
+# west of the root go to the west column and the rest to the east column,
+# clock gates to the gate taps and all else to the register taps.
 set clock_net [[$block findBTerm clk] getNet]
-set west_sinks {}
-set east_sinks {}
+set sinks {west {} east {} west_gates {} east_gates {}}
 foreach iterm [$clock_net getITerms] {
   set inst [$iterm getInst]
+  $iterm disconnect
   if {[[$inst getMaster] getName] eq "strand_bank"} {
-    $iterm disconnect
     continue
   }
-  set x [lindex [pin_centre $iterm] 0]
-  if {$x < $root_x} {
-    lappend west_sinks $iterm
+  set side [expr {[lindex [pin_centre $iterm] 0] < $root_x ? "west" : "east"}]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    dict lappend sinks ${side}_gates $iterm
   } else {
-    lappend east_sinks $iterm
+    dict lappend sinks $side $iterm
   }
-  $iterm disconnect
 }
-[$root findITerm A] connect $clock_net
+[$entry findITerm A] connect $clock_net
 
 set trunk_nets [list \
-  [connect htree_trunk $root [lmap buffer [list $west_node $west_column $east_node $east_column] { $buffer findITerm A }]] \
-  [connect htree_west_banks $west_node [list [dict get $bank_pins u_bank_0] [dict get $bank_pins u_bank_2]]] \
-  [connect htree_east_banks $east_node [list [dict get $bank_pins u_bank_1] [dict get $bank_pins u_bank_3]]]]
-set west_tap [connect htree_west_tap $west_column $west_sinks]
-set east_tap [connect htree_east_tap $east_column $east_sinks]
+  [connect htree_rise $entry [list [$root findITerm A]]] \
+  [connect htree_trunk $root [list [$west_node findITerm A] [$east_node findITerm A]]] \
+  [connect htree_west_leg $west_node [lmap buffer [list $west_banks $west_column $west_gates] { $buffer findITerm A }]] \
+  [connect htree_east_leg $east_node [lmap buffer [list $east_banks $east_column $east_gates] { $buffer findITerm A }]] \
+]
+foreach side {west east} banks {{u_bank_0 u_bank_2} {u_bank_1 u_bank_3}} x [list $west_x $east_x] {
+  set driver [set ${side}_banks]
+  for {set stage 1} {$stage <= $bank_delay_cells} {incr stage} {
+    set delay [place_buffer htree_${side}_bank_delay_$stage $branch_cell [expr {$x + 2.0 * $stage}] [expr {$channel_y + 2.0}]]
+    lappend trunk_nets [connect htree_${side}_bank_delay_net_$stage $driver [list [$delay findITerm A]]]
+    set driver $delay
+  }
+  lappend trunk_nets [connect htree_${side}_bank_tap $driver [lmap bank $banks { dict get $bank_pins $bank }]]
+}
+set west_tap [connect htree_west_tap $west_column [dict get $sinks west]]
+set east_tap [connect htree_east_tap $east_column [dict get $sinks east]]
+set west_gate_tap [connect htree_west_gate_tap $west_gates [dict get $sinks west_gates]]
+set east_gate_tap [connect htree_east_gate_tap $east_gates [dict get $sinks east_gates]]
 
 # ----------------------------------------------------------------------------
 # Routing rule
@@ -126,7 +157,8 @@ foreach net [concat $trunk_nets [list $clock_net]] {
   assign_ndr -ndr htree -net [$net getName]
 }
 set_dont_touch [get_cells htree_*]
-set_dont_touch [get_nets {clk htree_trunk htree_west_banks htree_east_banks}]
+set_dont_touch [get_nets [lmap net $trunk_nets { $net getName }]]
+set_dont_touch [get_nets clk]
 
 # ----------------------------------------------------------------------------
 # Tree builder
@@ -134,7 +166,8 @@ set_dont_touch [get_nets {clk htree_trunk htree_west_banks htree_east_banks}]
 
 # The tree builder works only below the column taps, the clock gates and
 # ring_clk. A gated net gets a tree only if it is listed.
-set tree_nets [list [$west_tap getName] [$east_tap getName] [[[$block findBTerm ring_clk] getNet] getName]]
+set tree_nets [list [$west_tap getName] [$east_tap getName] [$west_gate_tap getName] [$east_gate_tap getName] \
+                 [[[$block findBTerm ring_clk] getNet] getName]]
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     set gated [[$inst findITerm GCLK] getNet]

@@ -53,12 +53,18 @@ foreach inst [$block getInsts] {
 proc chain_units {insts} {
   set next_stage {}
   foreach inst $insts {
-    if {[string match *_meta* [$inst getName]]} {
-      foreach load [[[$inst findITerm QN] getNet] getITerms] {
-        if {[[$load getMTerm] getName] eq "D" && [string match SDFH* [[[$load getInst] getMaster] getName]]} {
-          dict set next_stage $inst [$load getInst]
-        }
-      }
+    if {![string match *_meta* [$inst getName]]} {
+      continue
+    }
+    # The second stage is found by name, since synthesis may put a reset
+    # gate or an inverter between the two stages.
+    set second [string map {sync_meta sync_last reset_meta reset_last} [$inst getName]]
+    set gate [[ord::get_db_block] findInst $second]
+    if {$gate ne "NULL"} {
+      dict set next_stage $inst $gate
+    }
+    if {![dict exists $next_stage $inst]} {
+      error "scan_stitch: no second stage found behind [$inst getName]"
     }
   }
   set seconds [dict values $next_stage]
@@ -169,17 +175,30 @@ proc stitch {index units} {
   puts [format "scan_stitch: chain %2d  %5d flops" $index $length]
 }
 
-set core_units [snake_order [chain_units [dict get $flops clk]] $strip_width]
-set ring_units [snake_order [chain_units [dict get $flops ring_clk]] $strip_width]
-
-set chains [llength $core_chains]
-set total  [llength $core_units]
-foreach index $core_chains {
-  set part [lsearch $core_chains $index]
-  set first [expr {$part * $total / $chains}]
-  set last  [expr {($part + 1) * $total / $chains - 1}]
-  stitch $index [lrange $core_units $first $last]
+# The core flops stand in the west column, the channels and the east
+# column. A chain that ran from one column to the other would take a
+# 550 um hop between two flops, which the scan input's setup check sees in
+# the functional mode too. The west half gets three chains and the east
+# half one.
+set die_middle [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
+set halves {west {} east {}}
+foreach unit [chain_units [dict get $flops clk]] {
+  set x [lindex [[lindex $unit 0] getLocation] 0]
+  dict lappend halves [expr {$x < $die_middle ? "west" : "east"}] $unit
 }
+set half_chains [dict create west [lrange $core_chains 0 end-1] east [lrange $core_chains end end]]
+dict for {half chains} $half_chains {
+  set units [snake_order [dict get $halves $half] $strip_width]
+  set total [llength $units]
+  set count [llength $chains]
+  foreach index $chains {
+    set part  [lsearch $chains $index]
+    set first [expr {$part * $total / $count}]
+    set last  [expr {($part + 1) * $total / $count - 1}]
+    stitch $index [lrange $units $first $last]
+  }
+}
+set ring_units [snake_order [chain_units [dict get $flops ring_clk]] $strip_width]
 stitch $ring_chain $ring_units
 
 # The scan_out drivers take their supplies from the grid's rules.
