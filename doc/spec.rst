@@ -620,38 +620,47 @@ there.
 6.4 Clock
 ---------
 
-``clk`` rises through the vertical channel to the root buffer of an
-H-tree in the horizontal channel. The root drives one trunk east and west
-to two nodes, each between the clock pins of a north and a south bank, so
-the four bank taps have equal paths. Each bank's clock pin is on its
-interface edge, 148 um from the bank's west edge, and the root is placed
-midway between the nodes. The same trunk continues to a buffer at each
-edge of the array, which feeds the tree of that column.
+``clk`` enters at the south edge under the vertical channel, where an
+entry buffer drives the rise to the root buffer of an H-tree in the
+horizontal channel. The root drives one trunk east and west to two nodes,
+each between the clock pins of a north and a south bank, so the four bank
+taps have equal paths. Each bank's clock pin is on its interface edge, 148
+um from the bank's west edge, and the root is placed midway between the
+nodes. Each node drives three buffers: the bank buffer, which reaches the
+two bank pins through a chain of three delay buffers, and the register and
+clock-gate buffers of its column, just outside the array on the channel's
+axis.
 
 The H-tree cells are listed below.
 
-===================== =================== ================================
-Cell                  Master              Drives
-===================== =================== ================================
-``htree_root``        BUFx24_ASAP7_75t_R  Trunk to both nodes and columns
-``htree_west_node``   BUFx16f_ASAP7_75t_R ``u_bank_0`` and ``u_bank_2``
-``htree_east_node``   BUFx16f_ASAP7_75t_R ``u_bank_1`` and ``u_bank_3``
-``htree_west_column`` BUFx16f_ASAP7_75t_R West column tree
-``htree_east_column`` BUFx16f_ASAP7_75t_R East column tree
-===================== =================== ================================
+========================== =================== ================================
+Cell                       Master              Drives
+========================== =================== ================================
+``htree_entry``            BUFx24_ASAP7_75t_R  Rise to the root
+``htree_root``             BUFx24_ASAP7_75t_R  Trunk to both nodes
+``htree_west_node``        BUFx16f_ASAP7_75t_R West bank, column and gate buffers
+``htree_east_node``        BUFx16f_ASAP7_75t_R East bank, column and gate buffers
+``htree_*_banks``          BUFx16f_ASAP7_75t_R First of the bank tap's delay
+``htree_*_bank_delay_1..3`` BUFx16f_ASAP7_75t_R Delay chain to two bank pins
+``htree_*_column``         BUFx16f_ASAP7_75t_R The column's register tree
+``htree_*_gates``          BUFx16f_ASAP7_75t_R The column's clock gates
+========================== =================== ================================
 
 The trunk and the bank taps are routed on M6 and M7 with double width and
 spacing. The tree builder works only below the column buffers, the clock
-gates and ``ring_clk``, and its trees are matched to the insertion of the
-banks, which is the H-tree to the bank pin plus the bank's own tree.
+gates and ``ring_clk``. The clock gates hang on a tap of their own, a level
+ahead of the registers, because the tree builder does not balance gated
+branches against free ones.
 
-The four bank taps must lie within 15 ps of each other at SS. The H-tree
-script reports their arrivals and stops the flow when they do not. The
-insertion at any register is at most 595 ps and the skew across the slice
-at most 100 ps. On the placed layout the taps came out 4.0 ps apart, at
-321 to 325 ps, which leaves about 270 ps of the 595 ps for the bank's own
-tree. The bank's views give about 210 to 250 ps, so the bank registers see
-about 535 to 575 ps.
+The insertion of a bank register is the H-tree to the bank pin plus the
+bank's own tree (230 ps at SS in run bank-r2). The insertion of a top
+register is the H-tree to its column buffer plus the tree builder's local
+tree and, where gated, the clock gate and its tree, about 130 ps more than
+the bank's own tree on the first tree (run top-c3). The delay chain of the
+bank taps takes up that difference. The four bank taps must lie within 15
+ps of each other at SS, and the H-tree script reports their arrivals and
+stops the flow when they do not. The insertion at any register is at most
+595 ps and the skew across the slice at most 100 ps.
 
 6.5 Power
 ---------
