@@ -130,7 +130,7 @@ LATE_REPAIR   := PNR_KEEP_RESET_GATES=1
 cts: $(BUILD)/4_cts.def
 grt: $(BUILD)/5_1_grt.def
 route: $(BUILD)/5_route.def
-final: $(BUILD)/final.def views
+final: $(BUILD)/final.def $(if $(VIEW_FILES),views)
 
 $(BUILD)/4_cts.def: $(BUILD)/3_place.def $(CTS_FILES)
 	$(ORFS) clean_cts
