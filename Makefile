@@ -15,6 +15,8 @@ help:
 	@echo "make model      protocol and pipeline models (outside CI)"
 	@echo "make bank-synth bank-floorplan bank-place bank-eq bank-picture"
 	@echo "make slice-synth slice-floorplan slice-place slice-picture"
+	@echo "make signoff    every level to GDS, the sign-off command and the own checks (outside CI)"
+	@echo "make handoff    GDS, LEF, Liberty, netlists, SPEF and SDC into build/handoff"
 
 # ----------------------------------------------------------------------------
 # Tests run by CI
@@ -122,3 +124,58 @@ targets-bank targets-slice: targets-%:
 	  --checks hold,slvt > build/targets/strand_$*.final.txt; final=$$?; \
 	cat build/targets/strand_$*.final.txt; \
 	[ $$start -eq 0 ] && [ $$final -eq 0 ]
+
+# ----------------------------------------------------------------------------
+# Sign-off and hand-off, outside CI
+# ----------------------------------------------------------------------------
+
+.PHONY: signoff signoff-layout handoff
+
+SIGNOFF_OUT   := build/signoff_full
+BANK_RESULTS  := build/strand_bank/orfs/results/asap7/strand_bank/base
+SLICE_RESULTS := build/strand_slice/orfs/results/asap7/strand_slice/base
+SIGNOFF_CHECKS := targets-bank targets-slice flat-timing-bank flat-timing xcheck \
+                  bank-scan-shift slice-scan-shift
+
+# Every level from its RTL to GDS, the bank first, since the top reads its
+# views and GDS
+signoff-layout:
+	$(MAKE) bank-final
+	$(MAKE) slice-final
+
+# The sign-off command at each level, then the project's own checks. Every
+# step runs whatever the others give, and the target fails at the end if
+# any of them failed.
+signoff: signoff-layout
+	@mkdir -p $(SIGNOFF_OUT)
+	@failed=""; \
+	for level in bank slice; do \
+	  signoff run signoff/strand_$$level.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/strand_$$level \
+	    > $(SIGNOFF_OUT)/strand_$$level.log 2>&1 || failed="$$failed signoff:$$level"; \
+	  tail -1 $(SIGNOFF_OUT)/strand_$$level.log; \
+	done; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check > $(SIGNOFF_OUT)/$$check.log 2>&1 || failed="$$failed $$check"; \
+	  echo "$$check: $$(tail -1 $(SIGNOFF_OUT)/$$check.log)"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every level and check passed"
+
+# Views for chip integration, from the last layouts
+HANDOFF := build/handoff
+
+handoff:
+	mkdir -p $(HANDOFF)
+	cp build/strand_bank/final.gds $(HANDOFF)/strand_bank.gds
+	cp build/strand_bank/views/strand_bank.lef $(HANDOFF)/strand_bank.lef
+	cp build/strand_bank/views/strand_bank_slow.lib build/strand_bank/views/strand_bank_fast.lib \
+	   build/strand_bank/views/strand_bank_typical.lib $(HANDOFF)/
+	cp $(BANK_RESULTS)/6_final.v $(HANDOFF)/strand_bank.v
+	cp $(BANK_RESULTS)/6_final.spef $(HANDOFF)/strand_bank.spef
+	cp constraints/strand_bank.func.sdc constraints/strand_bank.shift.sdc $(HANDOFF)/
+	cp build/strand_slice/final.gds $(HANDOFF)/strand_slice.gds
+	cat $(SLICE_RESULTS)/6_final.v $(BANK_RESULTS)/6_final.v > $(HANDOFF)/strand_slice_flat.v
+	cp $(SLICE_RESULTS)/6_final.spef $(HANDOFF)/strand_slice.spef
+	cp constraints/strand_slice.func.sdc constraints/strand_slice.shift.sdc $(HANDOFF)/
+	cp build/strand_slice/orfs/reports/asap7/strand_slice/base/4_htree_taps.rpt $(HANDOFF)/
+	ls -l $(HANDOFF)

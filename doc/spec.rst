@@ -535,9 +535,9 @@ West column          0 to 85.536    85.536    Tag and age SRAMs, ingress, tag pi
                                               merge and miss tables, dispatch, I/O way
                                               controller, CSR and ring node
 West banks           85.536         275.4     ``u_bank_0`` over ``u_bank_2``
-Vertical channel     360.936        11.988    Clock trunk from the ``clk`` pin
-East banks           372.924        275.4     ``u_bank_1`` over ``u_bank_3``
-East column          648.324        14.04     Egress queue and output registers
+Vertical channel     360.936        11.976    Clock trunk from the ``clk`` pin
+East banks           372.912        275.4     ``u_bank_1`` over ``u_bank_3``
+East column          648.312        14.052    Egress queue and output registers
 ==================== ============== ========= ===========================================
 
 The placed top level is shown below.
@@ -586,12 +586,15 @@ Total                                20754
 The height is two banks and the horizontal channel, 2 x 194.4 + 11.88 =
 400.68 um. The region at 52% needs 39911 um2, or 99.6 um of columns over
 that height. The east column holds the egress alone, about 2020 um2 with
-scan flops, and is made 14.04 um so that the fence has room for the
+scan flops, and is made about 14 um so that the fence has room for the
 egress, its port buffers and the column's clock tree at about 37%. The
-west column takes the rest, 85.536 um (1584 sites). With the vertical
-channel of 11.988 um the width is 662.364 um, a ratio of 1.65, and the die
-area is 265396 um2. The region is 39898 um2, for 52.0%, and the channels
-take 11347 um2.
+west column takes the rest, 85.536 um (1584 sites). The vertical channel
+is 11.976 um, so that the east banks' M5 pins lie on the top's M5 tracks
+(0.048 um pitch) as the west banks' do, and the east column is 14.052 um.
+The width is 662.364 um, a ratio of 1.65, and the die area is 265396 um2.
+The region is 39898 um2, for 52.0%, and the channels take 11342 um2. The
+north SRAM stack stands 0.024 um below the die edge, so that the SRAMs'
+M4 pins lie on the M4 tracks.
 
 The floorplan check (``scripts/check_floorplan.py``) holds a placed layout
 to a start between 50 and 54%, counting the cells that synthesis made, and

@@ -15,8 +15,11 @@ read_db $::env(ODB)
 # Abstract
 # ----------------------------------------------------------------------------
 
+# A blanket obstruction on each layer covered the M5 pins on the interface
+# edge, and the top's router found no access to any of them. The shapes are
+# kept as drawn within 2 um of the edge and the rest is closed.
 if {$view eq "lef"} {
-  write_abstract_lef -bloat_occupied_layers $::env(OUT)
+  write_abstract_lef -bloat_factor 0 -edge_detail 2.0 $::env(OUT)
   exit
 }
 

@@ -30,21 +30,30 @@ foreach region [$block getRegions] {
 # ahead of the registers. Each tag and age SRAM gets a buffer of its own at
 # the lower end of its pin edge, which the builder balances with the
 # registers like any other sink.
+set clock_net [[$block findBTerm clk] getNet]
 set index 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock] || [$master getName] eq "strand_bank"} {
     continue
   }
-  set clock_pin [$inst findITerm clk]
-  if {$clock_pin eq "NULL"} {
-    error "clock_prepare: [$inst getName] has no clk pin"
+  # The age SRAMs have a read and a write clock pin, and one buffer takes
+  # both.
+  set names {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq $clock_net} {
+      lappend names [[$iterm getMTerm] getName]
+      set clock_pin $iterm
+    }
+  }
+  if {![llength $names]} {
+    error "clock_prepare: [$inst getName] has no pin on clk"
   }
   lassign [$clock_pin getAvgXY] found x y
   set box  [$inst getBBox]
   set foot [expr {double([$box yMin]) / $dbu + 1.0}]
-  insert_buffer -buffer_cell BUFx8_ASAP7_75t_L \
-    -load_pins [get_pins -of_objects [get_cells [$inst getName]] -filter "name == clk"] \
+  set pins [lmap name $names { get_pins -of_objects [get_cells [$inst getName]] -filter "name == $name" }]
+  insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins [concat {*}$pins] \
     -location [list [expr {double($x) / $dbu}] $foot] \
     -buffer_name sram_clock_$index -net_name sram_clock_$index
   incr index

@@ -39,8 +39,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) \
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Four banks of 275.400 x 194.400 um with channels of 11.988 and 11.880 um,
-# a west column of 85.536 um and an east column of 14.040 um
+# Four banks of 275.400 x 194.400 um with channels of 11.976 and 11.880 um,
+# a west column of 85.536 um and an east column of 14.052 um
 export DIE_AREA  = 0 0 662.364 400.680
 export CORE_AREA = 0 0 662.364 400.680
 

@@ -12,9 +12,10 @@ set die_height [expr {[$die dy] / double($dbu)}]
 # Settings
 # ----------------------------------------------------------------------------
 
-# West column width and vertical channel, on the 0.054 um site grid
+# West column width on the 0.054 um site grid. The vertical channel puts
+# the east banks' M5 pins on the 0.048 um M5 tracks.
 set west_column      85.536
-set vertical_channel 11.988
+set vertical_channel 11.976
 set channel_limit    12.0
 
 proc master_size {name} {
@@ -80,7 +81,10 @@ lassign [master_size fakeregfile_128x64] age_width age_height
 set north_stack [lrange $tag_rams 0 1]
 set south_stack [list [lindex $tag_rams 2] {*}$age_rams]
 
-set top $die_height
+# The SRAMs' M4 pins are on the 0.048 um M4 tracks when the SRAM's origin
+# is, so the north stack starts a little below the die edge.
+set m4_pitch 0.048
+set top [expr {floor($die_height / $m4_pitch) * $m4_pitch}]
 foreach name $north_stack {
   set top [expr {$top - $tag_height}]
   place_macro -macro_name $name -location [list 0 $top] -orientation MY -exact
