@@ -63,3 +63,8 @@ top-p13,2026-12-20,0dbcd9c,top,place,-907.4,-1511677.0,,,,13396.2,75134,only buf
 top-p14,2026-12-20,e7ba609,top,place,-637.6,-1501675.1,,,,13315.7,74053,scan_out driver beside each chain end; egress push data without a 512-bit select; a pre-tree latency of -230 ps on the bank clock pins counted the bank's insertion twice; taken back
 top-p15,2026-12-20,e7ba609,top,place,-157.3,-43970.0,,,,13304.5,73575,soft channel blockages removed before the repair; legalization moved cells 0.3 um on average instead of 8.3
 top-p16,2026-12-20,0577797,top,place,-91.1,-1141.6,,,,13118.0,71980,top-p15 without the double-counted latency and with hold left to the tree; 49 ends miss; utilization 54.0% after repair
+bank-so4,2026-12-20,4e67ddb,bank,signoff,2.5,0.0,-2.7,,,2728.6,20291,slack alone on bank-r2: the same 7 ends; its FF parasitics timed in the flow's session gave sign-off's hold within 0.05 ps and hold up to 4.2 ps below the flow's extraction; see bank_eco_signoff.rst
+bank-e1,2026-12-20,3ca2e42,bank,eco,2.2,0.0,3.7,,0,2730.8,20329,ECO on routed bank-r2: 38 SLVT HB1xp67 delay cells at data pins with incremental routing; 49 threshold raises for hold; Vt recovery by SS slack with a 15 ps margin; SLVT 10.3%; hold buffers 6.96%
+bank-so5,2026-12-20,3ca2e42,bank,signoff,2.0,0.0,3.7,,,2730.8,20329,slack alone on bank-e1: hold at FF +3.7 ps and setup at SS +2.0 ps; failed only on the pending rows of hold that no longer fail
+bank-so6,2026-12-20,3ca2e42,bank,signoff,,,,,,,,gatesim alone on bank-e1 after the top RTL's reset guard (0dbcd9c): 24 of 24 pass; failed only on its pending row
+bank-so7,2026-12-20,3abca24,bank,signoff,2.0,0.0,3.7,,0,2730.8,20329,whole run on bank-e1: SIGNOFF PASS (27 checks); power 141.9 mW; IR 0.77%; figures recorded in signoff.csv
