@@ -68,3 +68,12 @@ bank-e1,2026-12-20,3ca2e42,bank,eco,2.2,0.0,3.7,,0,2730.8,20329,ECO on routed ba
 bank-so5,2026-12-20,3ca2e42,bank,signoff,2.0,0.0,3.7,,,2730.8,20329,slack alone on bank-e1: hold at FF +3.7 ps and setup at SS +2.0 ps; failed only on the pending rows of hold that no longer fail
 bank-so6,2026-12-20,3ca2e42,bank,signoff,,,,,,,,gatesim alone on bank-e1 after the top RTL's reset guard (0dbcd9c): 24 of 24 pass; failed only on its pending row
 bank-so7,2026-12-20,3abca24,bank,signoff,2.0,0.0,3.7,,0,2730.8,20329,whole run on bank-e1: SIGNOFF PASS (27 checks); power 141.9 mW; IR 0.77%; figures recorded in signoff.csv
+top-c1,2026-12-20,0577797,top,cts,-364.3,-134078.6,-175.1,,,14628.3,88855,H-tree root driving nodes and columns on one trunk; root stage 244 ps; top registers at 525 to 861 ps against 551 at the bank registers; 15657 hold buffers
+top-c2,2026-12-20,0577797,top,cts,-515.2,-573043.6,-305.1,,,14701.1,87615,clock gates on a tap of their own hung below the column tree by the tree builder; taken back
+top-c3,2026-12-20,0577797,top,cts,-274.9,-52619.0,17.2,,,14505.9,88194,entry buffer at the clk pin; nodes feed bank, column and gate buffers; top registers 500 to 650 ps against 472 at the bank registers
+top-c4,2026-12-20,0577797,top,cts,-181.9,-12226.7,21.5,,,14419.4,86836,three delay buffers ahead of the bank pins; scan chains kept to one half of the die; hold 0.8 ps at FF after repair; hold buffers 6.8%
+top-c5,2026-12-20,f4e1dfe,top,cts,-207.1,-13052.0,14.9,,,14461.3,87528,synchronizer stages paired by name in the chains; placed WNS -124.5 ps
+top-g1,2026-12-20,f4e1dfe,top,grt,,,,,,,,pin access stopped global routing: the bank abstract's M5 obstruction covered every pin; east banks and north SRAMs off their tracks
+top-g2,2026-12-20,1a68f8a,top,grt,,,,86318,,,,abstract drawn at the edge and macros on their tracks; first route 86318 edges over; stopped
+top-g3,2026-12-20,1a68f8a,top,grt,,,,18830,,,,layer adjustments of 0.05 on M6 and M7 over the banks; congestion in the channel's east half and over the east banks beside it; GRT-0116
+top-g4,2026-12-20,1a68f8a,top,grt,,,,19025,,,,read buses of facing banks merged in a kept module and placed between their pins; the repairs moved them east again; GRT-0116
