@@ -14,15 +14,23 @@ An ECO stage now runs on the routed bank between routing and finishing
 data pin of each register end that is short of hold at FF, raises the
 threshold of cells on the fast paths of the ends that remain, and then
 moves data cells from SLVT to LVT and from LVT to RVT wherever the setup
-slack at SS allows. The layout was finished from it, the views were written
-again, and the whole sign-off was run (bank-so7).
+slack at SS allows. It starts from the router's database each time.
 
-Sign-off reads hold at FF of +3.7 ps against -2.7 ps before, with setup at
-SS of +2.0 ps. The SLVT share fell from 48.9% to 10.3% of the cells. The
-outline, pins, power grid, clock tree and the routing of all nets but the
-38 that the delay cells split are as in bank-r2. The whole sign-off passes,
-gate simulation included, now that the top level's assertions wait for a
-first reset.
+Its first run (bank-e1) on the routed layout of bank-r2 took sign-off's
+hold at FF from -2.7 to +3.7 ps, with setup at SS at +2.0 ps, and the SLVT
+share from 48.9% to 10.3%. The whole sign-off passed on it (bank-so7). The
+next make of the views found the synthesis script newer than the netlist,
+after a change for the top level, and rebuilt the bank from synthesis
+(bank-r3). Synthesis gave the same 14,109 cells, but placement came out
+different (16,860 cells after placement against 16,955), and so did the
+repairs after it. The ECO on that layout (bank-e2) is the current bank, its
+views were written from it, and the whole sign-off passed again (bank-so8)
+with hold at FF at +1.4 ps, setup at SS at +2.6 ps and 11.1% SLVT cells.
+
+The outline, pins, power grid and clock tree are the router's in both
+runs, and only the nets that the delay cells split were routed again. Gate
+simulation passes now that the top level's assertions wait for a first
+reset.
 
 2 Hold at the inputs
 ====================
@@ -108,19 +116,22 @@ The ends still under 6 ps without room for a cell got 49 threshold raises
 on their fast paths. They were within 1 ps of sign-off before, and
 sign-off reads the worst of them at 3.7 ps (``access_data[487]``).
 
+On bank-r3 the flow read ten ends under 6 ps after routing (the worst at
++0.9 ps), and all ten had room for a cell. Sign-off reads the worst end of
+bank-e2 at 1.4 ps (``access_data[207]``), 3.8 ps below the flow.
+
 4 Vt recovery
 =============
 
 The SLVT cells came from the setup repair at placement. After the hold
-cells, every data cell moves
-one threshold up where the worst setup slack at its pins, and at the
-drivers of its inputs, stays at 15 ps or more at SS. Cells are taken from
-the most slack down and each swap is timed before the next. The tree, the
-registers and clock gates keep their thresholds, so the clock loads and
-arrivals are as routed, and swapped cells share their footprint, so no wire
-changes. Hold only gains from it.
+cells, every data cell moves one threshold up where the worst setup slack
+at its pins, and at the drivers of its inputs, stays at 15 ps or more at
+SS. Cells are taken from the most slack down and each swap is timed before
+the next. The tree, the registers and clock gates keep their thresholds,
+so the clock loads and arrivals are as routed, and swapped cells share
+their footprint, so no wire changes. Hold only gains from it.
 
-The ECO log of bank-e1 reads:
+The ECO logs of bank-e1 and bank-e2 read:
 
 ::
 
@@ -130,70 +141,81 @@ The ECO log of bank-e1 reads:
   Vt recovery from SL: 7840 of 8977 cells
   Vt recovery from L: 4670 of 9690 cells
 
+  Routed: setup 2.1 ps at SS, hold 0.9 ps at FF
+  Hold delay cells: 10
+  Hold by threshold: 3 swaps
+  Vt recovery from SL: 7204 of 8683 cells
+  Vt recovery from L: 4769 of 9469 cells
+
 The share of each threshold is given below, counted as the flow counts
 cells (taps, fillers, decaps and SRAMs left out).
 
-========== ================= =================
-Threshold  bank-r2           bank-e1
-========== ================= =================
-RVT        8092 (39.9%)      12773 (62.8%)
-LVT        2271 (11.2%)      5468 (26.9%)
-SLVT       9928 (48.9%)      2088 (10.3%)
-========== ================= =================
+========== ============== ============== ============== ==============
+Threshold  bank-r2        bank-e1        bank-r3        bank-e2
+========== ============== ============== ============== ==============
+RVT        8092 (39.9%)   12773 (62.8%)  8059 (38.6%)   12829 (61.4%)
+LVT        2271 (11.2%)   5468 (26.9%)   3298 (15.8%)   5734 (27.4%)
+SLVT       9928 (48.9%)   2088 (10.3%)   9525 (45.6%)   2329 (11.1%)
+========== ============== ============== ============== ==============
 
-Of the SLVT cells left, 1367 are data cells on paths within 15 ps of
-setup, 510 are registers, 174 are clock buffers and 37 are the new delay
-cells.
+Of the SLVT cells left in bank-e2, 1722 are data cells on paths within
+15 ps of setup, 423 are registers, 176 are clock buffers and 8 are the new
+delay cells.
 
 5 Before and after
 ==================
 
-The figures of the bank before and after the ECO are compared below. Flow
-figures are the final stage's own, sign-off figures those of bank-so2 and
-bank-so5.
+The figures of both layouts before and after the ECO are compared below.
+Flow figures are the ECO's on the routed layout and the final stage's
+after it. Sign-off figures come from bank-so2, bank-so5 and bank-so8.
 
-========================= ========== ========== ==========
-Figure                    bank-r2    bank-e1    Unit
-========================= ========== ========== ==========
-Setup WNS, SS (sign-off)  2.5        2.0        ps
-Hold WNS, FF (sign-off)   -2.7       3.7        ps
-Hold WNS, SS (sign-off)   16.7       26.4       ps
-Setup WNS, SS (flow)      2.2        2.2        ps
-Hold WNS, FF (flow)       -0.5       3.7        ps
-Cells                     20291      20329
-Cell area                 2728.6     2730.8     um2
-Hold buffers              6.88       6.96       % of area
-SLVT cells                48.9       10.3       %
-========================= ========== ========== ==========
+========================= ========== ========== ========== ========== ==========
+Figure                    bank-r2    bank-e1    bank-r3    bank-e2    Unit
+========================= ========== ========== ========== ========== ==========
+Setup WNS, SS (sign-off)  2.5        2.0        -          2.6        ps
+Hold WNS, FF (sign-off)   -2.7       3.7        -          1.4        ps
+Hold WNS, SS (sign-off)   16.7       26.4       -          25.4       ps
+Setup WNS, SS (flow)      2.2        2.2        2.1        2.1        ps
+Hold WNS, FF (flow)       -0.5       3.7        0.9        5.2        ps
+Cells                     20291      20329      20882      20892
+Cell area                 2728.6     2730.8     2752.7     2753.3     um2
+Hold buffers              6.88       6.96       8.33       8.35       % of area
+SLVT cells                48.9       10.3       45.6       11.1       %
+========================= ========== ========== ========== ========== ==========
 
-The whole sign-off runs are compared below. Run bank-so7 passed all 27
-checks that apply, with the figures recorded in ``runs/signoff.csv``.
+The whole sign-off runs are compared below. Runs bank-so7 and bank-so8
+passed all 27 checks that apply. The figures of bank-so8 are recorded in
+``runs/signoff.csv``.
 
-============== ========================== ==========================
-Check          bank-so2 and bank-so3      bank-so7
-============== ========================== ==========================
-slack          FAIL, hold -2.7 ps at FF   PASS, +2.0 / +3.7 ps
-gatesim        FAIL, top RTL assertion    PASS, 24 of 24
-routing        PASS                       PASS
-drc, lvs       PASS                       PASS
-ir             PASS, 0.77%                PASS, 0.77%
-power          142.0 mW                   141.9 mW
-mutants        PASS                       PASS
-record         recorded                   recorded again
-verdict        FAIL                       PASS
-============== ========================== ==========================
+============== ======================= ======================= =======================
+Check          bank-so2 and bank-so3   bank-so7 (bank-e1)      bank-so8 (bank-e2)
+============== ======================= ======================= =======================
+slack          FAIL, hold -2.7 ps      PASS, +2.0 / +3.7 ps    PASS, +2.6 / +1.4 ps
+gatesim        FAIL, top RTL assertion PASS, 24 of 24          PASS, 24 of 24
+routing        PASS                    PASS                    PASS
+drc, lvs       PASS                    PASS                    PASS
+ir             PASS, 0.77%             PASS, 0.77%             PASS, 0.77%
+power          142.0 mW                141.9 mW                141.9 mW
+mutants        PASS                    PASS                    PASS
+verdict        FAIL                    PASS                    PASS
+============== ======================= ======================= =======================
 
 6 Open and not checked
 ======================
 
 The flow's own extraction reads more capacitance than sign-off's, so its
 hold at FF is optimistic by up to 4.2 ps and its setup on outputs by up to
-11.6 ps. The ECO's margins cover the differences seen on this layout only.
-The platform's flow also reads a newer SIMPLE RVT library at FF than
-sign-off and the views do. The ECO reads the same libraries as sign-off,
-but the flow's final figures do not.
+11.6 ps. The ECO's margins come from bank-r2. On bank-e2 sign-off read the
+worst hold 3.8 ps below the flow, so only 1.4 ps are left at FF. A layout
+that differs more from the flow's extraction could need a higher target.
 
-The views were written again from the final database. Their abstract is
-unchanged, and their timing changed with the thresholds and the delay
-cells. The top level has not been run on them, and flat timing of the bank
-within the top was not rerun.
+The platform's flow reads a newer SIMPLE RVT library at FF than sign-off
+and the views do. The ECO reads the same libraries as sign-off, but the
+flow's final figures do not.
+
+Placement is not repeatable from the same netlist, so every rebuild of the
+bank from synthesis or placement gives other ends to the ECO.
+
+The views were written again from bank-e2 with the abstract of the current
+view script. The top level has not been run on them, and flat timing of the
+bank within the top was not rerun.

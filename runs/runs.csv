@@ -77,3 +77,6 @@ top-g1,2026-12-20,f4e1dfe,top,grt,,,,,,,,pin access stopped global routing: the 
 top-g2,2026-12-20,1a68f8a,top,grt,,,,86318,,,,abstract drawn at the edge and macros on their tracks; first route 86318 edges over; stopped
 top-g3,2026-12-20,1a68f8a,top,grt,,,,18830,,,,layer adjustments of 0.05 on M6 and M7 over the banks; congestion in the channel's east half and over the east banks beside it; GRT-0116
 top-g4,2026-12-20,1a68f8a,top,grt,,,,19025,,,,read buses of facing banks merged in a kept module and placed between their pins; the repairs moved them east again; GRT-0116
+bank-r3,2026-12-20,75eb355,bank,route,2.1,0.0,0.9,0,0,2752.7,20882,rebuilt from synthesis when a make of the views found the synthesis script newer (a top-level change); same netlist as bank-r2 but another placement (16860 cells after placement); figures from the ECO's extraction; hold buffers 8.33%; SLVT 45.6%
+bank-e2,2026-12-20,75eb355,bank,eco,2.1,0.0,5.2,,0,2753.3,20892,ECO on bank-r3: 10 delay cells; 3 threshold raises; Vt recovery; SLVT 11.1%; hold buffers 8.35%; views written from its final database
+bank-so8,2026-12-20,75eb355,bank,signoff,2.6,0.0,1.4,,0,2753.3,20892,whole run on bank-e2: SIGNOFF PASS (27 checks); worst hold at FF 3.8 ps below the flow's; power 141.9 mW; IR 0.77%; figures recorded in signoff.csv

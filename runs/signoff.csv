@@ -3,15 +3,15 @@ strand_bank,bench_dma_write_lines_per_kclk,503
 strand_bank,bench_first_core_read_lines_per_kclk,500
 strand_bank,bench_read_hit_latency_clk,8
 strand_bank,bench_read_hit_lines_per_kclk,1000
-strand_bank,cell_area_um2,2730.8
+strand_bank,cell_area_um2,2753.3
 strand_bank,core_area_um2,53537.8
 strand_bank,die_area_um2,53537.8
 strand_bank,excepted_endpoints,0
 strand_bank,exceptions,2
-strand_bank,hold_slack_ns,0.003731
+strand_bank,hold_slack_ns,0.0014
 strand_bank,period_ns,0.889
-strand_bank,power_mw,141.895
-strand_bank,setup_slack_ns,0.001975
+strand_bank,power_mw,141.931
+strand_bank,setup_slack_ns,0.002571
 strand_bank,synth_cells,14109
 strand_bank,timed_endpoints,17490
-strand_bank,wire_length_um,383335
+strand_bank,wire_length_um,384806
