@@ -80,3 +80,6 @@ top-g4,2026-12-20,1a68f8a,top,grt,,,,19025,,,,read buses of facing banks merged 
 bank-r3,2026-12-20,75eb355,bank,route,2.1,0.0,0.9,0,0,2752.7,20882,rebuilt from synthesis when a make of the views found the synthesis script newer (a top-level change); same netlist as bank-r2 but another placement (16860 cells after placement); figures from the ECO's extraction; hold buffers 8.33%; SLVT 45.6%
 bank-e2,2026-12-20,75eb355,bank,eco,2.1,0.0,5.2,,0,2753.3,20892,ECO on bank-r3: 10 delay cells; 3 threshold raises; Vt recovery; SLVT 11.1%; hold buffers 8.35%; views written from its final database
 bank-so8,2026-12-20,75eb355,bank,signoff,2.6,0.0,1.4,,0,2753.3,20892,whole run on bank-e2: SIGNOFF PASS (27 checks); worst hold at FF 3.8 ps below the flow's; power 141.9 mW; IR 0.77%; figures recorded in signoff.csv
+top-g5,2026-12-20,1a68f8a,top,grt,-447.1,-518035.9,23.1,22418,,16928.2,118628,layer margins of 0.25 0.15 0.02 on M2 M3-M5 M6-M7; overflow 22418 accepted; repair on the global routes took hold buffers to 37466 (14.5% of area) and bank taps 31.9 ps apart
+top-r1,2026-12-20,1a68f8a,top,route,,,,,229774,,,detailed route of top-g5: 252987 violations after the first pass and 229774 after the third; stopped
+top-g6,2026-12-20,1a68f8a,top,grt,,,,177,,,,signal wires estimated on M6 and M7 from global placement on: the first global route left 177 gcell edges one track over; repair on the global routes then added 15293 buffers and the overflow rose to 361911; stopped
