@@ -549,9 +549,12 @@ The placed top level is shown below.
 The horizontal channel runs from y = 194.4 to 206.28 um, 11.88 um (44
 rows), across the whole array. It carries the top's buses to and from the
 banks' interface edges, their repeaters and the clock H-tree. Global
-placement is kept out of both channels by soft blockages, so only repair
-buffers and clock cells are placed there. The buses also use M6 over the
-channel-side edges of the banks, where the banks route only up to M5.
+placement is kept out of both channels by soft blockages, which are taken
+away before the repair at placement, because the detailed placer treats
+them as hard. Only repair buffers and clock cells are placed there. The
+buses also use M6 over the channel-side edges of the
+banks, where the banks route only up to M5, and global routing takes 5% of
+the capacity of M6 and M7 for its margin instead of the platform's 25%.
 
 The three tag SRAMs and the two age SRAMs stand against the west edge,
 mirrored (MY) so that their pins face east, with the tag pipeline beside
@@ -563,7 +566,10 @@ and the ingress.
 The egress registers and the gates that serve only them (about 9800
 cells) are fenced into the east column. Without the fence,
 global placement spreads every cell from the middle of the die and the
-bank array pushes the whole egress into the larger west column.
+bank array pushes the whole egress into the larger west column. The
+buffers of the east ports and the repair's buffers in the column join the
+fence, since the detailed placer moves every other cell out of it. The
+fence is taken away before the clock tree.
 
 6.2 Outline
 -----------

@@ -70,3 +70,6 @@ source $::env(DESIGN_DIR)/clock_htree.tcl
 # The platform estimates clock wires at 51 ohm/um. The trees below the
 # taps are routed on M4 and M5, and M5 has 19.
 set_wire_rc -clock -layer M5
+
+# Signal wires as at placement
+set_wire_rc -signal -layers {M6 M7}

@@ -59,7 +59,8 @@ export POST_FLOORPLAN_TCL  = $(DESIGN_DIR)/scan_swap.tcl
 # ----------------------------------------------------------------------------
 
 export PRE_IO_PLACEMENT_TCL          = $(DESIGN_DIR)/pins.tcl
-export PRE_GLOBAL_PLACE_TCL          = $(DESIGN_DIR)/place_hold.tcl
+export PRE_GLOBAL_PLACE_TCL          = $(DESIGN_DIR)/place_estimates.tcl
+export PRE_RESIZE_TCL                = $(DESIGN_DIR)/place_estimates.tcl
 export IO_PLACER_H                   = M4 M6
 export IO_PLACER_V                   = M5 M7
 export POST_GLOBAL_PLACE_TCL         = $(DESIGN_DIR)/post_global_place.tcl

@@ -7,7 +7,7 @@
 set_dont_use $::env(DONT_USE_CELLS)
 
 source [file join [file dirname [info script]] egress_fence.tcl]
-source [file join [file dirname [info script]] place_hold.tcl]
+source [file join [file dirname [info script]] place_estimates.tcl]
 
 # The soft blockages kept global placement out of the channels. The
 # detailed placer treats them as hard and moved the repair's buffers out of

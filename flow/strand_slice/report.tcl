@@ -7,6 +7,7 @@ set dbu   [$block getDbUnitsPerMicron]
 set die   [$block getDieArea]
 set out   $::env(REPORTS_DIR)
 
+source [file join [file dirname [info script]] place_estimates.tcl]
 estimate_parasitics -placement
 
 # Paths. Hold is left out until the tree is built.

@@ -4,3 +4,18 @@
 
 source $::env(DESIGN_DIR)/clock_budgets.tcl
 source $::env(DESIGN_DIR)/clock_hold_cells.tcl
+
+# ----------------------------------------------------------------------------
+# Layer capacity
+# ----------------------------------------------------------------------------
+
+# The platform takes a quarter of every layer's capacity. Over the banks
+# only M6 and M7 are free, and the buses to the east column need them
+# there: with a quarter off, the first global route overflowed by 86,000
+# gcell edges over the east banks beside the channel (run top-g2), and with
+# 5% off M6 and M7 by 18,800 (run top-g3), most in the channel's east half.
+# M6 and M7 carry only the grid's straps, and the channel's lower layers
+# keep a smaller margin too.
+set_global_routing_layer_adjustment M2 0.25
+set_global_routing_layer_adjustment M3-M5 0.15
+set_global_routing_layer_adjustment M6-M7 0.02
