@@ -83,6 +83,6 @@ bank-so8,2026-12-20,75eb355,bank,signoff,2.6,0.0,1.4,,0,2753.3,20892,whole run o
 top-g5,2026-12-20,1a68f8a,top,grt,-447.1,-518035.9,23.1,22418,,16928.2,118628,layer margins of 0.25 0.15 0.02 on M2 M3-M5 M6-M7; overflow 22418 accepted; repair on the global routes took hold buffers to 37466 (14.5% of area) and bank taps 31.9 ps apart
 top-r1,2026-12-20,1a68f8a,top,route,,,,,229774,,,detailed route of top-g5: 252987 violations after the first pass and 229774 after the third; stopped
 top-g6,2026-12-20,1a68f8a,top,grt,,,,177,,,,signal wires estimated on M6 and M7 from global placement on: the first global route left 177 gcell edges one track over; repair on the global routes then added 15293 buffers and the overflow rose to 361911; stopped
-top-p17,2026-12-20,working tree,top,place,-26.7,-83.5,,,,,,signal wires estimated on M6 and M7 in every placement stage; the repair spaces repeaters for the layers that the long nets take
-top-c6,2026-12-20,working tree,top,cts,-95.9,-151.9,-37.1,,,,,tree of top-c5 on top-p17; bank taps 3.1 ps apart at 319 ps; top registers at 499 ps mean
-top-g7,2026-12-20,working tree,top,grt,-300.3,-167212.4,-73.0,177,,14369.6,83748,no repair on the global routes; 177 gcell edges one track over with free tracks beside; setup on global-route parasitics 273 ps below the placement estimate; bank taps 3.7 ps apart
+top-p17,2026-12-20,a018216,top,place,-26.7,-83.5,,,,,,signal wires estimated on M6 and M7 in every placement stage; the repair spaces repeaters for the layers that the long nets take
+top-c6,2026-12-20,a018216,top,cts,-95.9,-151.9,-37.1,,,,,tree of top-c5 on top-p17; bank taps 3.1 ps apart at 319 ps; top registers at 499 ps mean
+top-g7,2026-12-20,a018216,top,grt,-300.3,-167212.4,-73.0,177,,14369.6,83748,no repair on the global routes; 177 gcell edges one track over with free tracks beside; setup on global-route parasitics 273 ps below the placement estimate; bank taps 3.7 ps apart
