@@ -60,3 +60,18 @@ reason = "flops are swapped for scan flops after the floorplan and stitched by l
 [power]
 macro_mw.fakeram7_256x256   = 6.0
 macro_mw.fakeregfile_128x64 = 2.0
+
+# Header bits that the slice ignores, as the interface specification's
+# ingress header table gives them: bits 7:5 and 95:74 carry no field,
+# address bits 5:0 (header bits 13:8) select a byte within the line, and tag
+# bit 4 (header bit 72) is zero in every miss and ownership request that the
+# slice sends, so a fill's tag is decoded without it.
+[[allow]]
+what   = "unread_input"
+names  = ["in_hdr[5]", "in_hdr[6]", "in_hdr[7]", "in_hdr[8]", "in_hdr[9]", "in_hdr[10]",
+          "in_hdr[11]", "in_hdr[12]", "in_hdr[13]", "in_hdr[72]", "in_hdr[74]", "in_hdr[75]",
+          "in_hdr[76]", "in_hdr[77]", "in_hdr[78]", "in_hdr[79]", "in_hdr[80]", "in_hdr[81]",
+          "in_hdr[82]", "in_hdr[83]", "in_hdr[84]", "in_hdr[85]", "in_hdr[86]", "in_hdr[87]",
+          "in_hdr[88]", "in_hdr[89]", "in_hdr[90]", "in_hdr[91]", "in_hdr[92]", "in_hdr[93]",
+          "in_hdr[94]", "in_hdr[95]"]
+reason = "header bits that the ingress header layout leaves unassigned or ignores"
