@@ -49,6 +49,40 @@ from   = ["rst_n", "ring_rst_n"]
 modes  = ["func"]
 reason = "each reset input passes a two-flop synchronizer in its own domain"
 
+# The register ring's handshake. The request and the acknowledge each pass
+# a two-flop synchronizer in the other domain, as does the core's reset
+# state on its way to the ring node.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_csr.access_acknowledge", "u_ring_node.access_request", "core_in_reset"]
+reason = "request, acknowledge and core reset state of the ring handshake, each through a two-flop synchronizer"
+
+# The ring node holds the write flag, register number and write data
+# steady from the request until the acknowledge, and the CSR samples them
+# when its synchronized request rises.
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.access_write", "u_ring_node.access_write_data", "u_ring_node.access_register"]
+to     = ["u_csr.held_write", "u_csr.held_write_data", "u_csr.held_register"]
+reason = "held by the ring node while its request is high, sampled on the synchronized request"
+
+# The CSR holds the read data and the no-register flag steady while its
+# acknowledge is high, and the ring node samples them on the synchronized
+# acknowledge.
+[[crossing]]
+scheme = "qualified"
+from   = ["u_csr.access_read_data", "u_csr.access_no_register"]
+to     = ["u_ring_node.response_data", "u_ring_node.response_status"]
+reason = "held by the CSR while its acknowledge is high, sampled on the synchronized acknowledge"
+
+# In the functional mode the scan inputs are held and their paths into the
+# banks' chains are not timed for setup, so they count as asynchronous.
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+to     = ["u_bank_*.scan_in"]
+reason = "scan inputs stand still outside shift, and scan_en holds every chain off its flops"
+
 # Scan
 [[inserted]]
 hold   = { scan_en = 0 }
