@@ -79,6 +79,33 @@ Hold buffers                   7.50%         10% of cell area
 SLVT share                     19.46%        35% of cells
 ============================== ============ ===========================
 
+The H-tree script's tap report on the placed layout of top-f1 (SS,
+clock wires estimated on M6)::
+
+    bank       arrival (ps)
+    u_bank_0          322.5
+    u_bank_1          319.5
+    u_bank_2          322.9
+    u_bank_3          319.9
+    skew                3.3   limit 15.0
+
+Lines of the flat timing report at SS in the functional mode::
+
+    setup_wns_ps                       -198.7  at least 0     FAIL
+    setup_tns_ps                     -32507.8  at least 0     FAIL  955 ends short
+    insertion_max_ps                    706.8  at most 595    FAIL  u_egress.g_queue[3].data[349]$_DFF_P_/CLK
+    skew_ps                             289.2  at most 100    FAIL  32970 flops
+
+The registers' arrivals on the final layout at SS, without clock gates and
+SRAMs, were read by module: the egress 445 to 754 ps (median 724), the
+ingress 570 to 664, the tag pipeline 548 to 679 and the registers behind
+the ring 548 to 563 ps. A trial with four delay buffers ahead of each
+column's register tap moved the egress's earliest register from 445 to
+587 ps, but its gated registers to 778 ps, and was not kept.
+
+The scan flush of the placed top (``slice-scan-shift``) passes: 21 chains,
+33,074 scan flops, every bit of each ``scan_out`` as shifted in.
+
 4 Open
 ======
 
