@@ -130,12 +130,15 @@ module strand_merge_table
     end
   end
 
+  // Entry numbers stay below MERGE_ENTRIES, so no slot past the table is
+  // ever written. The writes still check it, because tools differ on a
+  // write past the end of an array.
   always_ff @(posedge clk) begin
-    if (allocate) begin
+    if (allocate && slot(allocate_line[1:0], allocate_entry) < ENTRIES) begin
       entry_line[slot(allocate_line[1:0], allocate_entry)] <= allocate_line;
       entry_io[slot(allocate_line[1:0], allocate_entry)]   <= allocate_io;
     end
-    if (resolve) begin
+    if (resolve && slot(resolve_bank, resolve_entry) < ENTRIES) begin
       entry_way[slot(resolve_bank, resolve_entry)] <= resolve_way;
     end
   end
