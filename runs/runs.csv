@@ -87,3 +87,4 @@ top-p17,2026-12-20,a018216,top,place,-26.7,-83.5,,,,,,signal wires estimated on 
 top-c6,2026-12-20,a018216,top,cts,-95.9,-151.9,-37.1,,,,,tree of top-c5 on top-p17; bank taps 3.1 ps apart at 319 ps; top registers at 499 ps mean
 top-g7,2026-12-20,a018216,top,grt,-300.3,-167212.4,-73.0,177,,14369.6,83748,no repair on the global routes; 177 gcell edges one track over with free tracks beside; setup on global-route parasitics 273 ps below the placement estimate; bank taps 3.7 ps apart
 top-f1,2026-12-20,a018216,top,final,-198.6,-24393.8,-87.5,177,1,14369.6,83748,routed in 20 rounds to one violation and no antenna violation; GDS with the bank's; hold figure at FF; flat timing SS setup -198.7 ps (955 ends) FF hold -65.5 ps; insertion 706.8 ps; skew 289.2 ps; bank taps 9.3 ps apart
+top-so1,2026-12-20,a018216,top,signoff,-253.1,-49640.0,-99.0,,,14369.6,83748,whole run on top-f1 stopped after 2 h with DRC at 18 of 550 windows and routing at tile 17; passed lock size design placement grid equiv lvs macros power parasitics corners; failed structure and crossings (since listed and passing) rtl electrical ir slack; bench gatesim coverage mutants drc routing clocks sdc constrained exceptions levels goals faults record unfinished
