@@ -95,6 +95,56 @@ reason = "flops are swapped for scan flops after the floorplan and stitched by l
 macro_mw.fakeram7_256x256   = 6.0
 macro_mw.fakeregfile_128x64 = 2.0
 
+# The package's bumps above the slice, one VDD and one VSS every 40 um and
+# staggered by 20 um in both directions, stand where the M8 and M9 straps of
+# their net cross.
+sources.VDD = [
+  ["M9", 30.0, 30.0], ["M9", 70.0, 30.0], ["M9", 110.0, 30.0], ["M9", 150.0, 30.0], ["M9", 190.0, 30.0], ["M9", 230.0, 30.0], ["M9", 270.0, 30.0], ["M9", 310.0, 30.0],
+  ["M9", 350.0, 30.0], ["M9", 390.0, 30.0], ["M9", 430.0, 30.0], ["M9", 470.0, 30.0], ["M9", 510.0, 30.0], ["M9", 550.0, 30.0], ["M9", 590.0, 30.0], ["M9", 630.0, 30.0],
+  ["M9", 30.0, 70.0], ["M9", 70.0, 70.0], ["M9", 110.0, 70.0], ["M9", 150.0, 70.0], ["M9", 190.0, 70.0], ["M9", 230.0, 70.0], ["M9", 270.0, 70.0], ["M9", 310.0, 70.0],
+  ["M9", 350.0, 70.0], ["M9", 390.0, 70.0], ["M9", 430.0, 70.0], ["M9", 470.0, 70.0], ["M9", 510.0, 70.0], ["M9", 550.0, 70.0], ["M9", 590.0, 70.0], ["M9", 630.0, 70.0],
+  ["M9", 30.0, 110.0], ["M9", 70.0, 110.0], ["M9", 110.0, 110.0], ["M9", 150.0, 110.0], ["M9", 190.0, 110.0], ["M9", 230.0, 110.0], ["M9", 270.0, 110.0], ["M9", 310.0, 110.0],
+  ["M9", 350.0, 110.0], ["M9", 390.0, 110.0], ["M9", 430.0, 110.0], ["M9", 470.0, 110.0], ["M9", 510.0, 110.0], ["M9", 550.0, 110.0], ["M9", 590.0, 110.0], ["M9", 630.0, 110.0],
+  ["M9", 30.0, 150.0], ["M9", 70.0, 150.0], ["M9", 110.0, 150.0], ["M9", 150.0, 150.0], ["M9", 190.0, 150.0], ["M9", 230.0, 150.0], ["M9", 270.0, 150.0], ["M9", 310.0, 150.0],
+  ["M9", 350.0, 150.0], ["M9", 390.0, 150.0], ["M9", 430.0, 150.0], ["M9", 470.0, 150.0], ["M9", 510.0, 150.0], ["M9", 550.0, 150.0], ["M9", 590.0, 150.0], ["M9", 630.0, 150.0],
+  ["M9", 30.0, 190.0], ["M9", 70.0, 190.0], ["M9", 110.0, 190.0], ["M9", 150.0, 190.0], ["M9", 190.0, 190.0], ["M9", 230.0, 190.0], ["M9", 270.0, 190.0], ["M9", 310.0, 190.0],
+  ["M9", 350.0, 190.0], ["M9", 390.0, 190.0], ["M9", 430.0, 190.0], ["M9", 470.0, 190.0], ["M9", 510.0, 190.0], ["M9", 550.0, 190.0], ["M9", 590.0, 190.0], ["M9", 630.0, 190.0],
+  ["M9", 30.0, 230.0], ["M9", 70.0, 230.0], ["M9", 110.0, 230.0], ["M9", 150.0, 230.0], ["M9", 190.0, 230.0], ["M9", 230.0, 230.0], ["M9", 270.0, 230.0], ["M9", 310.0, 230.0],
+  ["M9", 350.0, 230.0], ["M9", 390.0, 230.0], ["M9", 430.0, 230.0], ["M9", 470.0, 230.0], ["M9", 510.0, 230.0], ["M9", 550.0, 230.0], ["M9", 590.0, 230.0], ["M9", 630.0, 230.0],
+  ["M9", 30.0, 270.0], ["M9", 70.0, 270.0], ["M9", 110.0, 270.0], ["M9", 150.0, 270.0], ["M9", 190.0, 270.0], ["M9", 230.0, 270.0], ["M9", 270.0, 270.0], ["M9", 310.0, 270.0],
+  ["M9", 350.0, 270.0], ["M9", 390.0, 270.0], ["M9", 430.0, 270.0], ["M9", 470.0, 270.0], ["M9", 510.0, 270.0], ["M9", 550.0, 270.0], ["M9", 590.0, 270.0], ["M9", 630.0, 270.0],
+  ["M9", 30.0, 310.0], ["M9", 70.0, 310.0], ["M9", 110.0, 310.0], ["M9", 150.0, 310.0], ["M9", 190.0, 310.0], ["M9", 230.0, 310.0], ["M9", 270.0, 310.0], ["M9", 310.0, 310.0],
+  ["M9", 350.0, 310.0], ["M9", 390.0, 310.0], ["M9", 430.0, 310.0], ["M9", 470.0, 310.0], ["M9", 510.0, 310.0], ["M9", 550.0, 310.0], ["M9", 590.0, 310.0], ["M9", 630.0, 310.0],
+  ["M9", 30.0, 350.0], ["M9", 70.0, 350.0], ["M9", 110.0, 350.0], ["M9", 150.0, 350.0], ["M9", 190.0, 350.0], ["M9", 230.0, 350.0], ["M9", 270.0, 350.0], ["M9", 310.0, 350.0],
+  ["M9", 350.0, 350.0], ["M9", 390.0, 350.0], ["M9", 430.0, 350.0], ["M9", 470.0, 350.0], ["M9", 510.0, 350.0], ["M9", 550.0, 350.0], ["M9", 590.0, 350.0], ["M9", 630.0, 350.0],
+  ["M9", 30.0, 390.0], ["M9", 70.0, 390.0], ["M9", 110.0, 390.0], ["M9", 150.0, 390.0], ["M9", 190.0, 390.0], ["M9", 230.0, 390.0], ["M9", 270.0, 390.0], ["M9", 310.0, 390.0],
+  ["M9", 350.0, 390.0], ["M9", 390.0, 390.0], ["M9", 430.0, 390.0], ["M9", 470.0, 390.0], ["M9", 510.0, 390.0], ["M9", 550.0, 390.0], ["M9", 590.0, 390.0], ["M9", 630.0, 390.0]
+]
+sources.VSS = [
+  ["M9", 10.0, 10.0], ["M9", 50.0, 10.0], ["M9", 90.0, 10.0], ["M9", 130.0, 10.0], ["M9", 170.0, 10.0], ["M9", 210.0, 10.0], ["M9", 250.0, 10.0], ["M9", 290.0, 10.0],
+  ["M9", 330.0, 10.0], ["M9", 370.0, 10.0], ["M9", 410.0, 10.0], ["M9", 450.0, 10.0], ["M9", 490.0, 10.0], ["M9", 530.0, 10.0], ["M9", 570.0, 10.0], ["M9", 610.0, 10.0],
+  ["M9", 650.0, 10.0], ["M9", 10.0, 50.0], ["M9", 50.0, 50.0], ["M9", 90.0, 50.0], ["M9", 130.0, 50.0], ["M9", 170.0, 50.0], ["M9", 210.0, 50.0], ["M9", 250.0, 50.0],
+  ["M9", 290.0, 50.0], ["M9", 330.0, 50.0], ["M9", 370.0, 50.0], ["M9", 410.0, 50.0], ["M9", 450.0, 50.0], ["M9", 490.0, 50.0], ["M9", 530.0, 50.0], ["M9", 570.0, 50.0],
+  ["M9", 610.0, 50.0], ["M9", 650.0, 50.0], ["M9", 10.0, 90.0], ["M9", 50.0, 90.0], ["M9", 90.0, 90.0], ["M9", 130.0, 90.0], ["M9", 170.0, 90.0], ["M9", 210.0, 90.0],
+  ["M9", 250.0, 90.0], ["M9", 290.0, 90.0], ["M9", 330.0, 90.0], ["M9", 370.0, 90.0], ["M9", 410.0, 90.0], ["M9", 450.0, 90.0], ["M9", 490.0, 90.0], ["M9", 530.0, 90.0],
+  ["M9", 570.0, 90.0], ["M9", 610.0, 90.0], ["M9", 650.0, 90.0], ["M9", 10.0, 130.0], ["M9", 50.0, 130.0], ["M9", 90.0, 130.0], ["M9", 130.0, 130.0], ["M9", 170.0, 130.0],
+  ["M9", 210.0, 130.0], ["M9", 250.0, 130.0], ["M9", 290.0, 130.0], ["M9", 330.0, 130.0], ["M9", 370.0, 130.0], ["M9", 410.0, 130.0], ["M9", 450.0, 130.0], ["M9", 490.0, 130.0],
+  ["M9", 530.0, 130.0], ["M9", 570.0, 130.0], ["M9", 610.0, 130.0], ["M9", 650.0, 130.0], ["M9", 10.0, 170.0], ["M9", 50.0, 170.0], ["M9", 90.0, 170.0], ["M9", 130.0, 170.0],
+  ["M9", 170.0, 170.0], ["M9", 210.0, 170.0], ["M9", 250.0, 170.0], ["M9", 290.0, 170.0], ["M9", 330.0, 170.0], ["M9", 370.0, 170.0], ["M9", 410.0, 170.0], ["M9", 450.0, 170.0],
+  ["M9", 490.0, 170.0], ["M9", 530.0, 170.0], ["M9", 570.0, 170.0], ["M9", 610.0, 170.0], ["M9", 650.0, 170.0], ["M9", 10.0, 210.0], ["M9", 50.0, 210.0], ["M9", 90.0, 210.0],
+  ["M9", 130.0, 210.0], ["M9", 170.0, 210.0], ["M9", 210.0, 210.0], ["M9", 250.0, 210.0], ["M9", 290.0, 210.0], ["M9", 330.0, 210.0], ["M9", 370.0, 210.0], ["M9", 410.0, 210.0],
+  ["M9", 450.0, 210.0], ["M9", 490.0, 210.0], ["M9", 530.0, 210.0], ["M9", 570.0, 210.0], ["M9", 610.0, 210.0], ["M9", 650.0, 210.0], ["M9", 10.0, 250.0], ["M9", 50.0, 250.0],
+  ["M9", 90.0, 250.0], ["M9", 130.0, 250.0], ["M9", 170.0, 250.0], ["M9", 210.0, 250.0], ["M9", 250.0, 250.0], ["M9", 290.0, 250.0], ["M9", 330.0, 250.0], ["M9", 370.0, 250.0],
+  ["M9", 410.0, 250.0], ["M9", 450.0, 250.0], ["M9", 490.0, 250.0], ["M9", 530.0, 250.0], ["M9", 570.0, 250.0], ["M9", 610.0, 250.0], ["M9", 650.0, 250.0], ["M9", 10.0, 290.0],
+  ["M9", 50.0, 290.0], ["M9", 90.0, 290.0], ["M9", 130.0, 290.0], ["M9", 170.0, 290.0], ["M9", 210.0, 290.0], ["M9", 250.0, 290.0], ["M9", 290.0, 290.0], ["M9", 330.0, 290.0],
+  ["M9", 370.0, 290.0], ["M9", 410.0, 290.0], ["M9", 450.0, 290.0], ["M9", 490.0, 290.0], ["M9", 530.0, 290.0], ["M9", 570.0, 290.0], ["M9", 610.0, 290.0], ["M9", 650.0, 290.0],
+  ["M9", 10.0, 330.0], ["M9", 50.0, 330.0], ["M9", 90.0, 330.0], ["M9", 130.0, 330.0], ["M9", 170.0, 330.0], ["M9", 210.0, 330.0], ["M9", 250.0, 330.0], ["M9", 290.0, 330.0],
+  ["M9", 330.0, 330.0], ["M9", 370.0, 330.0], ["M9", 410.0, 330.0], ["M9", 450.0, 330.0], ["M9", 490.0, 330.0], ["M9", 530.0, 330.0], ["M9", 570.0, 330.0], ["M9", 610.0, 330.0],
+  ["M9", 650.0, 330.0], ["M9", 10.0, 370.0], ["M9", 50.0, 370.0], ["M9", 90.0, 370.0], ["M9", 130.0, 370.0], ["M9", 170.0, 370.0], ["M9", 210.0, 370.0], ["M9", 250.0, 370.0],
+  ["M9", 290.0, 370.0], ["M9", 330.0, 370.0], ["M9", 370.0, 370.0], ["M9", 410.0, 370.0], ["M9", 450.0, 370.0], ["M9", 490.0, 370.0], ["M9", 530.0, 370.0], ["M9", 570.0, 370.0],
+  ["M9", 610.0, 370.0], ["M9", 650.0, 370.0]
+]
+
 # Header bits that the slice ignores, as the interface specification's
 # ingress header table gives them: bits 7:5 and 95:74 carry no field,
 # address bits 5:0 (header bits 13:8) select a byte within the line, and tag
