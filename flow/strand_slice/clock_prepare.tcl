@@ -62,6 +62,84 @@ puts "clock_prepare: $index SRAM clock buffers"
 detailed_placement
 
 # ----------------------------------------------------------------------------
+# Clock gate clones
+# ----------------------------------------------------------------------------
+
+# Each entry of the egress queue is one clock gate over 560 registers that
+# run the full height of the east column, and the ingress slots' gates
+# reach over 200 um. The tree below such a gate took 300 ps (run top-f1),
+# against about 190 ps for the free registers. A gate whose registers
+# span more than gate_segment in y is cloned, one clone for each segment,
+# with its CLK, ENA and SE on the same nets, and each clone stands at the
+# centre of its registers.
+set gate_segment 100.0
+set clones 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} {
+    continue
+  }
+  set sinks {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  if {![llength $sinks]} {
+    continue
+  }
+  set sinks [lsort -real -index 2 $sinks]
+  set span  [expr {double([lindex $sinks end 2] - [lindex $sinks 0 2]) / $dbu}]
+  set parts [expr {int(ceil($span / $gate_segment))}]
+  if {$parts < 2} {
+    continue
+  }
+  set per_part [expr {int(ceil(double([llength $sinks]) / $parts))}]
+  for {set part 0} {$part < $parts} {incr part} {
+    set group [lrange $sinks [expr {$part * $per_part}] [expr {($part + 1) * $per_part - 1}]]
+    if {![llength $group]} {
+      continue
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach sink $group {
+      set sum_x [expr {$sum_x + [lindex $sink 1]}]
+      set sum_y [expr {$sum_y + [lindex $sink 2]}]
+    }
+    set x [expr {round($sum_x / [llength $group])}]
+    set y [expr {round($sum_y / [llength $group])}]
+    if {$part == 0} {
+      set gate $inst
+    } else {
+      set gate [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_clone_$part"]
+      foreach pin {CLK ENA SE} {
+        set net [[$inst findITerm $pin] getNet]
+        if {$net ne "NULL"} {
+          [$gate findITerm $pin] connect $net
+        }
+      }
+      set net [odb::dbNet_create $block "[$gated getName]_clone_$part"]
+      $net setSigType CLOCK
+      [$gate findITerm GCLK] connect $net
+      foreach sink $group {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr clones
+    }
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+  }
+}
+puts "clock_prepare: $clones clock gate clones"
+detailed_placement
+
+# ----------------------------------------------------------------------------
 # H-tree
 # ----------------------------------------------------------------------------
 

@@ -77,7 +77,6 @@ export TNS_END_PERCENT                    = 100
 # Clock tree, routing and finishing
 # ----------------------------------------------------------------------------
 
-export MIN_CLK_ROUTING_LAYER = M6
 export SKIP_REPORT_METRICS   = 1
 
 include $(dir $(DESIGN_CONFIG))clock.mk

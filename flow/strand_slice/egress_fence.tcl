@@ -92,3 +92,62 @@ proc fence_inside_cells {} {
   }
   puts "egress_fence: $joined cells inside the east column joined its fence"
 }
+
+# The interface gives out_valid as the AND of a registered valid and the
+# input out_crd_link, and the two port budgets leave about 106 ps for that
+# path. Global placement put the gate beside the valid's register, 128 um
+# south of the pins (run top-f1). A gate that drives an east output's
+# buffer and reads an east input's buffer goes next to that output buffer;
+# the registered input, which has the whole cycle, takes the long wire.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc place_feedthrough_gates {} {
+  set block  [ord::get_db_block]
+  set region [egress_fence]
+  set box    [fence_box $region]
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[[$bterm getBBox] xMin] < [$box xMin] || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    set buffer [driver_of [$bterm getNet]]
+    if {$buffer eq "NULL" || ![is_buffer $buffer]} {
+      continue
+    }
+    set gate [driver_of [[$buffer findITerm A] getNet]]
+    if {$gate eq "NULL" || [is_buffer $gate] || [[$gate getMaster] isSequential]} {
+      continue
+    }
+    set from_port 0
+    foreach iterm [$gate getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set source [driver_of [$iterm getNet]]
+      if {$source ne "NULL" && [is_buffer $source] && [[[$source findITerm A] getNet] getBTerms] ne ""} {
+        set from_port 1
+      }
+    }
+    if {!$from_port} {
+      continue
+    }
+    lassign [$buffer getLocation] x y
+    $gate setLocation [expr {$x - [[$gate getMaster] getWidth] - 500}] $y
+    if {[$gate getGroup] eq "NULL"} {
+      join_fence $gate $region
+    }
+    puts "egress_fence: feed-through gate [$gate getName] moved beside the buffer of [$bterm getName]"
+    incr moved
+  }
+  puts "egress_fence: $moved feed-through gates moved to their east pins"
+}

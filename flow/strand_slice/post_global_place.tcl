@@ -5,3 +5,4 @@
 source [file join [file dirname [info script]] scan_stitch.tcl]
 source [file join [file dirname [info script]] egress_fence.tcl]
 fence_port_buffers
+place_feedthrough_gates

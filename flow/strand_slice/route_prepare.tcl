@@ -19,3 +19,13 @@ source $::env(DESIGN_DIR)/clock_hold_cells.tcl
 set_global_routing_layer_adjustment M2 0.25
 set_global_routing_layer_adjustment M3-M5 0.15
 set_global_routing_layer_adjustment M6-M7 0.02
+
+# ----------------------------------------------------------------------------
+# Clock layers
+# ----------------------------------------------------------------------------
+
+# The trees below the taps are built on M5's resistance, but the router
+# took their nets down to M2 and M3, and the routed registers came about
+# 100 ps later than the tree's estimate (run top-f1). Clock nets stay on
+# M5 to M7; the router reaches the pins below from there.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M5-$::env(MAX_ROUTING_LAYER)

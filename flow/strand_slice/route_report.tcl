@@ -3,5 +3,19 @@
 # ============================================================================
 
 estimate_parasitics -global_routing
+
+# A trial balances the clock here, on the global routes, when
+# CLOCK_BALANCE_WINDOW_PS is given (clock_balance.tcl). The new buffers
+# and the cells that legalization moves are routed again. The flow leaves
+# it out: with a window of 80 ps it cost 86 ps of setup (run top-s3b).
+if {[info exists ::env(CLOCK_BALANCE_WINDOW_PS)] && $::env(CLOCK_BALANCE_WINDOW_PS) ne ""} {
+  global_route -start_incremental
+  set balance_estimate -global_routing
+  source $::env(DESIGN_DIR)/clock_balance.tcl
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_balance.rpt
+  estimate_parasitics -global_routing
+}
+
 set stage 5_1_grt
 source $::env(DESIGN_DIR)/summary.tcl
