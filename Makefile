@@ -76,7 +76,7 @@ floorplan_case = --def tests/cases/floorplan_$(1)/placed.def \
 include tools/tools.mk
 include tools/gate.mk
 -include tools/checks.mk
--include tools/bank_eco.mk tools/flat.mk tools/targets.mk tools/scan_top.mk
+-include tools/eco.mk tools/flat.mk tools/targets.mk tools/scan_top.mk
 
 # ----------------------------------------------------------------------------
 # Layout targets
