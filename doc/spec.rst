@@ -571,6 +571,13 @@ buffers of the east ports and the repair's buffers in the column join the
 fence, since the detailed placer moves every other cell out of it. The
 fence is taken away before the clock tree.
 
+``out_valid`` is the AND of a registered valid and ``out_crd_link``, and the
+two port budgets leave about 106 ps for that path. Global placement put the
+gate beside the valid's register, 128 um south of the pins (run top-f1), so
+after global placement a gate that drives an east output's buffer and
+reads an east input's buffer is moved next to that output buffer, and the
+registered input, which has the whole cycle, takes the long wire.
+
 6.2 Outline
 -----------
 
@@ -661,6 +668,14 @@ gates and ``ring_clk``. The clock gates hang on a tap of their own, a level
 ahead of the registers, because the tree builder does not balance gated
 branches against free ones.
 
+Before the tree, a clock gate whose registers span more than 100 um in y is
+cloned, one clone for each 100 um, each with the same clock, enable and
+test enable and placed at the centre of its registers. Each egress queue
+entry gates 560 registers over the full height of the east column, so it
+becomes four or five gates, and each ingress slot three or four. Clock nets
+below the taps are routed on M5 to M7, on whose resistance the tree builder
+estimates them.
+
 The insertion of a bank register is the H-tree to the bank pin plus the
 bank's own tree (230 ps at SS in run bank-r2). The insertion of a top
 register is the H-tree to its column buffer plus the tree builder's local
@@ -676,22 +691,38 @@ stops the flow when they do not. The insertion at any register is at most
 
 Each rail may drop 3% of the supply, of which 2.0% is the top level's and
 1.0% the bank's. The slice is fed from bumps above it, one VDD and one VSS
-bump every 40 um, staggered. The top level's grid is listed below.
+bump every 40 um, staggered, taken at (30 + 40i, 30 + 40j) um for VDD and
+(10 + 40i, 10 + 40j) um for VSS. The top level's grid is listed below.
 
 ======== ============ ========= ===========================================
 Layer    Width (um)   Pitch     Use
 ======== ============ ========= ===========================================
 M1, M2   0.018        0.54      Rails on every row
-M5       0.12         10.8      Columns and channels, over the SRAMs
+M5       0.12         10.8      Columns and channels
 M6       0.288        21.6      Whole die, onto the banks' M5 straps
 M7       0.544        21.6      Whole die
-M8       1.6          40        Under the bumps, VDD and VSS 20 um apart
-M9       1.6          40        Under the bumps, VDD and VSS 20 um apart
+M8       1.8          8         VDD and VSS alternate every 4 um; every
+                                fifth strap of a rail lies under its bumps
+M9       1.8          8         As M8
 ======== ============ ========= ===========================================
 
-M8 and M9 carry only power, and signals stay on M7 and below. The vias
-between M6 and M7 use a cut pitch of 0.078 um and those between M8 and M9
-0.114 um, as the rule deck needs.
+Each SRAM has a grid of its own over it, joined to the SRAM's M4 supply
+rails and up to M8. The SRAMs draw two thirds of the top level's power in
+the west column, and with only the core grid an age SRAM met one M5 strap
+pair and dropped 19% (run top-so1).
+
+======== ============ ================ ================ =======================
+Layer    Width (um)   Pitch, tag SRAM  Pitch, age SRAM  Joins
+======== ============ ================ ================ =======================
+M5       0.12         2.16             1.08             M4 rails, M6
+M6       0.288        4.32             2.16             M5, M7
+M7       0.544        4.32             4.32             M6, M8
+======== ============ ================ ================ =======================
+
+The SRAM grids have no halo in y, so the rows next to an SRAM keep the core
+grid's straps up to its edge. M8 and M9 carry only power, and signals stay
+on M7 and below. The vias between M6 and M7 use a cut pitch of 0.078 um and
+those between M8 and M9 0.114 um, as the rule deck needs.
 
 6.6 Scan
 --------

@@ -23,10 +23,14 @@ add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 10.8 -off
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 21.6 -offset 5.4
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 21.6 -offset 5.4
 
-# Bump mesh: each rail has a strap every 40 um on M8 and M9, the two rails
-# 20 um apart, under the staggered bumps.
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 18.4 -pitch 40.0 -offset 10.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 18.4 -pitch 40.0 -offset 10.0
+# Bump mesh: M8 and M9 carry no signal, so both rails alternate every 4 um
+# on them, 1.8 um wide, under the deck's limit of 2 um. The bumps stand
+# every 40 um, staggered by 20 um, so every fifth strap of a rail lies
+# under a row of its bumps. With one strap of each rail every 40 um, the
+# mesh alone dropped 20 mV in the west column, whose SRAMs draw two thirds
+# of the top's power.
+add_pdn_stripe -grid core -layer M8 -width 1.8 -spacing 2.2 -pitch 8.0 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.8 -spacing 2.2 -pitch 8.0 -offset 2.0
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -46,7 +50,29 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name banks -voltage_domains CORE -macro -cells strand_bank -halo {0 0 0 0}
 add_pdn_connect -grid banks -layers {M5 M6}
 
-# The SRAMs have M4 supply pins.
-define_pdn_grid -name srams -voltage_domains CORE -macro \
-  -cells {fakeram7_256x256 fakeregfile_128x64} -halo {1.0 1.0 1.0 1.0}
-add_pdn_connect -grid srams -layers {M4 M5}
+# The SRAMs have M4 supply rails across their width, which the core grid's
+# M5 straps, 10.8 um apart, met once over an age SRAM: its 8 mW then ran
+# through one M5 strap and dropped 19% (run top-so1). Each SRAM gets M5,
+# M6 and M7 straps of its own, joined to the mesh above, and the age SRAMs,
+# which draw as much as a tag SRAM on a quarter of the area, get them twice
+# as dense. No halo in y, so the rows next to an SRAM keep the core grid's
+# straps down to the SRAM's edge.
+define_pdn_grid -name tag_rams -voltage_domains CORE -macro \
+  -cells fakeram7_256x256 -halo {1.0 0.0 1.0 0.0}
+add_pdn_stripe -grid tag_rams -layer M5 -width 0.12  -spacing 0.072 -pitch 2.16 -offset 0.54
+add_pdn_stripe -grid tag_rams -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.0
+add_pdn_stripe -grid tag_rams -layer M7 -width 0.544 -spacing 0.096 -pitch 4.32 -offset 1.0
+add_pdn_connect -grid tag_rams -layers {M4 M5}
+add_pdn_connect -grid tag_rams -layers {M5 M6}
+add_pdn_connect -grid tag_rams -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid tag_rams -layers {M7 M8}
+
+define_pdn_grid -name age_rams -voltage_domains CORE -macro \
+  -cells fakeregfile_128x64 -halo {1.0 0.0 1.0 0.0}
+add_pdn_stripe -grid age_rams -layer M5 -width 0.12  -spacing 0.072 -pitch 1.08 -offset 0.54
+add_pdn_stripe -grid age_rams -layer M6 -width 0.288 -spacing 0.096 -pitch 2.16 -offset 1.0
+add_pdn_stripe -grid age_rams -layer M7 -width 0.544 -spacing 0.096 -pitch 4.32 -offset 1.0
+add_pdn_connect -grid age_rams -layers {M4 M5}
+add_pdn_connect -grid age_rams -layers {M5 M6}
+add_pdn_connect -grid age_rams -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid age_rams -layers {M7 M8}
