@@ -14,13 +14,14 @@
 bank-eco bank-final bank-views:
 	$(MAKE) -f $(TOOLS_DIR)/tools.mk -f $(TOOLS_DIR)/eco.mk $(patsubst bank-%,%,$@) DESIGN=strand_bank
 
-# The top's ECO is a trial and stays out of its final stage: on run top-f2
-# it mended hold (-76.5 to -12.9 ps at FF) and slew (650 to 116 pins), but
-# its slew repair strung the HB delay cells, which the flow frees for hold,
-# along the long buses, and setup at SS fell from -146.1 to -462.8 ps
-# (run top-e1). make slice-eco writes its database as the top's 5_route.odb.
-slice-eco:
-	$(MAKE) -f $(TOOLS_DIR)/tools.mk -f $(TOOLS_DIR)/eco.mk eco DESIGN=strand_slice
+# The top's ECO runs ahead of its final stage too. On run top-f2, without
+# the banks' views and with the HB cells free, it strung HB cells along the
+# banks' read buses and setup at SS fell from -146.1 to -462.8 ps (run
+# top-e1). With the views and the HB cells barred (run top-e2) it met hold
+# at FF (-76.4 to +1.0 ps) and kept setup (-143.4 ps); it undid its third
+# round, whose slew repair lost 230 ps of setup.
+slice-eco slice-final:
+	$(MAKE) -f $(TOOLS_DIR)/tools.mk -f $(TOOLS_DIR)/eco.mk $(patsubst slice-%,%,$@) DESIGN=strand_slice
 
 # ----------------------------------------------------------------------------
 # ECO on the routed database
@@ -38,10 +39,16 @@ ECO_WORK  := $(BUILD)/eco
 # The platform's barred cells, as the flow bars them
 ECO_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*
 
-# The bank's ECO keeps the thread count of its signed-off run; the top's
-# routes with as many as detailed routing.
+# Each ECO keeps the thread count of the run that was judged (the top's,
+# run top-e2, had three), since its results repeat only at a fixed count.
 ECO_THREADS_strand_bank  := $(THREADS)
-ECO_THREADS_strand_slice := $(ROUTE_THREADS)
+ECO_THREADS_strand_slice := 3
+
+# The top times its banks by their views. Without them (run top-e1) the
+# repair saw no bank path, and its slew repair strung HB delay cells along
+# the banks' read buses.
+ECO_VIEWS_strand_slice_slow := build/strand_bank/views/strand_bank_slow.lib
+ECO_VIEWS_strand_slice_fast := build/strand_bank/views/strand_bank_fast.lib
 
 # Rounds of the top's repair, and the router's iterations in each
 ECO_ROUNDS           ?= 3
@@ -54,7 +61,8 @@ $(BUILD)/5_eco.def: $(BUILD)/5_route.def $(ECO_FILES) $(SDC)
 	mkdir -p $(ECO_WORK)
 	ECO_IN=$(ORFS_RESULTS)/5_3_fillcell.odb ECO_OUT=$(ORFS_RESULTS)/5_route.odb ECO_DEF=$@ \
 	ECO_WORK=$(ECO_WORK) REPORTS_DIR=$(ORFS_REPORTS) PLATFORM_DIR=$(PLATFORM) \
-	ECO_SLOW_LIBS="$(call corner_libs,slow)" ECO_FAST_LIBS="$(call corner_libs,fast)" \
+	ECO_SLOW_LIBS="$(call corner_libs,slow) $(ECO_VIEWS_$(DESIGN)_slow)" \
+	ECO_FAST_LIBS="$(call corner_libs,fast) $(ECO_VIEWS_$(DESIGN)_fast)" \
 	BANK_FLOW=flow/$(DESIGN) BANK_SDC=$(SDC) DESIGN_FLOW=flow/$(DESIGN) TOP_SDC=$(SDC) \
 	DONT_USE_CELLS="$(ECO_DONT_USE)" ECO_ROUNDS=$(ECO_ROUNDS) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) \
 	timeout 5400 laypnr -exit -no_init -threads $(ECO_THREADS_$(DESIGN)) $(ECO_SCRIPT_$(DESIGN)) \

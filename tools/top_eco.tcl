@@ -30,10 +30,11 @@ write_spef $::env(ECO_WORK)/routed.spef
 read_spef -corner slow $::env(ECO_WORK)/routed.spef
 read_spef -corner fast $::env(ECO_WORK)/routed.spef
 
-# The flow's budgets and cells: port budgets from the built tree, scan_en
-# free, and the HB delay cells free for hold.
+# The flow's budgets: port budgets from the built tree and scan_en free.
+# The HB delay cells stay barred, as the platform bars them: freed, they
+# served the slew repair too and were strung along the long buses (run
+# top-e1).
 source $::env(DESIGN_FLOW)/clock_budgets.tcl
-source $::env(DESIGN_FLOW)/clock_hold_cells.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
 proc figures {label} {
