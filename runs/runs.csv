@@ -70,7 +70,7 @@ bank-so6,2026-12-20,3ca2e42,bank,signoff,,,,,,,,gatesim alone on bank-e1 after t
 bank-so7,2026-12-20,3abca24,bank,signoff,2.0,0.0,3.7,,0,2730.8,20329,whole run on bank-e1: SIGNOFF PASS (27 checks); power 141.9 mW; IR 0.77%; figures recorded in signoff.csv
 top-c1,2026-12-20,0577797,top,cts,-364.3,-134078.6,-175.1,,,14628.3,88855,H-tree root driving nodes and columns on one trunk; root stage 244 ps; top registers at 525 to 861 ps against 551 at the bank registers; 15657 hold buffers
 top-c2,2026-12-20,0577797,top,cts,-515.2,-573043.6,-305.1,,,14701.1,87615,clock gates on a tap of their own hung below the column tree by the tree builder; taken back
-top-c3,2026-12-20,0577797,top,cts,-274.9,-52619.0,17.2,,,14505.9,88194,entry buffer at the clk pin; nodes feed bank, column and gate buffers; top registers 500 to 650 ps against 472 at the bank registers
+top-c3,2026-12-20,0577797,top,cts,-274.9,-52619.0,17.2,,,14505.9,88194,"entry buffer at the clk pin; nodes feed bank, column and gate buffers; top registers 500 to 650 ps against 472 at the bank registers"
 top-c4,2026-12-20,0577797,top,cts,-181.9,-12226.7,21.5,,,14419.4,86836,three delay buffers ahead of the bank pins; scan chains kept to one half of the die; hold 0.8 ps at FF after repair; hold buffers 6.8%
 top-c5,2026-12-20,f4e1dfe,top,cts,-207.1,-13052.0,14.9,,,14461.3,87528,synchronizer stages paired by name in the chains; placed WNS -124.5 ps
 top-g1,2026-12-20,f4e1dfe,top,grt,,,,,,,,pin access stopped global routing: the bank abstract's M5 obstruction covered every pin; east banks and north SRAMs off their tracks
@@ -88,3 +88,9 @@ top-c6,2026-12-20,a018216,top,cts,-95.9,-151.9,-37.1,,,,,tree of top-c5 on top-p
 top-g7,2026-12-20,a018216,top,grt,-300.3,-167212.4,-73.0,177,,14369.6,83748,no repair on the global routes; 177 gcell edges one track over with free tracks beside; setup on global-route parasitics 273 ps below the placement estimate; bank taps 3.7 ps apart
 top-f1,2026-12-20,a018216,top,final,-198.6,-24393.8,-87.5,177,1,14369.6,83748,routed in 20 rounds to one violation and no antenna violation; GDS with the bank's; hold figure at FF; flat timing SS setup -198.7 ps (955 ends) FF hold -65.5 ps; insertion 706.8 ps; skew 289.2 ps; bank taps 9.3 ps apart
 top-so1,2026-12-20,a018216,top,signoff,-253.1,-49640.0,-99.0,,,14369.6,83748,whole run on top-f1 stopped after 2 h with DRC at 18 of 550 windows and routing at tile 17; passed lock size design placement grid equiv lvs macros power parasitics corners; failed structure and crossings (since listed and passing) rtl electrical ir slack; bench gatesim coverage mutants drc routing clocks sdc constrained exceptions levels goals faults record unfinished
+top-s3a,2026-12-21,dac4703,top,grt,-244.5,-131266.9,-37.7,355,,13784.7,76644,RTL of ae6d1e0; new power grid; 96 clock gate clones; out_valid's gate beside its pins; clock nets on M5 to M7; placed WNS 0.0 ps on the M6/M7 estimate; -19.7 ps after the tree; hold figure at FF on global routes
+top-s3b,2026-12-21,dac4703,top,grt,-330.9,-315414.8,-33.1,334,,13931.5,78073,trial: clock balance on the global routes with CLOCK_BALANCE_WINDOW_PS=80; 1425 buffers; leaf nets 431 to 762 ps; the late east column had been helping the worst paths; left out
+top-f2,2026-12-21,dac4703,top,final,-146.1,-70732.5,-76.5,355,1,13784.7,76644,routed to one violation and no antenna violation; flat timing SS setup -146.2 ps (1000 ends or more) hold -44.4 ps at SS and -33.6 ps at FF; insertion 691.2 ps; skew 131.4 ps; bank taps 22.1 ps apart; hold buffers 4.02%; SLVT 13.1%
+top-e1,2026-12-21,abede15,top,final,-462.8,-238176.7,-12.9,,1,14222.2,83857,trial: routed ECO on top-f2 without the banks' views and with the HB cells free; its slew repair strung HB cells on the banks' read buses; not kept
+top-so2,2026-12-21,dac4703,top,signoff,-155.1,,-15.8,,,13784.7,76644,whole run on top-f2 stopped after 35 min to sign off top-f3; passed design size placement structure grid bench coverage macros crossings equiv parasitics corners; setup 2098 ends; output setup -2.1 ps at out_data[197]; out_valid's feed-through met; hold -15.8 ps at FF (340 ends) -5.3 ps at TT; 667 slew pins at SS
+top-f3,2026-12-21,7da4952,top,final,-143.4,-77723.8,1.0,,1,14203.0,82194,routed ECO top-e2 on top-f2 with the banks' views and the HB cells barred at three threads: hold at FF met; flat timing SS setup -143.7 ps; hold met at SS and FF in both modes; insertion 694.0 ps; skew 131.4 ps; bank taps 25.4 ps apart; hold buffers 6.83%; SLVT 12.3%

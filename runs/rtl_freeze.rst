@@ -1,0 +1,43 @@
+.. ============================================================================
+.. rtl_freeze.rst : RTL freeze of the slice
+.. ============================================================================
+
+==========
+RTL freeze
+==========
+
+The RTL is frozen at commit ae6d1e0, the last commit that changed ``rtl/``.
+From here on an RTL change needs a reason from a report, a review or a
+failing test, named in its commit.
+
+1 Runs that decided it
+======================
+
+The RTL's last changes were called for by the layout and sign-off runs:
+
+* commit e7ba609: the egress's push data no longer selects all 512 bits by
+  a bank's valid, after the placement record of runs top-p10 to top-p17
+  (top_place_legalization.rst);
+* commit 0dbcd9c: the RTL's assertions wait for a first reset, after gate
+  simulation from a random start (bank sign-off, bank_route_signoff.rst);
+* commit ae6d1e0: the merge table's writes check their slot, after the
+  sign-off RTL check of run top-so1 found eight registers differing.
+
+The runs after it call for none:
+
+* run top-so2, a whole sign-off run of the top laid out from commit
+  ae6d1e0's RTL, passes the RTL check, equivalence, structure, crossings,
+  the bench, coverage and mutants (runs/signoff.csv);
+* its misses, setup and hold on the long buses between the columns and the
+  banks, the clock's insertion and skew, slew, and the static drop at the
+  age SRAMs, lie in the layout (top_grid_clock_eco.rst). The return stage,
+  from a bank's read register to the egress register, is one cycle in the
+  specification's pipeline and fixes the read hit latency at 8 clocks, so a
+  register in the channel would break a target; the layout is to close it.
+
+2 Checks at the freeze
+======================
+
+The bench passes at both levels with coverage of 100% of lines and 99.8% of
+branches at the top and 100% of both in the bank, and the mutants check
+passes at both levels (make test, CI).
