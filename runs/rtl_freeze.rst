@@ -25,9 +25,13 @@ The RTL's last changes were called for by the layout and sign-off runs:
 
 The runs after it call for none:
 
-* run top-so2, a whole sign-off run of the top laid out from commit
-  ae6d1e0's RTL, passes the RTL check, equivalence, structure, crossings,
-  the bench, coverage and mutants (runs/signoff.csv);
+* run top-so3, a whole sign-off run of the top laid out from commit
+  ae6d1e0's RTL, finds no register of the RTL check differing (its one
+  failed item was the pending row of the eight merge-table registers,
+  under which nothing failed any more, and which is removed), and passes
+  equivalence, structure, crossings, the bench, coverage and mutants
+  (runs/signoff.csv). The RTL check is no full proof: 725 of 69069 compare
+  points rest on 20,000 random cycles;
 * its misses, setup and hold on the long buses between the columns and the
   banks, the clock's insertion and skew, slew, and the static drop at the
   age SRAMs, lie in the layout (top_grid_clock_eco.rst). The return stage,
