@@ -94,3 +94,4 @@ top-f2,2026-12-21,dac4703,top,final,-146.1,-70732.5,-76.5,355,1,13784.7,76644,ro
 top-e1,2026-12-21,abede15,top,final,-462.8,-238176.7,-12.9,,1,14222.2,83857,trial: routed ECO on top-f2 without the banks' views and with the HB cells free; its slew repair strung HB cells on the banks' read buses; not kept
 top-so2,2026-12-21,dac4703,top,signoff,-155.1,,-15.8,,,13784.7,76644,whole run on top-f2 stopped after 35 min to sign off top-f3; passed design size placement structure grid bench coverage macros crossings equiv parasitics corners; setup 2098 ends; output setup -2.1 ps at out_data[197]; out_valid's feed-through met; hold -15.8 ps at FF (340 ends) -5.3 ps at TT; 667 slew pins at SS
 top-f3,2026-12-21,7da4952,top,final,-143.4,-77723.8,1.0,,1,14203.0,82194,routed ECO top-e2 on top-f2 with the banks' views and the HB cells barred at three threads: hold at FF met; flat timing SS setup -143.7 ps; hold met at SS and FF in both modes; insertion 694.0 ps; skew 131.4 ps; bank taps 25.4 ps apart; hold buffers 6.83%; SLVT 12.3%
+top-so3,2026-12-21,7da4952,top,signoff,-152.4,-75230.0,-4.7,,4599,14203.0,82194,whole run on top-f3 in 3 h 3 min at 14 cores: SIGNOFF FAIL with 22 checks passed; open slack electrical ir; failed rtl (its stale pending row alone) routing (4598 end-of-line keep-out markers at the banks' pins and one M4 spacing) clocks (port skew 48.2 ps) levels (the bank's run read RTL since changed); drc on 550 of 2747 windows passed; see top_grid_clock_eco.rst

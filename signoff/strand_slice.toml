@@ -40,6 +40,8 @@ model = ["sim/fakeram_256x64.sv"]
 name = "strand_bank"
 lef  = "build/strand_bank/views/strand_bank.lef"
 gds  = "build/strand_bank/final.gds"
+# The bank's own whole run, where make signoff writes it
+report = "build/signoff_full/strand_bank/report.json"
 lib  = { slow = "build/strand_bank/views/strand_bank_slow.lib", fast = "build/strand_bank/views/strand_bank_fast.lib", typical = "build/strand_bank/views/strand_bank_typical.lib" }
 
 # Clock-domain crossings
