@@ -12,6 +12,102 @@ foreach lib $::env(VIEW_LIBS) {
 read_db $::env(ODB)
 
 # ----------------------------------------------------------------------------
+# Pin wires
+# ----------------------------------------------------------------------------
+
+# The abstract draws each M5 pin 0.084 um long and the bank's own wire that
+# continues it as an obstruction. A top-level wire that ends on the pin then
+# has its end-of-line keep-out on that obstruction, and the top's routing
+# check marked 4598 pins (run top-so3). A shape that overlaps or abuts a pin
+# on its layer is the pin's net, so it is moved from the obstruction into
+# the pin's port.
+proc overlaps {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  expr {$ax0 <= $bx1 && $bx0 <= $ax1 && $ay0 <= $by1 && $by0 <= $ay1}
+}
+
+proc move_pin_wires {path} {
+  set file [open $path]
+  set lines [split [read $file] "\n"]
+  close $file
+
+  # Signal pin shapes by layer, binned by whole um of x
+  set pin ""
+  set layer ""
+  set section ""
+  set bins {}
+  foreach line $lines {
+    if {[regexp {^  PIN (\S+)} $line -> pin]} {
+      set section pin
+    } elseif {$section eq "pin" && [regexp {USE (POWER|GROUND) ;} $line]} {
+      set section supply
+    } elseif {[regexp {^  OBS} $line]} {
+      set section obs
+    } elseif {[regexp {^  END } $line]} {
+      set section ""
+    } elseif {[regexp {LAYER (\S+) ;} $line -> layer]} {
+    } elseif {$section eq "pin" && [regexp {RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> x0 y0 x1 y1]} {
+      for {set bin [expr {int(floor($x0))}]} {$bin <= int(floor($x1))} {incr bin} {
+        dict lappend bins $layer,$bin [list $pin [list $x0 $y0 $x1 $y1]]
+      }
+    }
+  }
+
+  # Obstruction shapes that touch a pin
+  set kept {}
+  set moved {}
+  set section ""
+  foreach line $lines {
+    if {[regexp {^  OBS} $line]} {
+      set section obs
+    } elseif {$section eq "obs" && [regexp {^  END} $line]} {
+      set section ""
+    } elseif {$section eq "obs" && [regexp {LAYER (\S+) ;} $line -> layer]} {
+    } elseif {$section eq "obs" && [regexp {RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> x0 y0 x1 y1]} {
+      set box [list $x0 $y0 $x1 $y1]
+      set owners {}
+      for {set bin [expr {int(floor($x0)) - 1}]} {$bin <= int(floor($x1)) + 1} {incr bin} {
+        if {![dict exists $bins $layer,$bin]} {
+          continue
+        }
+        foreach entry [dict get $bins $layer,$bin] {
+          lassign $entry owner pin_box
+          if {[overlaps $box $pin_box] && $owner ni $owners} {
+            lappend owners $owner
+          }
+        }
+      }
+      if {[llength $owners] > 1} {
+        error "views: an obstruction on $layer at $box touches the pins $owners"
+      }
+      if {[llength $owners] == 1} {
+        dict lappend moved [lindex $owners 0] "      LAYER $layer ;" "        RECT  $x0 $y0 $x1 $y1 ;"
+        continue
+      }
+    }
+    lappend kept $line
+  }
+
+  # Each pin's moved shapes join its first port
+  set out {}
+  set pin ""
+  foreach line $kept {
+    if {[regexp {^  PIN (\S+)} $line -> name]} {
+      set pin $name
+    } elseif {$line eq "    END" && [dict exists $moved $pin]} {
+      lappend out {*}[dict get $moved $pin]
+      set pin ""
+    }
+    lappend out $line
+  }
+  set file [open $path w]
+  puts -nonewline $file [join $out "\n"]
+  close $file
+  puts "views: [llength [join [dict values $moved]]] lines of pin wires moved into [dict size $moved] pins"
+}
+
+# ----------------------------------------------------------------------------
 # Abstract
 # ----------------------------------------------------------------------------
 
@@ -20,6 +116,7 @@ read_db $::env(ODB)
 # kept as drawn within 2 um of the edge and the rest is closed.
 if {$view eq "lef"} {
   write_abstract_lef -bloat_factor 0 -edge_detail 2.0 $::env(OUT)
+  move_pin_wires $::env(OUT)
   exit
 }
 
