@@ -62,16 +62,20 @@ module strand_tag_return
   assign return_id   = stage_id[1];
 
   // Read buses. At most one bank returns a line in a cycle, so the buses are
-  // merged by their valids and no bank select crosses the die.
+  // merged by their valids and no bank select crosses the die. The banks
+  // that face each other across the spine (0 over 2 in the west, 1 over 3 in
+  // the east) are merged first, beside their pins, and then the west pair
+  // with the east pair, so that one wire a bit runs east of the vertical
+  // channel.
   assign bank_err     = |(rd_valid & rd_err);
   assign bank_returns = |rd_valid;
 
-  always_comb begin
-    bank_data = '0;
-    for (int b = 0; b < BANKS; b++) begin
-      bank_data = bank_data | (rd_data[b] & {DATA_BITS{rd_valid[b]}});
-    end
-  end
+  (* keep *) logic [DATA_BITS-1:0] west_data;
+  (* keep *) logic [DATA_BITS-1:0] east_data;
+
+  assign west_data = (rd_data[0] & {DATA_BITS{rd_valid[0]}}) | (rd_data[2] & {DATA_BITS{rd_valid[2]}});
+  assign east_data = (rd_data[1] & {DATA_BITS{rd_valid[1]}}) | (rd_data[3] & {DATA_BITS{rd_valid[3]}});
+  assign bank_data = west_data | east_data;
 
   // Data events
   assign data_fixed = |(rd_check & rd_fixed);
