@@ -7,8 +7,17 @@ set corner $::env(FLAT_CORNER)
 set out    $::env(FLAT_OUT)
 file mkdir $out
 
-set insertion_max_ps 595.0
-set skew_max_ps      100.0
+set insertion_max_ps  595.0
+set skew_max_ps       100.0
+set tap_spread_max_ps 15.0
+
+# A self-test may tighten the tap limit, never widen it
+if {[info exists ::env(FLAT_TAP_SPREAD_MAX_PS)]} {
+  if {$::env(FLAT_TAP_SPREAD_MAX_PS) > $tap_spread_max_ps} {
+    error "flat_timing: a bank tap limit of $::env(FLAT_TAP_SPREAD_MAX_PS) ps is wider than $tap_spread_max_ps ps"
+  }
+  set tap_spread_max_ps $::env(FLAT_TAP_SPREAD_MAX_PS)
+}
 
 # ----------------------------------------------------------------------------
 # Libraries
@@ -247,6 +256,36 @@ if {[llength $rams]} {
   set rams [lsort -real -index 0 $rams]
   figure sram_insertion_max_ps [format %.1f [lindex $rams end 0]] - "" \
     "[llength $rams] SRAM clock pins, earliest [format %.1f [lindex $rams 0 0]]"
+}
+
+# ----------------------------------------------------------------------------
+# Bank taps
+# ----------------------------------------------------------------------------
+
+# Late arrivals of the rising edge, as the H-tree script reads them on the
+# tree's estimate, so that its report and this one compare. The limit holds
+# at SS alone.
+if {[llength $banks] && $corner eq "SS"} {
+  set taps {}
+  foreach bank [lsort $banks] {
+    set pin [get_pins $bank/clk]
+    lappend taps [list $bank/clk [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
+  }
+  set late   [lsort -real [lmap tap $taps { lindex $tap 2 }]]
+  set spread [expr {[lindex $late end] - [lindex $late 0]}]
+
+  set file [open $out/bank_taps.rpt w]
+  puts $file "$design $corner [file tail $::env(FLAT_SDC)] [file tail $::env(FLAT_SPEF)]"
+  puts $file [format "%-14s %12s %12s" pin "early (ps)" "late (ps)"]
+  foreach tap $taps {
+    puts $file [format "%-14s %12.1f %12.1f" {*}$tap]
+  }
+  puts $file [format "%-14s %25.1f   limit %g" spread $spread $tap_spread_max_ps]
+  close $file
+
+  figure bank_tap_spread_ps [format %.1f $spread] "at most [format %g $tap_spread_max_ps]" \
+    [expr {$spread <= $tap_spread_max_ps}] \
+    "late [format %.1f [lindex $late 0]] to [format %.1f [lindex $late end]] at [llength $taps] bank clk pins"
 }
 
 # ----------------------------------------------------------------------------
