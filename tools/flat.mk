@@ -71,10 +71,11 @@ flat-timing: $(FLAT_OUT)/strand_slice.v $(FLAT_OUT)/strand_bank.v
 
 # The bank at SS passes with its own SDC. A 600 ps clock must fail setup.
 # A constraint on a missing port, a missing SPEF and a SPEF short of one
-# net must each stop the run.
+# net must each stop the run. The slice at SS must fail its bank tap
+# figure under a limit of 0 ps, and a limit above 15 ps must stop the run.
 FLAT_SELF := $(FLAT_OUT)/selftest
 
-flat-timing-selftest: $(FLAT_OUT)/strand_bank.v
+flat-timing-selftest: $(FLAT_OUT)/strand_bank.v $(FLAT_OUT)/strand_slice.v
 	mkdir -p $(FLAT_SELF)
 	sed 's/-period 889/-period 600/' constraints/strand_bank.func.sdc > $(FLAT_SELF)/tight.sdc
 	grep -q -- '-period 600' $(FLAT_SELF)/tight.sdc
@@ -92,4 +93,9 @@ flat-timing-selftest: $(FLAT_OUT)/strand_bank.v
 	! ( $(call flat_session,$(FLAT_SELF)/short_spef,SS,constraints/strand_bank.func.sdc,\
 	  FLAT_DESIGN=strand_bank FLAT_NETLIST=$(FLAT_OUT)/strand_bank.v FLAT_SPEF=$(FLAT_SELF)/short.spef) )
 	grep -q 'loaded nets without parasitics' $(FLAT_SELF)/short_spef/run.log
-	@echo "flat-timing-selftest: 4 bad inputs rejected"
+	! ( $(call flat_session,$(FLAT_SELF)/taps,SS,constraints/strand_slice.func.sdc,$(flat_top) FLAT_TAP_SPREAD_MAX_PS=0) )
+	grep -q '^bank_tap_spread_ps .* at most 0 .* FAIL' $(FLAT_SELF)/taps/summary.txt
+	grep '^spread' $(FLAT_SELF)/taps/bank_taps.rpt
+	! ( $(call flat_session,$(FLAT_SELF)/wide_taps,SS,constraints/strand_slice.func.sdc,$(flat_top) FLAT_TAP_SPREAD_MAX_PS=20) )
+	grep -q 'wider than 15.0 ps' $(FLAT_SELF)/wide_taps/run.log
+	@echo "flat-timing-selftest: 6 bad inputs rejected"

@@ -132,8 +132,12 @@ grt: $(BUILD)/5_1_grt.def
 route: $(BUILD)/5_route.def
 final: $(BUILD)/final.def $(if $(VIEW_FILES),views)
 
+# The clock scripts are kept as the tree ran them, for the hand-off.
 $(BUILD)/4_cts.def: $(BUILD)/3_place.def $(CTS_FILES)
 	$(ORFS) clean_cts
+	rm -rf $(BUILD)/cts_scripts
+	mkdir -p $(BUILD)/cts_scripts
+	cp $(CTS_FILES) $(BUILD)/cts_scripts/
 	timeout 1200 $(ORFS) $(LATE_REPAIR) cts
 	timeout 60 $(ORFS) 4_cts.odb.def
 	cp $(ORFS_RESULTS)/4_cts.odb.def $@
