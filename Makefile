@@ -16,7 +16,7 @@ help:
 	@echo "make bank-synth bank-floorplan bank-place bank-eq bank-picture"
 	@echo "make slice-synth slice-floorplan slice-place slice-picture"
 	@echo "make signoff    every level to GDS, the sign-off command and the own checks (outside CI)"
-	@echo "make handoff    GDS, LEF, Liberty, netlists, SPEF and SDC into build/handoff"
+	@echo "make handoff    GDS, LEF, Liberty, netlists, SPEF, SDC and manifest into build/handoff"
 
 # ----------------------------------------------------------------------------
 # Tests run by CI
@@ -51,10 +51,22 @@ test-early-slice:
 	signoff run signoff/strand_slice.toml --early build/strand_slice/synth.v \
 	  -j $(SIGNOFF_JOBS) --out $(CI_OUT)/strand_slice.early
 
-# Floorplan and scan targets, on the check's own good and bad cases
+# Floorplan and scan targets, on the check's own good and bad cases. The
+# bad case must fail on every fault that was put into it.
+floorplan_faults = "bank u_bank_3" "spine" "sram" "sram pin band" "keep-out" "sram keep-out" \
+  "spine utilization" "west utilization" "pin sides" "pin band" "bank routing layer" \
+  "signal layers" "chain 5"
+
 test-floorplan:
 	python3 scripts/check_floorplan.py $(call floorplan_case,good)
-	! python3 scripts/check_floorplan.py $(call floorplan_case,bad)
+	@output=$$(python3 scripts/check_floorplan.py $(call floorplan_case,bad)); status=$$?; echo "$$output"; \
+	missed=""; \
+	for fault in $(floorplan_faults); do \
+	  echo "$$output" | grep -qF "$$(printf 'FAIL  %-22s ' "$$fault")" || missed="$$missed \"$$fault\""; \
+	done; \
+	if [ $$status -ne 1 ] || [ -n "$$missed" ]; then \
+	  echo "test-floorplan: floorplan_bad exited $$status, not rejected on:$$missed"; exit 1; \
+	fi
 
 floorplan_case = --def tests/cases/floorplan_$(1)/placed.def \
   --targets tests/cases/floorplan_$(1)/targets.toml \
@@ -161,21 +173,60 @@ signoff: signoff-layout
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every level and check passed"
 
-# Views for chip integration, from the last layouts
-HANDOFF := build/handoff
+# ----------------------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------------------
+
+# Views for chip integration, copied from the final databases of both
+# levels. The runs that made them are looked up in runs/runs.csv unless
+# BANK_RUN or TOP_RUN names them.
+HANDOFF         := build/handoff
+HANDOFF_VIEWS   := build/strand_bank/views
+HANDOFF_REPORTS := build/strand_slice/orfs/reports/asap7/strand_slice/base
+HANDOFF_TAPS    := build/flat/strand_slice.func.SS/bank_taps.rpt
+
+# The H-tree script is taken as the clock tree stage saved it, since the
+# copy in flow/ may have changed after the run. A database made before the
+# stage kept that copy needs HANDOFF_HTREE set to the script that ran.
+HANDOFF_HTREE   ?= build/strand_slice/cts_scripts/clock_htree.tcl
+
+HANDOFF_INPUTS  := build/strand_bank/final.gds $(HANDOFF_VIEWS)/strand_bank.lef \
+                   $(foreach corner,slow typical fast,$(HANDOFF_VIEWS)/strand_bank_$(corner).lib) \
+                   $(BANK_RESULTS)/6_final.v $(BANK_RESULTS)/6_final.spef \
+                   build/strand_slice/final.gds $(SLICE_RESULTS)/6_final.v $(SLICE_RESULTS)/6_final.spef \
+                   $(foreach level,bank slice,$(foreach mode,func shift,constraints/strand_$(level).$(mode).sdc)) \
+                   $(HANDOFF_HTREE) $(HANDOFF_REPORTS)/4_htree_taps.rpt $(HANDOFF_TAPS)
 
 handoff:
+	@missing=""; \
+	for input in $(HANDOFF_INPUTS); do [ -s $$input ] || missing="$$missing $$input"; done; \
+	if [ -n "$$missing" ]; then echo "handoff: missing or empty:$$missing"; exit 1; fi
+	@for view in $(HANDOFF_VIEWS)/strand_bank.lef $(HANDOFF_VIEWS)/strand_bank_*.lib; do \
+	  [ $$view -nt $(BANK_RESULTS)/6_final.odb ] || { echo "handoff: $$view is older than the bank's database"; exit 1; }; \
+	done
+	@[ build/strand_slice/final.gds -nt build/strand_bank/final.gds ] \
+	  || { echo "handoff: the slice GDS is older than the bank GDS that it should hold"; exit 1; }
+	@for spef in $(BANK_RESULTS)/6_final.spef $(SLICE_RESULTS)/6_final.spef; do \
+	  [ $(HANDOFF_TAPS) -nt $$spef ] || { echo "handoff: $(HANDOFF_TAPS) is older than $$spef, run make flat-timing"; exit 1; }; \
+	done
+
+	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
+
 	cp build/strand_bank/final.gds $(HANDOFF)/strand_bank.gds
-	cp build/strand_bank/views/strand_bank.lef $(HANDOFF)/strand_bank.lef
-	cp build/strand_bank/views/strand_bank_slow.lib build/strand_bank/views/strand_bank_fast.lib \
-	   build/strand_bank/views/strand_bank_typical.lib $(HANDOFF)/
+	cp $(HANDOFF_VIEWS)/strand_bank.lef $(HANDOFF_VIEWS)/strand_bank_slow.lib \
+	   $(HANDOFF_VIEWS)/strand_bank_typical.lib $(HANDOFF_VIEWS)/strand_bank_fast.lib $(HANDOFF)/
 	cp $(BANK_RESULTS)/6_final.v $(HANDOFF)/strand_bank.v
 	cp $(BANK_RESULTS)/6_final.spef $(HANDOFF)/strand_bank.spef
 	cp constraints/strand_bank.func.sdc constraints/strand_bank.shift.sdc $(HANDOFF)/
+
 	cp build/strand_slice/final.gds $(HANDOFF)/strand_slice.gds
 	cat $(SLICE_RESULTS)/6_final.v $(BANK_RESULTS)/6_final.v > $(HANDOFF)/strand_slice_flat.v
 	cp $(SLICE_RESULTS)/6_final.spef $(HANDOFF)/strand_slice.spef
 	cp constraints/strand_slice.func.sdc constraints/strand_slice.shift.sdc $(HANDOFF)/
-	cp build/strand_slice/orfs/reports/asap7/strand_slice/base/4_htree_taps.rpt $(HANDOFF)/
-	ls -l $(HANDOFF)
+	cp $(HANDOFF_HTREE) $(HANDOFF)/clock_htree.tcl
+	cp $(HANDOFF_REPORTS)/4_htree_taps.rpt $(HANDOFF)/strand_slice_taps_cts.rpt
+	cp $(HANDOFF_TAPS) $(HANDOFF)/strand_slice_taps_routed.rpt
+
+	python3 scripts/handoff_manifest.py --dir $(HANDOFF) --runs runs/runs.csv \
+	  $(if $(BANK_RUN),--bank-run $(BANK_RUN)) $(if $(TOP_RUN),--top-run $(TOP_RUN))
