@@ -176,6 +176,11 @@ the core domain is out of reset.
 The slice's ``out_valid`` is the AND of a registered valid and
 ``out_crd_link``, so a message leaves only while the loop is up.
 
+The slice counts at most 31 egress credits, and a credit returned while it
+holds 31 is dropped. All message kinds share these credits. A message that
+finds no credit waits in the egress queue, and the queue drains in order
+once credits return, also after the loop has been down.
+
 4 Operations
 ============
 
@@ -218,6 +223,13 @@ cycles later, so a stream of them issues at one every two clocks. Full-line
 DMA writes therefore sustain 36 GB/s, and a stream of first core reads of
 I/O lines runs at half the read-hit rate.
 
+Messages leave the east edge in the order in which the operations that
+produce them issue, so read data of read hits leave in the order in which
+the reads issue. The one exception is a fill with a dirty victim. Its
+writeback keeps that order, but its read data comes with its second bank
+cycle at least three clocks later, so messages of operations issued in
+between may leave between the two.
+
 4.2 Same line and same resource
 -------------------------------
 
@@ -249,6 +261,14 @@ fill for ownership, line present         merges into the present line
 fill for ownership, line absent          allocates the merged line
 request to a set whose second bank       waits until that write is done
 cycle is pending
+fill of a read miss, and a full or       either may issue first, with one
+partial write of its line that arrived   result: the read returns the data
+before the fill                          that memory sent, and the line
+                                         holds the write merged over it
+hits and allocations of different lines  take effect in issue order, and
+of one set                               each victim choice sees every
+                                         earlier hit and allocation of the
+                                         set
 ======================================== ==================================
 
 A fill returns the data that memory sent for it. The read data of a marked
@@ -271,6 +291,10 @@ invalid candidate, all candidates age by the amount that brings the oldest
 candidate to 3, and the victim is the lowest-numbered candidate of age 3.
 The new line takes age 2, or age 3 for an I/O allocation into a hot set. A
 set is hot while its fill counter is 16 or more.
+
+A change of the I/O way count applies to the victim choices that follow
+the epoch end. A line in a way that joins or leaves the mask stays there,
+and hits as before, until it is evicted.
 
 Each allocation increments the set's fill counter, which saturates at 64.
 When a counter reaches 64, a walk clears every counter of the slice, one
@@ -337,12 +361,24 @@ entry that it writes, and for data, the check byte of each word selected in
 ``INJECT_WORDS``), and bit 15 then clears. One bit gives a correctable error
 and two give an uncorrectable one.
 
+A register access takes effect in one core cycle. Counters and settings
+return their value after that cycle, with its events and its write, and an
+event in the cycle in which a write clears its counter is not counted.
+``IO_WAYS``, ``IO_UNREAD`` and ``CORE_MISSES`` return their value in that
+cycle, so a read in the cycle in which an epoch ends returns the values
+from before it.
+A write of ``INJECT`` replaces an injection that is still armed. An
+injection is taken by the first write of its kind that decides after the
+``INJECT`` write has reached the core domain.
+
 Every 4096 core cycles an epoch ends. If its count of I/O lines evicted
 unread (valid, I/O-allocated, never core-touched) is at least ``IO_GROW``
 and the mask has fewer than 8 ways, it grows by one way. Otherwise, if its
 count of core read misses is at least ``IO_SHRINK`` and the mask has more
 than 2 ways, it shrinks by one way. The two counts are then copied to
-``IO_UNREAD`` and ``CORE_MISSES`` and cleared.
+``IO_UNREAD`` and ``CORE_MISSES`` and cleared. An eviction or core miss in
+the last cycle of an epoch counts in that epoch, and a threshold written in
+that cycle applies from the next epoch.
 
 6 Register ring
 ===============

@@ -608,6 +608,9 @@ module strand_slice_tb;
                                 cycle - core_release_at));
     expect_each_cycle(6, !(!core_reset_active && core_release_at > 0 && cycle > core_release_at + 8 && !out_link),
                       "out_link is low after the core reset ended");
+    expect_each_cycle(7, !(ring_reset_active && !core_reset_active && core_release_at > 0 &&
+                           cycle > core_release_at + 2 * WALK_CYCLES && !(in_crd_link && out_link)),
+                      $sformatf("in_crd_link %b out_link %b during a ring reset", in_crd_link, out_link));
 
     // Egress
     out_loop = out_link && out_crd_link;
@@ -1707,6 +1710,38 @@ module strand_slice_tb;
       void'(read_line(line, 0, EXPECT_HIT));
       settle(1000, "after reading the line behind the waiting read");
     end
+
+    // A partial-write hit on the lowest way of a set whose candidates are
+    // all newest, and right behind it an allocation in that set. The held
+    // way must not be the victim, so the next way is written back.
+    for (int round = 0; round < 2; round++) begin
+      line_t   residents[$];
+      line_t   incoming;
+      bit      io;
+      logic [7:0] set;
+      io = round[0];
+      set = io ? 8'hE6 : 8'hE1;
+      for (int index = 0; index < (io ? 4 : 12); index++) begin
+        residents.push_back(make_line(30'h0390 + index, set));
+        write_line(residents[index], io, rng.line_data());
+      end
+      settle(1000, "before the allocation behind a partial-write hit");
+      foreach (residents[index])
+        void'(read_line(residents[index], io, EXPECT_HIT));
+      settle(1000, "after making every candidate newest");
+      clear_logs();
+      incoming = make_line(30'h03A0, set);
+      partial_line(residents[0], io, rng.line_data(), rng.part_enables());
+      write_line(incoming, io, rng.line_data());
+      settle(1000, "after an allocation behind a partial-write hit");
+      if (writeback_log.size() != 1 || writeback_log[0].line != residents[1])
+        error($sformatf("allocation behind a partial-write hit of way %0d wrote back %0d lines, the first %h, expected %h",
+                        io ? 12 : 0, writeback_log.size(), writeback_log.size() != 0 ? writeback_log[0].line : '0,
+                        residents[1]));
+      void'(read_line(residents[0], io, EXPECT_HIT));
+      void'(read_line(incoming, io, EXPECT_HIT));
+      settle(1000, "after reading the merged and the allocated line");
+    end
     finish_run();
   endtask
 
@@ -2295,6 +2330,73 @@ module strand_slice_tb;
     end
   endtask
 
+  // A packet with hops left must leave two ring cycles after it arrived
+  task automatic expect_forwarded(logic [15:0] header, logic [15:0] data, string where);
+    packet_t packet;
+    logic [15:0] expected;
+    ring_send(header, data);
+    for (int count = 0; count < 8 && ring_received.size() == 0; count++)
+      @(ring_done);
+    if (ring_received.size() == 0) begin
+      error($sformatf("ring request %h was not forwarded %s", header, where));
+      return;
+    end
+    packet = ring_received.pop_front();
+    expected = header;
+    expected[15:10] = header[15:10] - 1;
+    if (packet.header != expected || packet.data != data || packet.cycle - ring_header_sent != 2)
+      error($sformatf("ring request %h %h forwarded %s as %h %h after %0d cycles", header, data, where,
+                      packet.header, packet.data, packet.cycle - ring_header_sent));
+  endtask
+
+  // A core reset that cuts a stream of read hits to one sub-bank of bank 0.
+  // The reset must leave no trace in the data error counters, and the first
+  // request after it must miss. The egress holds no credit, so that nine
+  // reads reach the bank back to back and none leaves the slice.
+  task automatic reset_during_read_stream(int subbank, logic [7:0] set);
+    line_t       target;
+    logic [15:0] id;
+    longint      first_sent;
+    string       where;
+    where = $sformatf("after a reset during reads of sub-bank %0d", subbank);
+
+    // Core lines fill the ways below the sub-bank first, and sub-bank 3 is
+    // reached through way 12, the first I/O way
+    for (int index = 0; index < (subbank == 3 ? 0 : 4 * subbank); index++)
+      write_line(make_line(30'h0B80 + index, set), 0, rng.line_data());
+    target = make_line(30'h0B90, set);
+    write_line(target, subbank == 3, rng.line_data());
+    settle(1000, $sformatf("before the reads of sub-bank %0d", subbank));
+
+    down_mode = DOWN_WITHHOLD;
+    out_crd_link_drive = 0;
+    wait_cycles(4);
+    out_crd_link_drive = 1;
+    wait_cycles(4);
+    id = read_line(target, subbank == 3, EXPECT_HIT);
+    sent_at.delete(id);
+    for (int index = 1; index < 12; index++)
+      void'(read_line(target, subbank == 3, EXPECT_HIT));
+    while (!sent_at.exists(id) || sent_at[id] < 0)
+      @(cycle_done);
+    first_sent = sent_at[id];
+    while (cycle < first_sent + 6)
+      @(cycle_done);
+    core_reset_assert();
+    wait_cycles(24);
+    down_mode = DOWN_AT_ONCE;
+    core_reset_release();
+
+    wait_until_up(2000, where);
+    id = read_line(target, 0, EXPECT_MISS);
+    wait_read(id);
+    if (sent_at.exists(id) && sent_at[id] != in_up_since + 1)
+      error($sformatf("first request %s sent in cycle %0d of the loop", where, sent_at[id] - in_up_since));
+    settle(1000, where);
+    counter_expect(REG_DATA_FIXED, where);
+    counter_expect(REG_DATA_LOST, where);
+  endtask
+
   task automatic run_core_reset();
     line_t  pool[$];
     line_t  dirty[$];
@@ -2357,8 +2459,29 @@ module strand_slice_tb;
       error($sformatf("core register write in reset: status %0d after %0d ring cycles", status, latency));
     register_write(REG_SCRATCH, 16'hA5A5);
     register_expect(REG_SCRATCH, 16'hA5A5, "during the core reset");
+    expect_forwarded(ring_header(3, 1, 0, REG_IO_GROW, 0), 16'h6C6C, "during the core reset");
     wait_cycles(40);
-    core_reset_release();
+
+    // Messages in the first cycles after the reset ends are refused, and a
+    // core register read then ends with status 1 or gives the reset value
+    @(cycle_done);
+    rst_n_drive = 1;
+    traffic_stop = 0;
+    void'(probe_read(dirty[4]));
+    probe_write(dirty[5], rng.line_data());
+    @(cycle_done);
+    core_reset_active = 0;
+    core_release_at = cycle;
+    fork
+      begin
+        int          first_status;
+        int          first_latency;
+        logic [15:0] first_value;
+        ring_access(0, REG_IO_GROW, 16'h0, first_status, first_value, first_latency);
+        if (!(first_status == STATUS_IN_RESET || (first_status == STATUS_DONE && first_value == 16'd16)))
+          error($sformatf("core register read as the core reset ends: status %0d, value %h", first_status, first_value));
+      end
+    join_none
 
     // During the walk messages are still refused
     wait_cycles(100);
@@ -2413,7 +2536,32 @@ module strand_slice_tb;
     wait_until_up(2000, "after the last core reset");
     foreach (dirty[index])
       void'(read_line(dirty[index], 0));
-    settle(3000, "at the end");
+    settle(3000, "after the last core reset");
+
+    // Resets in the middle of read hits to each sub-bank of bank 0
+    for (int subbank = 0; subbank < 4; subbank++)
+      reset_during_read_stream(subbank, 8'hA0 + 8'(4 * subbank));
+
+    // A core reset while read data leaves every cycle. Once out_link has
+    // fallen no message may be presented, and the line must miss after it.
+    begin
+      line_t       target;
+      logic [15:0] id;
+      target = make_line(30'h0BA0, 8'hB1);
+      write_line(target, 0, rng.line_data());
+      settle(1000, "before the reads at full rate");
+      for (int index = 0; index < 40; index++)
+        void'(read_line(target, 0, EXPECT_HIT));
+      while (requests.size() > 24 || cycle - last_message > 1)
+        @(cycle_done);
+      core_reset_assert();
+      wait_cycles(24);
+      core_reset_release();
+      wait_until_up(2000, "after the reset at full rate");
+      id = read_line(target, 0, EXPECT_MISS);
+      wait_read(id);
+      settle(1000, "after the reset at full rate");
+    end
     finish_run();
   endtask
 
@@ -2452,11 +2600,19 @@ module strand_slice_tb;
               ring_reset_at = ring_cycle;
             end
           join
+
+          // A request for this node and one with hops left, both during the
+          // reset, are lost
+          ring_received.delete();
+          ring_send(ring_header(0, 1, 0, REG_SCRATCH, 0), 16'hBEEF);
+          ring_send(ring_header(2, 1, 0, REG_IO_GROW, 0), 16'h0F0F);
           wait_ring_cycles(8);
           ring_rst_n_drive = 1;
           @(ring_done);
           ring_reset_active = 0;
-                registers.reset_ring();
+          registers.reset_ring();
+          if (ring_received.size() != 0)
+            error($sformatf("%0d ring packets left the node from a ring reset", ring_received.size()));
           ring_received.delete();
 
           // First ring cycle after the two synchronizer stages
