@@ -96,6 +96,8 @@ module strand_egress
   // flight at that number.
   // The link falls with the core reset itself, a cycle ahead of the reset
   // that this unit takes, and rises only once this unit is out of reset.
+  // The send falls with the link, so that no message is presented in the
+  // cycle between the two.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_link   <= 1'b0;
@@ -104,7 +106,7 @@ module strand_egress
     end else begin
       out_link   <= link_enable;
       credits    <= credits_next;
-      send_ready <= holding_next && (credits_next != '0);
+      send_ready <= holding_next && (credits_next != '0) && link_enable;
     end
   end
 
