@@ -29,3 +29,13 @@ set_global_routing_layer_adjustment M6-M7 0.02
 # 100 ps later than the tree's estimate (run top-f1). Clock nets stay on
 # M5 to M7; the router reaches the pins below from there.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M5-$::env(MAX_ROUTING_LAYER)
+
+# ----------------------------------------------------------------------------
+# H-tree routes
+# ----------------------------------------------------------------------------
+
+# The H-tree's layers and lengths are given to the router by a hook of the
+# tool set, when it has one.
+if {[info exists ::env(HTREE_ROUTE_HOOK)] && $::env(HTREE_ROUTE_HOOK) ne ""} {
+  source $::env(HTREE_ROUTE_HOOK)
+}
