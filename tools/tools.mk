@@ -27,6 +27,7 @@ MACROS_strand_slice     := fakeram7_256x256 fakeregfile_128x64
 BLACKBOXES_strand_slice := strand_bank
 CLOCKS_strand_bank      := clk
 CLOCKS_strand_slice     := clk ring_clk
+HTREE_ROUTE_strand_slice := $(TOOLS_DIR)/htree_route.tcl
 
 # Glitches and crossings between the two clocks are left to sign-off.
 EQ_OPTIONS_strand_slice := control_rule: off
@@ -42,7 +43,7 @@ BLOCK_LIBS  ?=
 # Layout files by the stage that reads them. The rest serve floorplan and
 # placement.
 CTS_FILES    := $(wildcard flow/$(DESIGN)/clock* flow/$(DESIGN)/summary.tcl)
-ROUTE_FILES  := $(wildcard flow/$(DESIGN)/route*)
+ROUTE_FILES  := $(wildcard flow/$(DESIGN)/route*) $(HTREE_ROUTE_$(DESIGN))
 FINISH_FILES := $(wildcard flow/$(DESIGN)/finish*)
 VIEW_FILES   := $(wildcard flow/$(DESIGN)/views*)
 FLOW_FILES   := $(filter-out $(CTS_FILES) $(ROUTE_FILES) $(FINISH_FILES) $(VIEW_FILES) \
@@ -127,6 +128,12 @@ $(BUILD)/3_place.def: $(BUILD)/2_floorplan.def $(FLOW_FILES)
 ROUTE_THREADS ?= $(shell n=$$(nproc); echo $$(( n < 8 ? n : 8 )))
 LATE_REPAIR   := PNR_KEEP_RESET_GATES=1
 
+# The top's H-tree nets are given their layers and lengths before global
+# and detailed routing (set_net_routing), by the hook that route_prepare.tcl
+# and the detailed routing step source.
+ROUTE_HOOKS := HTREE_ROUTE_HOOK=$(abspath $(HTREE_ROUTE_$(DESIGN))) \
+               $(if $(HTREE_ROUTE_$(DESIGN)),PRE_DETAIL_ROUTE_TCL=$(abspath $(HTREE_ROUTE_$(DESIGN))))
+
 cts: $(BUILD)/4_cts.def
 grt: $(BUILD)/5_1_grt.def
 route: $(BUILD)/5_route.def
@@ -145,14 +152,14 @@ $(BUILD)/4_cts.def: $(BUILD)/3_place.def $(CTS_FILES)
 
 $(BUILD)/5_1_grt.def: $(BUILD)/4_cts.def $(ROUTE_FILES)
 	$(ORFS) clean_route
-	timeout 1800 $(ORFS) $(LATE_REPAIR) grt
+	timeout 1800 $(ORFS) $(LATE_REPAIR) $(ROUTE_HOOKS) grt
 	timeout 60 $(ORFS) 5_1_grt.odb.def
 	cp $(ORFS_RESULTS)/5_1_grt.odb.def $@
 	cp $(ORFS_REPORTS)/5_1_grt_summary.txt $(BUILD)/
 
 $(BUILD)/5_route.def: $(BUILD)/5_1_grt.def
 	rm -f $(ORFS_RESULTS)/5_2_* $(ORFS_RESULTS)/5_3_* $(ORFS_RESULTS)/5_route.*
-	timeout 5400 $(ORFS) NUM_CORES=$(ROUTE_THREADS) route
+	timeout 5400 $(ORFS) NUM_CORES=$(ROUTE_THREADS) $(ROUTE_HOOKS) route
 	timeout 60 $(ORFS) 5_route.odb.def
 	cp $(ORFS_RESULTS)/5_route.odb.def $@
 	grep -h "Number of violations\|antenna violations" $(ORFS_WORK)/logs/asap7/$(DESIGN)/base/5_2_route.log | tail -3
