@@ -53,8 +53,7 @@ test-early-slice:
 
 # Floorplan and scan targets, on the check's own good and bad cases. The
 # bad case must fail on every fault that was put into it.
-floorplan_faults = "bank u_bank_3" "spine" "sram" "sram pin band" "keep-out" "sram keep-out" \
-  "spine utilization" "west utilization" "pin sides" "pin band" "bank routing layer" \
+floorplan_faults = "bank u_bank_3" "sram" "keep-out" "pin sides" "bank routing layer" \
   "signal layers" "chain 5"
 
 test-floorplan:

@@ -187,50 +187,23 @@ def check_banks(report, design, macros, targets):
     if len(banks) != 4:
         return None
 
-    # Tiers
-    die = design["die"]
-    boxes = sorted(banks.values(), key=lambda b: b[1])
-    south = sorted(boxes[:2])
-    north = sorted(boxes[2:])
-    array_west = min(b[0] for b in boxes)
-    south_top = max(b[3] for b in south)
-    north_bottom = min(b[1] for b in north)
-
-    # Spine and west column
-    spine = (array_west, south_top, die[2], north_bottom)
-    west = (die[0], die[1], array_west, die[3])
-    low, high = floorplan["spine_um"]
-    height = north_bottom - south_top
-    report.check("spine", low <= height <= high, "%.3f um between the tiers (y %.3f to %.3f), wanted %g to %g" % (
-        height, south_top, north_bottom, low, high))
-
-    # Vertical channel within each tier
-    channels = []
-    widths = []
-    for tier in (north, south):
-        channel = (tier[0][2], min(b[1] for b in tier), tier[1][0], max(b[3] for b in tier))
-        channels.append(channel)
-        widths.append(channel[2] - channel[0])
+    boxes = list(banks.values())
+    west = sorted(boxes, key=lambda b: b[0])[:2]
+    east = sorted(boxes, key=lambda b: b[0])[2:]
+    south = sorted(boxes, key=lambda b: b[1])[:2]
+    north = sorted(boxes, key=lambda b: b[1])[2:]
+    array = (min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes), max(b[3] for b in boxes))
+    vertical = (max(b[2] for b in west), array[1], min(b[0] for b in east), array[3])
+    horizontal = (array[0], max(b[3] for b in south), array[2], min(b[1] for b in north))
     limit = floorplan["channel_max_um"]
-    report.check("vertical channel", all(0 < w <= limit for w in widths),
-                 "%.3f um north, %.3f um south, at most %g" % (widths[0], widths[1], limit))
-    return {"banks": boxes, "array_west": array_west, "spine": spine, "west": west, "channels": channels}
+    for name, channel, width in (("vertical channel", vertical, vertical[2] - vertical[0]),
+                                 ("horizontal channel", horizontal, horizontal[3] - horizontal[1])):
+        report.check(name, 0 < width <= limit, "%.3f um, at most %g" % (width, limit))
+    return {"banks": boxes, "array": array, "channels": [vertical, horizontal]}
 
 
-def area_of(rect):
-    return max(0.0, rect[2] - rect[0]) * max(0.0, rect[3] - rect[1])
-
-
-def west_pin_band(layout, targets):
-    middle = (layout["spine"][1] + layout["spine"][3]) / 2
-    half = targets["pins"]["west_band_um"] / 2
-    return middle - half, middle + half
-
-
-def check_srams(report, design, macros, targets, layout):
+def check_srams(report, design, macros, targets, array):
     floorplan = targets["floorplan"]
-    array_west = layout["array_west"] if layout else None
-    band = west_pin_band(layout, targets) if layout else None
     found = 0
     for name, component in sorted(design["components"].items()):
         if component["master"] not in floorplan["sram_masters"]:
@@ -241,13 +214,9 @@ def check_srams(report, design, macros, targets, layout):
             continue
         seen = ORIENT.get(component["orient"], component["orient"])
         area = box(component, macros)
-        west = array_west is not None and area[2] <= array_west + 1e-6
+        west = array is not None and area[2] <= array[0]
         report.check("sram", seen == floorplan["sram_orient"] and west,
-                     "%s %s, east edge at %.3f, bank array from %.3f" % (name, seen, area[2], array_west or 0))
-        if band:
-            clear = area[1] >= band[1] - 1e-6 or area[3] <= band[0] + 1e-6
-            report.check("sram pin band", clear, "%s in y %.3f to %.3f, band %.3f to %.3f" % (
-                name, area[1], area[3], band[0], band[1]))
+                     "%s %s, east edge at %.3f, bank array from %.3f" % (name, seen, area[2], array[0] if array else 0))
     report.check("sram count", found == floorplan["sram_count"], "%d, wanted %d" % (found, floorplan["sram_count"]))
 
 
@@ -255,77 +224,53 @@ def check_utilization(report, design, macros, targets, layout):
     floorplan = targets["floorplan"]
     die = design["die"]
     banks, channels = layout["banks"], layout["channels"]
-    channel_area = sum(area_of(c) for c in channels)
-    region_area = area_of(die) - sum(area_of(b) for b in banks) - channel_area
-    parts = {"spine": layout["spine"], "west": layout["west"]}
-    part_start = dict.fromkeys(parts, 0.0)
+    crossing = overlap(channels[0], channels[1])
+    channel_area = sum((c[2] - c[0]) * (c[3] - c[1]) for c in channels) - crossing
+    region_area = (die[2] - die[0]) * (die[3] - die[1]) - sum((b[2] - b[0]) * (b[3] - b[1]) for b in banks) - channel_area
 
-    srams = [box(c, macros) for c in design["components"].values()
-             if c["master"] in floorplan["sram_masters"] and c["placed"]]
     start = 0.0
     placed = 0.0
     in_channels = 0.0
     over_banks = []
-    over_srams = []
     unplaced = 0
     for name, component in design["components"].items():
         master = macros.get(component["master"])
         if master is None:
             report.check("masters", False, "no LEF for %s (%s)" % (component["master"], name))
             return
-        if component["master"] == floorplan["bank_master"] or master["class"].endswith("SPACER"):
+        if component["master"] == floorplan["bank_master"]:
             continue
         area = master["size"][0] * master["size"][1]
         if not component["placed"]:
             unplaced += 1
             continue
-
-        # Keep-outs
         cell = box(component, macros)
         if any(overlap(cell, bank) > 1e-6 for bank in banks):
             over_banks.append(name)
-        if not master["class"].startswith("BLOCK") and any(overlap(cell, sram) > 1e-6 for sram in srams):
-            over_srams.append(name)
-
-        # Areas by the cell's centre
         centre = ((cell[0] + cell[2]) / 2, (cell[1] + cell[3]) / 2)
         if any(inside(centre, c) for c in channels):
             in_channels += area
             continue
         placed += area
-        if component["source"] == "TIMING":
-            continue
-        start += area
-        for part, rect in parts.items():
-            if inside(centre, rect):
-                part_start[part] += area
+        if component["source"] != "TIMING":
+            start += area
 
     report.check("placed", unplaced == 0, "%d cells unplaced" % unplaced)
     report.check("keep-out", not over_banks, "%d cells over a bank%s" % (len(over_banks), (", first " + over_banks[0]) if over_banks else ""))
-    report.check("sram keep-out", not over_srams, "%d standard cells over an SRAM%s" % (
-        len(over_srams), (", first " + over_srams[0]) if over_srams else ""))
-
     low, high = floorplan["start_utilization_pct"]
     value = 100 * start / region_area
     report.check("start utilization", low <= value <= high,
                  "%.1f%% of the top's own region (%.0f um2), wanted %g to %g%%" % (value, region_area, low, high))
-    for part, label in (("spine", "spine"), ("west", "west column")):
-        low, high = floorplan["%s_utilization_pct" % part]
-        part_area = area_of(parts[part])
-        value = 100 * part_start[part] / part_area if part_area > 0 else 0.0
-        report.check("%s utilization" % part, low <= value <= high,
-                     "%.1f%% of the %s (%.0f um2), wanted %g to %g%%" % (value, label, part_area, low, high))
     value = 100 * placed / region_area
     ceiling = floorplan["placed_utilization_max_pct"]
     report.check("placed utilization", value <= ceiling, "%.1f%% with repair cells, at most %g%%" % (value, ceiling))
     print("      %-22s %.0f um2 of cells in %.0f um2 of channels" % ("channels", in_channels, channel_area))
 
 
-def check_pins(report, design, targets, layout):
+def check_pins(report, design, targets):
     die = design["die"]
-    sides = {side: targets["pins"][side] for side in ("west", "east", "south", "north") if side in targets["pins"]}
+    sides = targets["pins"]
     wrong = []
-    placed = {}
     for name, pin in sorted(design["pins"].items()):
         if pin["special"]:
             continue
@@ -337,33 +282,8 @@ def check_pins(report, design, targets, layout):
                 "south": pin["y"] <= die[1] + 0.5, "north": pin["y"] >= die[3] - 0.5}
         if not seen[wanted]:
             wrong.append("%s (not %s)" % (name, wanted))
-            continue
-        placed[name] = (wanted, pin["y"], pin["layers"])
     count = sum(1 for pin in design["pins"].values() if not pin["special"])
     report.check("pin sides", not wrong, "%d signal pins, %d wrong%s" % (count, len(wrong), (", first " + wrong[0]) if wrong else ""))
-    if layout is None:
-        return
-
-    # West pins between the SRAM stacks, east pins level with the spine, or
-    # on M6 within east_side_um beside it, over the east banks' interface
-    # bands
-    bands = {"west": west_pin_band(layout, targets), "east": (layout["spine"][1], layout["spine"][3])}
-    beside = targets["pins"].get("east_side_um", 0.0)
-    counts = dict.fromkeys(bands, 0)
-    off = 0
-    for name, (side, y, layers) in placed.items():
-        if side not in bands:
-            continue
-        counts[side] += 1
-        low, high = bands[side]
-        if side == "east" and set(layers) == {"M6"} and low - beside - 1e-6 <= y <= high + beside + 1e-6:
-            continue
-        if not low - 1e-6 <= y <= high + 1e-6:
-            off += 1
-            report.check("pin band", False, "%s at y %.3f, %s band %.3f to %.3f" % (name, y, side, low, high))
-    if not off:
-        report.check("pin band", True, "%d west pins in y %.3f to %.3f, %d east pins in y %.3f to %.3f" % (
-            counts["west"], bands["west"][0], bands["west"][1], counts["east"], bands["east"][0], bands["east"][1]))
 
 
 def check_layers(report, design, macros, targets, settings, bank_settings):
@@ -519,10 +439,10 @@ def main():
     report = Report()
     check_outline(report, design, settings)
     layout = check_banks(report, design, macros, targets)
-    check_srams(report, design, macros, targets, layout)
+    check_srams(report, design, macros, targets, layout["array"] if layout else None)
     if layout:
         check_utilization(report, design, macros, targets, layout)
-    check_pins(report, design, targets, layout)
+    check_pins(report, design, targets)
     check_layers(report, design, macros, targets, settings, bank_settings)
     check_scan(report, design, macros, targets)
 

@@ -1,6 +1,6 @@
 # ============================================================================
-# config.mk : flow settings of the small layout, spine too high
+# config.mk : flow settings of the small layout
 # ============================================================================
-export DIE_AREA          = 0 0 48 36
-export CORE_AREA         = 0 0 48 36
+export DIE_AREA          = 0 0 52 32
+export CORE_AREA         = 0 0 52 32
 export MAX_ROUTING_LAYER = M7

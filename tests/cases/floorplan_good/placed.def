@@ -1,130 +1,127 @@
 # ============================================================================
-# placed.def : small spine layout for the floorplan check
+# placed.def : small good layout for the floorplan check
 # ============================================================================
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN mini_slice ;
 UNITS DISTANCE MICRONS 1000 ;
-DIEAREA ( 0 0 ) ( 48000 34000 ) ;
-COMPONENTS 28 ;
-    - u_bank_0 mini_bank + FIXED ( 6000 19000 ) N ;
-    - u_bank_1 mini_bank + FIXED ( 28000 19000 ) N ;
+DIEAREA ( 0 0 ) ( 52000 32000 ) ;
+COMPONENTS 25 ;
+    - u_bank_0 mini_bank + FIXED ( 6000 17000 ) N ;
+    - u_bank_1 mini_bank + FIXED ( 28000 17000 ) N ;
     - u_bank_2 mini_bank + FIXED ( 6000 0 ) FS ;
     - u_bank_3 mini_bank + FIXED ( 28000 0 ) FS ;
-    - u_sram_0 mini_sram + FIXED ( 0 21000 ) FN ;
-    - u_sram_1 mini_sram + FIXED ( 0 7000 ) FN ;
-    - lg0 mini_logic + PLACED ( 324 13500 ) N ;
-    - lg1 mini_logic + PLACED ( 324 16200 ) N ;
-    - lg2 mini_logic + PLACED ( 324 1080 ) N ;
-    - lg3 mini_logic + PLACED ( 324 30240 ) N ;
-    - lg4 mini_logic + PLACED ( 6480 15120 ) N ;
-    - lg5 mini_logic + PLACED ( 12420 15120 ) N ;
-    - lg6 mini_logic + PLACED ( 18360 15120 ) N ;
-    - lg7 mini_logic + PLACED ( 24300 15120 ) N ;
-    - lg8 mini_logic + PLACED ( 30240 15120 ) N ;
-    - lg9 mini_logic + PLACED ( 36180 15120 ) N ;
-    - f0 SDFHx1_ASAP7_75t_R + PLACED ( 6480 18090 ) N ;
-    - f1 SDFHx1_ASAP7_75t_R + PLACED ( 8100 18090 ) N ;
-    - f2 SDFHx1_ASAP7_75t_R + PLACED ( 9720 18090 ) N ;
-    - f3 SDFHx1_ASAP7_75t_R + PLACED ( 40500 18090 ) N ;
-    - f4 SDFHx1_ASAP7_75t_R + PLACED ( 42120 18090 ) N ;
-    - f5 SDFHx1_ASAP7_75t_R + PLACED ( 43740 18090 ) N ;
-    - r0 SDFHx1_ASAP7_75t_R + PLACED ( 324 19170 ) N ;
-    - r1 SDFHx1_ASAP7_75t_R + PLACED ( 1944 19170 ) N ;
-    - icg ICGx1_ASAP7_75t_R + PLACED ( 38880 18090 ) N ;
-    - b0 BUFx2_ASAP7_75t_R + SOURCE TIMING + PLACED ( 45360 18090 ) N ;
-    - b1 BUFx2_ASAP7_75t_R + SOURCE TIMING + PLACED ( 30240 18360 ) N ;
-    - tap0 TAPCELL_ASAP7_75t_R + SOURCE DIST + FIXED ( 5724 4050 ) N ;
+    - u_sram_0 mini_sram + FIXED ( 0 26000 ) FN ;
+    - u_sram_1 mini_sram + FIXED ( 0 0 ) FN ;
+    - lg0 mini_logic + PLACED ( 324 6480 ) N ;
+    - lg1 mini_logic + PLACED ( 324 9180 ) N ;
+    - lg2 mini_logic + PLACED ( 324 11880 ) N ;
+    - lg3 mini_logic + PLACED ( 324 14580 ) N ;
+    - lg4 mini_logic + PLACED ( 324 17280 ) N ;
+    - lg5 mini_logic + PLACED ( 324 19980 ) N ;
+    - lg6 mini_logic + PLACED ( 324 22680 ) N ;
+    - f0 SDFHx1_ASAP7_75t_R + PLACED ( 48600 1080 ) N ;
+    - f1 SDFHx1_ASAP7_75t_R + PLACED ( 48600 3780 ) N ;
+    - f2 SDFHx1_ASAP7_75t_R + PLACED ( 48600 6480 ) N ;
+    - f3 SDFHx1_ASAP7_75t_R + PLACED ( 48600 9180 ) N ;
+    - f4 SDFHx1_ASAP7_75t_R + PLACED ( 48600 11880 ) N ;
+    - f5 SDFHx1_ASAP7_75t_R + PLACED ( 48600 14580 ) N ;
+    - r0 SDFHx1_ASAP7_75t_R + PLACED ( 48600 17280 ) N ;
+    - r1 SDFHx1_ASAP7_75t_R + PLACED ( 48600 19980 ) N ;
+    - icg ICGx1_ASAP7_75t_R + PLACED ( 48600 24840 ) N ;
+    - b0 BUFx2_ASAP7_75t_R + SOURCE TIMING + PLACED ( 48600 27540 ) N ;
+    - b1 BUFx2_ASAP7_75t_R + SOURCE TIMING + PLACED ( 49950 27540 ) N ;
+    - tap0 TAPCELL_ASAP7_75t_R + SOURCE DIST + FIXED ( 5400 6480 ) N ;
 END COMPONENTS
 PINS 20 ;
     - in_a + NET in_a + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 0 13500 ) N ;
+        + PLACED ( 0 10000 ) N ;
     - ring_clk + NET ring_clk + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 0 14000 ) N ;
+        + PLACED ( 0 11000 ) N ;
     - scan_en + NET scan_en + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 0 14500 ) N ;
+        + PLACED ( 0 12000 ) N ;
     - scan_in[0] + NET scan_in[0] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 0 15000 ) N ;
+        + PLACED ( 0 13000 ) N ;
     - scan_in[1] + NET scan_in[1] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 0 15500 ) N ;
+        + PLACED ( 0 13500 ) N ;
     - scan_in[2] + NET scan_in[2] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 0 16000 ) N ;
+        + PLACED ( 0 14000 ) N ;
     - scan_in[3] + NET scan_in[3] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 0 16500 ) N ;
+        + PLACED ( 0 14500 ) N ;
     - scan_in[4] + NET scan_in[4] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 0 17000 ) N ;
+        + PLACED ( 0 15000 ) N ;
     - scan_in[5] + NET scan_in[5] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 0 17500 ) N ;
+        + PLACED ( 0 15500 ) N ;
     - scan_in[6] + NET scan_in[6] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 0 18000 ) N ;
+        + PLACED ( 0 16000 ) N ;
     - out_a + NET out_a + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 48000 15250 ) N ;
+        + PLACED ( 52000 10000 ) N ;
     - scan_out[0] + NET scan_out[0] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 48000 15750 ) N ;
+        + PLACED ( 52000 13000 ) N ;
     - scan_out[1] + NET scan_out[1] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 48000 16250 ) N ;
+        + PLACED ( 52000 13500 ) N ;
     - scan_out[2] + NET scan_out[2] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 48000 16750 ) N ;
+        + PLACED ( 52000 14000 ) N ;
     - scan_out[3] + NET scan_out[3] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 48000 17250 ) N ;
+        + PLACED ( 52000 14500 ) N ;
     - scan_out[4] + NET scan_out[4] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 48000 17750 ) N ;
+        + PLACED ( 52000 15000 ) N ;
     - scan_out[5] + NET scan_out[5] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 48000 18250 ) N ;
+        + PLACED ( 52000 15500 ) N ;
     - scan_out[6] + NET scan_out[6] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 48000 18750 ) N ;
+        + PLACED ( 52000 16000 ) N ;
     - clk + NET clk + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -42 -12 ) ( 42 12 )
         + PLACED ( 27000 0 ) N ;
     - VDD + NET VDD + SPECIAL + DIRECTION INOUT + USE POWER
       + PORT
-        + LAYER M9 ( -800 -17000 ) ( 800 17000 )
-        + FIXED ( 20000 17000 ) N ;
+        + LAYER M9 ( -800 -16000 ) ( 800 16000 )
+        + FIXED ( 20000 16000 ) N ;
 END PINS
 SPECIALNETS 1 ;
     - VDD ( * VDD ) + USE POWER
-      + ROUTED M9 1600 + SHAPE STRIPE ( 20000 0 ) ( 20000 34000 )
-      NEW M8 1600 + SHAPE STRIPE ( 0 20000 ) ( 48000 20000 ) ;
+      + ROUTED M9 1600 + SHAPE STRIPE ( 20000 0 ) ( 20000 32000 )
+      NEW M8 1600 + SHAPE STRIPE ( 0 20000 ) ( 52000 20000 ) ;
 END SPECIALNETS
-NETS 36 ;
+NETS 33 ;
     - clk ( PIN clk ) ( u_bank_0 clk ) ( u_bank_1 clk ) ( u_bank_2 clk ) ( u_bank_3 clk ) ( u_sram_0 clk ) ( u_sram_1 clk ) ( f0 CLK ) ( f1 CLK ) ( f2 CLK ) ( f4 CLK ) ( f5 CLK ) ( icg CLK ) + USE SIGNAL ;
     - gclk ( icg GCLK ) ( f3 CLK ) + USE SIGNAL ;
     - ring_clk ( PIN ring_clk ) ( r0 CLK ) ( r1 CLK ) + USE SIGNAL ;
@@ -136,10 +133,7 @@ NETS 36 ;
     - l3 ( lg3 Y ) ( lg4 A ) + USE SIGNAL ;
     - l4 ( lg4 Y ) ( lg5 A ) + USE SIGNAL ;
     - l5 ( lg5 Y ) ( lg6 A ) + USE SIGNAL ;
-    - l6 ( lg6 Y ) ( lg7 A ) + USE SIGNAL ;
-    - l7 ( lg7 Y ) ( lg8 A ) + USE SIGNAL ;
-    - l8 ( lg8 Y ) ( lg9 A ) + USE SIGNAL ;
-    - l9 ( lg9 Y ) ( f0 D ) + USE SIGNAL ;
+    - l6 ( lg6 Y ) ( f0 D ) + USE SIGNAL ;
     - scan_in[4] ( PIN scan_in[4] ) ( f0 SI ) + USE SIGNAL ;
     - q0 ( f0 QN ) ( f1 SI ) ( f1 D ) + USE SIGNAL ;
     - q1 ( f1 QN ) ( f2 SI ) + USE SIGNAL ;
