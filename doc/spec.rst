@@ -512,6 +512,13 @@ from the functional SDC without its ``set_driving_cell`` lines, so that no
 driver delay enters the clock arcs. ``scan_en`` is left free in the views,
 which keeps the scan arcs, and the top level holds it per mode.
 
+The abstract draws the drawn shapes within 2 um of the edge and closes the
+rest. Each M5 pin is 0.084 um long, and 1138 of them are continued on M5 by
+the bank's own wire, which the abstract writes into the pin's port rather
+than the obstruction, since it is the pin's net. As an obstruction it lay
+under the end-of-line keep-out of every top-level wire that ended on the
+pin, and the top's routing check marked 4598 pins (run top-so3).
+
 6 Floorplan and clocking
 ========================
 
@@ -649,22 +656,25 @@ axis.
 
 The H-tree cells are listed below.
 
-========================== =================== ================================
-Cell                       Master              Drives
-========================== =================== ================================
-``htree_entry``            BUFx24_ASAP7_75t_R  Rise to the root
-``htree_root``             BUFx24_ASAP7_75t_R  Trunk to both nodes
-``htree_west_node``        BUFx16f_ASAP7_75t_R West bank, column and gate buffers
-``htree_east_node``        BUFx16f_ASAP7_75t_R East bank, column and gate buffers
-``htree_*_banks``          BUFx16f_ASAP7_75t_R First of the bank tap's delay
-``htree_*_bank_delay_1..3`` BUFx16f_ASAP7_75t_R Delay chain to two bank pins
-``htree_*_column``         BUFx16f_ASAP7_75t_R The column's register tree
-``htree_*_gates``          BUFx16f_ASAP7_75t_R The column's clock gates
-========================== =================== ================================
+============================ =================== ================================
+Cell                         Master              Drives
+============================ =================== ================================
+``htree_entry``              BUFx24_ASAP7_75t_R  Rise to the root
+``htree_root``               BUFx24_ASAP7_75t_R  Trunk to both nodes
+``htree_west_node``          BUFx16f_ASAP7_75t_R West bank, column and gate buffers
+``htree_east_node``          BUFx16f_ASAP7_75t_R East bank, column and gate buffers
+``htree_*_banks``            BUFx16f_ASAP7_75t_R First of the bank tap's delay
+``htree_*_bank_delay_1..3``  BUFx16f_ASAP7_75t_R Delay chain to two bank pins
+``htree_*_column``           BUFx16f_ASAP7_75t_R The column's register tree
+``htree_*_gates``            BUFx16f_ASAP7_75t_R The column's clock gates
+============================ =================== ================================
 
 The trunk and the bank taps are routed on M6 and M7 with double width and
-spacing. The tree builder works only below the column buffers, the clock
-gates and ``ring_clk``. The clock gates hang on a tap of their own, a level
+spacing. The router is given these nets first, on M6 and M7 within a fifth
+over their half-perimeter, with the two bank tap nets matched in length,
+because on the routed layout of run top-f3 the bank taps came 25.4 ps apart
+against 3.1 ps on the tree's estimate. The tree builder works only below
+the column buffers, the clock gates and ``ring_clk``. The clock gates hang on a tap of their own, a level
 ahead of the registers, because the tree builder does not balance gated
 branches against free ones.
 
@@ -674,7 +684,8 @@ test enable and placed at the centre of its registers. Each egress queue
 entry gates 560 registers over the full height of the east column, so it
 becomes four or five gates, and each ingress slot three or four. Clock nets
 below the taps are routed on M5 to M7, on whose resistance the tree builder
-estimates them.
+estimates them; the router is given that range for each of them, since its
+clock layer range holds only for clock nets that reach no register.
 
 The insertion of a bank register is the H-tree to the bank pin plus the
 bank's own tree (230 ps at SS in run bank-r2). The insertion of a top

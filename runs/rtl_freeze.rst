@@ -6,9 +6,10 @@
 RTL freeze
 ==========
 
-The RTL is frozen at commit ae6d1e0, the last commit that changed ``rtl/``.
-From here on an RTL change needs a reason from a report, a review or a
-failing test, named in its commit.
+The RTL was frozen at commit ae6d1e0. Two changes followed it, each with
+its reason named in its commit, and the RTL now stands at commit a0c107f,
+the last commit that changed ``rtl/``. An RTL change needs a reason from a
+report, a review or a failing test, named in its commit.
 
 1 Runs that decided it
 ======================
@@ -45,3 +46,26 @@ The runs after it call for none:
 The bench passes at both levels with coverage of 100% of lines and 99.8% of
 branches at the top and 100% of both in the bank, and the mutants check
 passes at both levels (make test, CI).
+
+3 Changes after the freeze
+==========================
+
+The changes after commit ae6d1e0 are listed below.
+
+======== ============================================= ==========================================
+Commit   Change                                        Reason
+======== ============================================= ==========================================
+3c46231  The read buses of facing banks (0 over 2, 1   The design review's finding on the
+         over 3) are merged first and each pair's      spine's track count (R15), and the
+         result is kept as a net; the function is      synthesized netlist, which had paired
+         unchanged                                     bank 0 with bank 1 and 2 with 3
+a0c107f  The egress's send falls with its link         The testbench's ``core_reset`` run: a
+                                                       core reset while read data leaves every
+                                                       cycle found a message presented in the
+                                                       cycle after ``out_link`` fell
+======== ============================================= ==========================================
+
+The bank's whole sign-off run on commit a0c107f (run bank-so9) gave
+SIGNOFF PASS with 28 checks passed, and the top's levels check passes on
+it. The bench passes at both levels on that commit.
+
