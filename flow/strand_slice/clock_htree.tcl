@@ -1,5 +1,5 @@
 # ============================================================================
-# clock_htree.tcl : clk H-tree to the bank taps, spine and west column
+# clock_htree.tcl : clk H-tree to the bank taps and the columns
 # ============================================================================
 
 set block [ord::get_db_block]
@@ -9,10 +9,11 @@ set dbu   [$block getDbUnitsPerMicron]
 set trunk_cell  BUFx24_ASAP7_75t_R
 set branch_cell BUFx16f_ASAP7_75t_R
 
-# The taps reach the top's registers and clock gates through the tree
-# builder's trees, about as long as the bank's own tree behind its pin
-# (230 ps at SS), so the bank taps need no delay cells of their own.
-set bank_delay_cells 0
+# The column taps reach the top's registers through the tree builder's
+# local trees and the clock gates, about 130 ps more than the bank's own
+# insertion behind its pin (run top-c3). The bank taps wait that much in a
+# chain of buffers.
+set bank_delay_cells 3
 set tap_skew_limit 15.0
 
 proc pin_centre {iterm} {
@@ -64,20 +65,20 @@ proc connect {net_name driver loads} {
 # Fixed points
 # ----------------------------------------------------------------------------
 
-# Each node sits in the middle of the spine between the clock pins of a
+# Each node sits in the horizontal channel between the clock pins of a
 # north and a south bank, and the root midway between the nodes, so the
-# four bank taps see the same path. The root drives a trunk buffer for
-# each half beside it, and each half has a repeater at its middle, so that
-# no trunk net is longer than about 72 um; on the global routes a whole
-# half, routed partly on M4, took 133 ps (run top-sp2). Each node drives a
-# bank buffer between its two bank pins, the spine tap of its half beside
-# it, and a leg through a repeater at its middle: the west leg to the west
-# column's tap just inside the column, the east leg to a tap at the spine's
-# east end. A buffer at the clk pin drives the rise through the vertical
-# channel to the root.
-lassign [inst_box u_bank_0] array_west spine_high
-lassign [inst_box u_bank_2] - - - spine_low
-set spine_y [expr {($spine_low + $spine_high) / 2}]
+# four bank taps see the same path. The root is at the middle of the array
+# when the banks' clock pins are at the middle of their edges. Each node
+# drives a bank buffer between the two bank pins and its column's buffer,
+# just outside the array on the channel's axis, so that a column tap is one
+# buffer and one leg behind the node. The local tree below the tap then
+# stands for the bank's own insertion (230 ps at SS). The clock gates hang
+# on a buffer of their own beside the column buffer, fed from the node as
+# well, because the tree builder does not balance gated branches against
+# free ones. A buffer at the clk pin drives the rise to the root.
+lassign [inst_box u_bank_0] array_west north_low
+lassign [inst_box u_bank_3] east_low south_low array_east
+set channel_y [expr {([lindex [inst_box u_bank_2] 3] + $north_low) / 2}]
 
 set bank_pins {}
 foreach bank {u_bank_0 u_bank_1 u_bank_2 u_bank_3} {
@@ -87,99 +88,63 @@ set west_x [lindex [pin_centre [dict get $bank_pins u_bank_0]] 0]
 set east_x [lindex [pin_centre [dict get $bank_pins u_bank_1]] 0]
 set root_x [expr {($west_x + $east_x) / 2}]
 set west_column_x [expr {$array_west - 3.0}]
-set east_end_x    [expr {[[$block getDieArea] xMax] / double($dbu) - 3.0}]
-set east_end_from [expr {$east_x + 60.0}]
+set east_column_x [expr {$array_east + 3.0}]
 
 set clock_pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-set entry [place_buffer htree_entry $trunk_cell [expr {([$clock_pin_box xMin] + [$clock_pin_box xMax]) / 2.0 / $dbu}] [expr {double([$clock_pin_box yMax]) / $dbu + 1.0}]]
-set root  [place_buffer htree_root  $trunk_cell $root_x $spine_y]
-foreach side {west east} sign {-1 1} node_x [list $west_x $east_x] {
-  set ${side}_trunk  [place_buffer htree_${side}_trunk  $trunk_cell  [expr {$root_x + $sign * 3.0}] [expr {$spine_y + 2.0}]]
-  set ${side}_middle [place_buffer htree_${side}_middle $trunk_cell  [expr {($root_x + $node_x) / 2}] $spine_y]
-  set ${side}_node   [place_buffer htree_${side}_node   $branch_cell $node_x $spine_y]
-  set ${side}_banks  [place_buffer htree_${side}_banks  $branch_cell $node_x [expr {$spine_y + 2.0}]]
-  set ${side}_spine  [place_buffer htree_${side}_spine  $branch_cell $node_x [expr {$spine_y - 2.0}]]
-  set ${side}_gates  [place_buffer htree_${side}_gates  $branch_cell $node_x [expr {$spine_y - 4.0}]]
-}
-set east_leg  [place_buffer htree_east_leg $branch_cell [expr {($east_x + $east_end_x) / 2}] $spine_y]
-set east_end  [place_buffer htree_east_end $branch_cell $east_end_x $spine_y]
-
-# The west column's leg leaves from the root, through repeaters about 100
-# um apart, since from the west node it reached the column 120 ps after
-# the spine's taps (run top-sp8).
-set column_legs {}
-set legs [expr {int(ceil(($root_x - $west_column_x) / 100.0))}]
-for {set step 1} {$step < $legs} {incr step} {
-  lappend column_legs [place_buffer htree_column_leg_$step $trunk_cell [expr {$root_x - ($root_x - $west_column_x) * $step / $legs}] [expr {$spine_y + 4.0}]]
-}
-set west_column  [place_buffer htree_west_column  $branch_cell $west_column_x $spine_y]
-set column_gates [place_buffer htree_column_gates $branch_cell $west_column_x [expr {$spine_y + 2.0}]]
+set entry       [place_buffer htree_entry       $trunk_cell [expr {([$clock_pin_box xMin] + [$clock_pin_box xMax]) / 2.0 / $dbu}] [expr {double([$clock_pin_box yMax]) / $dbu + 1.0}]]
+set root        [place_buffer htree_root        $trunk_cell  $root_x $channel_y]
+set west_node   [place_buffer htree_west_node   $branch_cell $west_x $channel_y]
+set east_node   [place_buffer htree_east_node   $branch_cell $east_x $channel_y]
+set west_banks  [place_buffer htree_west_banks  $branch_cell $west_x [expr {$channel_y + 2.0}]]
+set east_banks  [place_buffer htree_east_banks  $branch_cell $east_x [expr {$channel_y + 2.0}]]
+set west_column [place_buffer htree_west_column $branch_cell $west_column_x $channel_y]
+set east_column [place_buffer htree_east_column $branch_cell $east_column_x $channel_y]
+set west_gates  [place_buffer htree_west_gates  $branch_cell $west_column_x [expr {$channel_y + 2.0}]]
+set east_gates  [place_buffer htree_east_gates  $branch_cell $east_column_x [expr {$channel_y + 2.0}]]
 
 # ----------------------------------------------------------------------------
 # Nets
 # ----------------------------------------------------------------------------
 
-# Every sink leaves the clk net, which then drives the root alone. Clock
-# gates hang on gate taps of their own, a level ahead of the registers:
-# under one tap the registers behind gates came about 120 ps after the
-# free ones (run top-sp8). Sinks west of the banks go to the west column's
-# taps, registers more than 60 um east of the east node to the east end's
-# tap, and the rest to the taps of their half of the spine.
+# Every sink leaves the clk net, which then drives the root alone. Sinks
+# west of the root go to the west column and the rest to the east column,
+# clock gates to the gate taps and all else to the register taps.
 set clock_net [[$block findBTerm clk] getNet]
-set sinks {west_column {} column_gates {} west_spine {} west_gates {} east_spine {} east_gates {} east_end {}}
+set sinks {west {} east {} west_gates {} east_gates {}}
 foreach iterm [$clock_net getITerms] {
   set inst [$iterm getInst]
   $iterm disconnect
   if {[[$inst getMaster] getName] eq "strand_bank"} {
     continue
   }
-  set x [lindex [pin_centre $iterm] 0]
-  set gate [string match ICG* [[$inst getMaster] getName]]
-  set side [expr {$x < $root_x ? "west" : "east"}]
-  if {$x < $array_west} {
-    dict lappend sinks [expr {$gate ? "column_gates" : "west_column"}] $iterm
-  } elseif {$gate} {
+  set side [expr {[lindex [pin_centre $iterm] 0] < $root_x ? "west" : "east"}]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
     dict lappend sinks ${side}_gates $iterm
-  } elseif {$x >= $east_end_from} {
-    dict lappend sinks east_end $iterm
   } else {
-    dict lappend sinks ${side}_spine $iterm
+    dict lappend sinks $side $iterm
   }
 }
 [$entry findITerm A] connect $clock_net
 
 set trunk_nets [list \
   [connect htree_rise $entry [list [$root findITerm A]]] \
-  [connect htree_trunk $root [list [$west_trunk findITerm A] [$east_trunk findITerm A] [[lindex $column_legs 0] findITerm A]]]]
-foreach side {west east} {
-  lappend trunk_nets \
-    [connect htree_${side}_trunk_net  [set ${side}_trunk]  [list [[set ${side}_middle] findITerm A]]] \
-    [connect htree_${side}_middle_net [set ${side}_middle] [list [[set ${side}_node] findITerm A]]]
-}
-lappend trunk_nets \
-  [connect htree_west_node_net $west_node [lmap buffer [list $west_banks $west_spine $west_gates] { $buffer findITerm A }]] \
-  [connect htree_east_node_net $east_node [lmap buffer [list $east_banks $east_spine $east_gates $east_leg] { $buffer findITerm A }]] \
-  [connect htree_east_leg_net $east_leg [list [$east_end findITerm A]]]
-set driver [lindex $column_legs 0]
-foreach leg [lrange $column_legs 1 end] {
-  lappend trunk_nets [connect [$driver getName]_net $driver [list [$leg findITerm A]]]
-  set driver $leg
-}
-lappend trunk_nets [connect htree_column_leg_net $driver [list [$west_column findITerm A] [$column_gates findITerm A]]]
+  [connect htree_trunk $root [list [$west_node findITerm A] [$east_node findITerm A]]] \
+  [connect htree_west_leg $west_node [lmap buffer [list $west_banks $west_column $west_gates] { $buffer findITerm A }]] \
+  [connect htree_east_leg $east_node [lmap buffer [list $east_banks $east_column $east_gates] { $buffer findITerm A }]] \
+]
 foreach side {west east} banks {{u_bank_0 u_bank_2} {u_bank_1 u_bank_3}} x [list $west_x $east_x] {
   set driver [set ${side}_banks]
   for {set stage 1} {$stage <= $bank_delay_cells} {incr stage} {
-    set delay [place_buffer htree_${side}_bank_delay_$stage $branch_cell [expr {$x + 2.0 * $stage}] [expr {$spine_y + 2.0}]]
+    set delay [place_buffer htree_${side}_bank_delay_$stage $branch_cell [expr {$x + 2.0 * $stage}] [expr {$channel_y + 2.0}]]
     lappend trunk_nets [connect htree_${side}_bank_delay_net_$stage $driver [list [$delay findITerm A]]]
     set driver $delay
   }
   lappend trunk_nets [connect htree_${side}_bank_tap $driver [lmap bank $banks { dict get $bank_pins $bank }]]
 }
-set tap_nets {}
-foreach tap {west_column column_gates west_spine west_gates east_spine east_gates east_end} {
-  lappend tap_nets [connect htree_${tap}_tap [set $tap] [dict get $sinks $tap]]
-  puts "htree: [llength [dict get $sinks $tap]] sinks on the $tap tap"
-}
+set west_tap [connect htree_west_tap $west_column [dict get $sinks west]]
+set east_tap [connect htree_east_tap $east_column [dict get $sinks east]]
+set west_gate_tap [connect htree_west_gate_tap $west_gates [dict get $sinks west_gates]]
+set east_gate_tap [connect htree_east_gate_tap $east_gates [dict get $sinks east_gates]]
 
 # ----------------------------------------------------------------------------
 # Routing rule
@@ -199,10 +164,10 @@ set_dont_touch [get_nets clk]
 # Tree builder
 # ----------------------------------------------------------------------------
 
-# The tree builder works only below the taps, the clock gates and
+# The tree builder works only below the column taps, the clock gates and
 # ring_clk. A gated net gets a tree only if it is listed.
-set tree_nets [lmap net $tap_nets { $net getName }]
-lappend tree_nets [[[$block findBTerm ring_clk] getNet] getName]
+set tree_nets [list [$west_tap getName] [$east_tap getName] [$west_gate_tap getName] [$east_gate_tap getName] \
+                 [[[$block findBTerm ring_clk] getNet] getName]]
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     set gated [[$inst findITerm GCLK] getNet]

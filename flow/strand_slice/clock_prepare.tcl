@@ -1,9 +1,26 @@
 # ============================================================================
-# clock_prepare.tcl : SRAM clock buffers, gate clones, H-tree
+# clock_prepare.tcl : fence off, SRAM clock buffers, H-tree
 # ============================================================================
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Egress fence
+# ----------------------------------------------------------------------------
+
+# The fence served global placement. From here on the detailed placer
+# would push every new tree and repair buffer out of the east column, so
+# the fence is taken away and its cells stay where they are.
+foreach group [$block getGroups] {
+  foreach inst [$group getInsts] {
+    $group removeInst $inst
+  }
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
 
 # ----------------------------------------------------------------------------
 # SRAM clock buffers
@@ -48,11 +65,11 @@ detailed_placement
 # Clock gate clones
 # ----------------------------------------------------------------------------
 
-# Each entry of the egress queue is one clock gate over 560 registers, and
-# each ingress slot's gate reaches over 200 um. The tree below such a gate
-# took 300 ps (run top-f1), against about 190 ps for the free registers. A
-# gate whose registers span more than gate_segment along their longer
-# extent, which in the spine is x, is cloned, one clone for each segment,
+# Each entry of the egress queue is one clock gate over 560 registers that
+# run the full height of the east column, and the ingress slots' gates
+# reach over 200 um. The tree below such a gate took 300 ps (run top-f1),
+# against about 190 ps for the free registers. A gate whose registers
+# span more than gate_segment in y is cloned, one clone for each segment,
 # with its CLK, ENA and SE on the same nets, and each clone stands at the
 # centre of its registers.
 set gate_segment 100.0
@@ -75,14 +92,8 @@ foreach inst [$block getInsts] {
   if {![llength $sinks]} {
     continue
   }
-  set spans {}
-  foreach axis {1 2} {
-    set sorted [lsort -real -index $axis $sinks]
-    lappend spans [expr {double([lindex $sorted end $axis] - [lindex $sorted 0 $axis]) / $dbu}]
-  }
-  set axis  [expr {[lindex $spans 0] > [lindex $spans 1] ? 1 : 2}]
-  set sinks [lsort -real -index $axis $sinks]
-  set span  [tcl::mathfunc::max {*}$spans]
+  set sinks [lsort -real -index 2 $sinks]
+  set span  [expr {double([lindex $sinks end 2] - [lindex $sinks 0 2]) / $dbu}]
   set parts [expr {int(ceil($span / $gate_segment))}]
   if {$parts < 2} {
     continue
@@ -139,4 +150,4 @@ source $::env(DESIGN_DIR)/clock_htree.tcl
 set_wire_rc -clock -layer M5
 
 # Signal wires as at placement
-set_wire_rc -signal -layers {M4 M5 M6 M7}
+set_wire_rc -signal -layers {M6 M7}

@@ -39,11 +39,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) \
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Two tiers of two banks of 275.400 x 194.400 um, a spine of 35.100 um
-# between the tiers, a vertical channel of 11.976 um and a west column of
-# 47.952 um. The width is rounded up to the 0.054 um site grid.
-export DIE_AREA  = 0 0 610.740 423.900
-export CORE_AREA = 0 0 610.740 423.900
+# Four banks of 275.400 x 194.400 um with channels of 11.976 and 11.880 um,
+# a west column of 85.536 um and an east column of 14.052 um
+export DIE_AREA  = 0 0 662.364 400.680
+export CORE_AREA = 0 0 662.364 400.680
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

@@ -17,13 +17,10 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
-# M5 reaches only the west column, the spine, the channel and the SRAMs,
-# since the banks block M1 to M5. The M6 straps feed the banks' M5 straps
-# where they cross, and their offset puts the crossings of the north banks
-# at the points that the bank's own drop analysis takes as its sources
-# (VDD at 15.504 um and every 21.6 um above, in the bank's frame).
+# M5 reaches only the columns, the channels and the SRAMs, since the banks
+# block M1 to M5.
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 10.8 -offset 1.5
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 21.6 -offset 7.02
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 21.6 -offset 5.4
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 21.6 -offset 5.4
 
 # Bump mesh: M8 and M9 carry no signal, so both rails alternate every 4 um

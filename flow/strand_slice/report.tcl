@@ -1,5 +1,5 @@
 # ============================================================================
-# report.tcl : placed timing and area of the slice's regions
+# report.tcl : placed timing, area and the east column's fence of the slice
 # ============================================================================
 
 set block [ord::get_db_block]
@@ -14,9 +14,8 @@ estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $out/3_place_setup.rpt
 report_checks -path_delay max -group_path_count 500 -endpoint_path_count 1 -format end > $out/3_place_ends.rpt
 
-# Area of the top's own region: the die less the bank outlines and the
-# plain vertical channel between the banks of each tier. The region is the
-# west column and the spine, whose utilizations are reported on their own.
+# Area of the top's own region: the die less the bank outlines and the two
+# plain channels between them.
 proc um2 {box dbu} {
   expr {double([$box dx]) * [$box dy] / $dbu / $dbu}
 }
@@ -38,25 +37,37 @@ foreach box $banks {
 set xs [lsort -integer $xs]
 set ys [lsort -integer $ys]
 # Sorted edges: west bank x0 x1, east bank x2 x3 (each twice)
-set array_west [lindex $xs 0]
-set channel_x0 [lindex $xs 3]
-set channel_x1 [lindex $xs 4]
-set spine_y0   [lindex $ys 3]
-set spine_y1   [lindex $ys 4]
+set array_west  [lindex $xs 0]
+set array_east  [lindex $xs end]
+set array_south [lindex $ys 0]
+set array_north [lindex $ys end]
+set channel_x0  [lindex $xs 3]
+set channel_x1  [lindex $xs 4]
+set channel_y0  [lindex $ys 3]
+set channel_y1  [lindex $ys 4]
 set banks_area 0.0
 foreach box $banks {
   set banks_area [expr {$banks_area + [um2 $box $dbu]}]
 }
-set channel_area [expr {double($channel_x1 - $channel_x0) * ([$die dy] - ($spine_y1 - $spine_y0)) / $dbu / $dbu}]
-set region_area  [expr {[um2 $die $dbu] - $banks_area - $channel_area}]
-set west_area    [expr {double($array_west - [$die xMin]) * [$die dy] / $dbu / $dbu}]
-set spine_area   [expr {double([$die xMax] - $array_west) * ($spine_y1 - $spine_y0) / $dbu / $dbu}]
+set channels_area [expr {(double($channel_x1 - $channel_x0) * ($array_north - $array_south) \
+                        + double($channel_y1 - $channel_y0) * ($array_east - $array_west) \
+                        - double($channel_x1 - $channel_x0) * ($channel_y1 - $channel_y0)) / $dbu / $dbu}]
+set region_area [expr {[um2 $die $dbu] - $banks_area - $channels_area}]
 
-set cells      0
-set cell_area  0.0
-set used_area  0.0
-set west_used  0.0
-set spine_used 0.0
+set cells     0
+set cell_area 0.0
+set used_area 0.0
+set fenced    0
+set strays    0
+set fence_box ""
+foreach region [$block getRegions] {
+  if {[$region getName] eq "egress"} {
+    set fence_box [lindex [$region getBoundaries] 0]
+  }
+}
+if {$fence_box eq ""} {
+  error "report: no egress fence"
+}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getName] eq "strand_bank"} {
@@ -66,17 +77,20 @@ foreach inst [$block getInsts] {
   set box  [$inst getBBox]
   set x    [expr {([$box xMin] + [$box xMax]) / 2}]
   set y    [expr {([$box yMin] + [$box yMax]) / 2}]
-  if {$x < $array_west} {
-    set west_used [expr {$west_used + $area}]
-  } elseif {$y > $spine_y0 && $y < $spine_y1} {
-    set spine_used [expr {$spine_used + $area}]
-  }
-  if {!($x > $channel_x0 && $x < $channel_x1 && ($y < $spine_y0 || $y > $spine_y1))} {
+  set in_channel [expr {($x > $channel_x0 && $x < $channel_x1) || \
+                        ($y > $channel_y0 && $y < $channel_y1 && $x > $array_west && $x < $array_east)}]
+  if {!$in_channel} {
     set used_area [expr {$used_area + $area}]
   }
   if {![$master isBlock] && ![string match TAPCELL* [$master getName]]} {
     incr cells
     set cell_area [expr {$cell_area + $area}]
+  }
+  if {[$inst getGroup] ne "NULL"} {
+    incr fenced
+  } elseif {![$master isBlock] && ![string match TAPCELL* [$master getName]] && \
+            $x >= [$fence_box xMin] && $x <= [$fence_box xMax]} {
+    incr strays
   }
 }
 
@@ -89,8 +103,8 @@ set summary [join [list \
   [format "area_um2      %8.1f" $cell_area] \
   [format "region_um2    %8.1f" $region_area] \
   [format "utilization   %8.2f" [expr {100 * $used_area / $region_area}]] \
-  [format "west_util     %8.2f" [expr {100 * $west_used / $west_area}]] \
-  [format "spine_util    %8.2f" [expr {100 * $spine_used / $spine_area}]]] \n]
+  [format "fenced        %8d"   $fenced] \
+  [format "fence_strays  %8d"   $strays]] \n]
 set file [open $out/3_place_summary.txt w]
 puts $file $summary
 close $file

@@ -35,7 +35,8 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 # ----------------------------------------------------------------------------
 
 # The H-tree's layers and lengths are given to the router by a hook of the
-# tool set, when it has one.
+# tool set, when it has one. Without them the bank taps came 25.4 ps apart
+# on the routed layout against 3.1 ps on the tree's estimate (run top-f3).
 if {[info exists ::env(HTREE_ROUTE_HOOK)] && $::env(HTREE_ROUTE_HOOK) ne ""} {
   source $::env(HTREE_ROUTE_HOOK)
 }

@@ -1,21 +1,7 @@
 # ============================================================================
-# route_report.tcl : repair on the global routes, then figures
+# route_report.tcl : figures after global routing
 # ============================================================================
 
-estimate_parasitics -global_routing
-
-# Setup repair on the global routes. In the old floorplan it added 15,000
-# buffers in the channel and the overflow grew from 177 gcell edges to
-# 360,000 (run top-g6), so the flow skipped it. The spine has sites and
-# tracks for the buses' repeaters, and the placement's repair, judged on
-# estimates, left the write bus driven through 40 to 70 fF by x1 to x3
-# cells, 1151 ps from clock to pin (run top-sp5). Hold waits for the routed
-# ECO, which times the bank views.
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 100
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
 estimate_parasitics -global_routing
 
 # A trial balances the clock here, on the global routes, when

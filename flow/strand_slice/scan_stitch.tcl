@@ -175,17 +175,28 @@ proc stitch {index units} {
   puts [format "scan_stitch: chain %2d  %5d flops" $index $length]
 }
 
-# The core flops stand in the west column and along the spine, which one
-# snake from west to east passes without a long hop, so the four chains
-# take equal parts of it.
-set units [snake_order [chain_units [dict get $flops clk]] $strip_width]
-set total [llength $units]
-set count [llength $core_chains]
-foreach index $core_chains {
-  set part  [lsearch $core_chains $index]
-  set first [expr {$part * $total / $count}]
-  set last  [expr {($part + 1) * $total / $count - 1}]
-  stitch $index [lrange $units $first $last]
+# The core flops stand in the west column, the channels and the east
+# column. A chain that ran from one column to the other would take a
+# 550 um hop between two flops, which the scan input's setup check sees in
+# the functional mode too. The west half gets three chains and the east
+# half one.
+set die_middle [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
+set halves {west {} east {}}
+foreach unit [chain_units [dict get $flops clk]] {
+  set x [lindex [[lindex $unit 0] getLocation] 0]
+  dict lappend halves [expr {$x < $die_middle ? "west" : "east"}] $unit
+}
+set half_chains [dict create west [lrange $core_chains 0 end-1] east [lrange $core_chains end end]]
+dict for {half chains} $half_chains {
+  set units [snake_order [dict get $halves $half] $strip_width]
+  set total [llength $units]
+  set count [llength $chains]
+  foreach index $chains {
+    set part  [lsearch $chains $index]
+    set first [expr {$part * $total / $count}]
+    set last  [expr {($part + 1) * $total / $count - 1}]
+    stitch $index [lrange $units $first $last]
+  }
 }
 set ring_units [snake_order [chain_units [dict get $flops ring_clk]] $strip_width]
 stitch $ring_chain $ring_units
