@@ -16,7 +16,7 @@ the read merge between the pins of facing banks and every bus repeater.
 The die was 610.74 x 423.9 um (258,893 um2, ratio 1.44), and the start
 utilization 51.4% of the top's region (40,085 um2), 43.1% in the spine and
 59.4% in the west column. The scripts are those of commit 11863f9 (runs
-top-sp1 to top-sp8). The trial was judged on the global routes against
+top-sp1 to top-sp9). The trial was judged on the global routes against
 run top-s3a of the column floorplan, and it did not beat it, so the flow
 went back to the columns (commit 9be3f29). All figures are at SS.
 
@@ -31,7 +31,7 @@ ideal clocks, which leaves the clock tree out.
 Run       Change                                                Setup    Ideal    Hold FF  Taps
 ========= ===================================================== ======== ======== ======== ========
 top-s3a   column floorplan, for comparison                      -244.5   -259.0   -37.7    (1)
-top-sp1   spine, fences for ingress with dispatch and egress    (2)
+top-sp1   spine, fences for ingress with dispatch and egress    (3)
 top-sp2   cells out of the vertical channel, east end leg       -344.1            -215.9   86.4
 top-sp2   H-tree nets kept to M6 and M7 by the router           -284.8            -97.4    47.1
 top-sp3   trunk halves with repeaters, region taps with the     -311.7   -281.0   -89.1    44.7
@@ -44,12 +44,19 @@ top-sp6   dispatch with the ingress again, setup repair on the  -455.2   -544.6 
 top-sp7   tag pipeline fenced into the west column, setup       -1274.0           -483.3   53.6
           only after the tree, channel blockage kept
 top-sp8   west fence taken away, tree nets on M5 to M7          -558.3            -262.7   56.5
+top-sp9   gate taps again, the west column's leg from the       -282.9            -13.6    44.8
+          root, delay cells ahead of the early taps (2)
+top-s4a   column floorplan on the same RTL, bank abstract and   -193.0            -20.1    2.5
+          H-tree routing, for comparison
 ========= ===================================================== ======== ======== ======== ========
 
 (1) The column floorplan's bank taps were reported on the routed layout only,
 25.4 ps apart in run top-f3. Its ideal figure is read on the global routes
 of the database that run top-f3 was routed from.
-(2) Placement read -687.1 ps on cells that global placement had left in the
+(2) The scripts of run top-sp9 are those of commit b34e5be. The delay cells
+are counted from each tap's mean register arrival on the tree's estimate
+(21 cells, taps aligned to 522.7 ps).
+(3) Placement read -687.1 ps on cells that global placement had left in the
 vertical channel, 150 um from the spine, and the tree stopped on bank taps
 22.9 ps apart, since the west node alone drove the west column's leg.
 
@@ -90,9 +97,12 @@ Two things failed:
   (run top-sp4); in a fence of their own at the spine's west end, the write
   bus reached the east banks 1151 ps after the clock (run top-sp5).
 
-The best spine run, top-sp2 with the router's H-tree layers, read -284.8 ps
-against -244.5 ps of run top-s3a, and its ideal figure of -281.0 ps (run
-top-sp3) against -259.0 ps, so the column floorplan was kept. The issue's
+The best spine run, top-sp9, with gate taps a level ahead and delay cells
+in front of the early taps, brought the register groups within 573 to 729
+ps and hold near met, but read -282.9 ps, against -193.0 ps of the column
+floorplan laid out on the same RTL, bank abstract and H-tree routing (run
+top-s4a), and the spine's ideal figure of -281.0 ps (run top-sp3) stood
+against -259.0 ps, so the column floorplan was kept. The issue's
 next design, feed-through repeaters inside the bank for the other column's
 buses, was not tried in this session.
 
