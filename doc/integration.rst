@@ -33,7 +33,7 @@ was routed and extracted on the bank abstract.
 -----------
 
 The slice is a rectangle of 662.364 by 400.68 um (265,396 um2), with its
-origin at the south-west corner (run top-f3). The four banks, 275.4 by
+origin at the south-west corner (runs top-f3 and top-s4b). The four banks, 275.4 by
 194.4 um each, form a 2 by 2 array flush with the north and south edges,
 between a west column of 85.536 um and an east column of 14.052 um. The
 north banks are placed R0 and the south banks MX, so that every bank's
@@ -46,26 +46,26 @@ carry the power mesh (section 7). No chip-level wire may cross the slice.
 --------
 
 The signal pins are listed below by interface, each group in bit order.
-Places are pin centres in um from the origin (run top-f3). The M4 pins
+Places are pin centres in um from the origin (run top-s4b). The M4 pins
 are 0.084 by 0.024 um on a pitch of 0.096 um, and the M6 pins 0.069 by
 0.032 um on a pitch of 0.128 um.
 
 ================ ============================================ ====== ====== ======================
 Interface        Ports                                        Edge   Layer  Place
 ================ ============================================ ====== ====== ======================
-Ingress          ``in_crd_fill``, ``in_crd_link``,            West   M4     y = 166.668 to 231.564
+Ingress          ``in_crd_fill``, ``in_crd_link``,            West   M4     y = 152.268 to 217.164
                  ``in_crd_req``, ``in_link``, ``in_valid``,
                  ``in_be[63:0]``, ``in_data[511:0]``,
                  ``in_hdr[95:0]``
-Egress           ``out_crd``, ``out_crd_link``, ``out_link``, East   M4     y = 173.484 to 227.532
+Egress           ``out_crd``, ``out_crd_link``, ``out_link``, East   M4     y = 174.828 to 228.876
                  ``out_valid``, ``out_data[511:0]``,
                  ``out_hdr[47:0]``
-Ring in          ``ring_in_valid``, ``ring_in_data[15:0]``    West   M6     y = 206.480 to 208.528
-Ring out         ``ring_out_valid``, ``ring_out_data[15:0]``  East   M6     y = 208.016 to 210.064
-Ring clock and   ``ring_clk``, ``ring_rst_n``, ``rst_n``      West   M6     y = 203.152 to 203.408
+Ring in          ``ring_in_valid``, ``ring_in_data[15:0]``    West   M6     y = 212.112 to 214.160
+Ring out         ``ring_out_valid``, ``ring_out_data[15:0]``  East   M6     y = 211.856 to 213.904
+Ring clock and   ``ring_clk``, ``ring_rst_n``, ``rst_n``      West   M6     y = 211.600 to 211.856
 resets
-Scan in          ``scan_en``, ``scan_in[20:0]``               West   M6     y = 203.536 to 206.224
-Scan out         ``scan_out[20:0]``                           East   M6     y = 193.552 to 196.112
+Scan in          ``scan_en``, ``scan_in[20:0]``               West   M6     y = 203.664 to 211.984
+Scan out         ``scan_out[20:0]``                           East   M6     y = 193.424 to 195.984
 Core clock       ``clk``                                      South  M7     x = 366.928
 ================ ============================================ ====== ====== ======================
 
@@ -81,7 +81,7 @@ as driven by ``BUFx4_ASAP7_75t_R`` and the outputs as loaded with 4 fF.
 -------------------------
 
 ``clk`` enters on M7 at (366.928, 0.035) um on the south edge, under the
-vertical channel between the west and east banks (run top-f3). The pin
+vertical channel between the west and east banks (run top-s4b). The pin
 drives only the entry buffer of the H-tree, a ``BUFx24_ASAP7_75t_R`` placed
 1 um north of it.
 
@@ -90,8 +90,8 @@ registers of the slice, not from the pin. The chip clock tree must
 therefore deliver the rising edge to ``clk`` earlier than to the registers
 of the neighbouring stops by the mean insertion of the slice. The
 specification limits the insertion to 595 ps at SS. The mean register
-arrival of the routed slice is 623.0 ps at SS and 422.8 ps at FF (final
-report of run top-f3, estimate).
+arrival of the routed slice is 565.3 ps at SS and 374.2 ps at FF (final
+report of run top-s4b, estimate).
 
 ``ring_clk`` (5 ns, asynchronous to ``clk``) enters on the west edge and
 reaches the ring node and scan chain 20 through a separate tree. The
@@ -109,22 +109,22 @@ the same layout. All of them are estimates.
 ============================== ======== ======== ========== ================
 Figure                         SS (ps)  FF (ps)  Limit (ps) Run
 ============================== ======== ======== ========== ================
-Earliest register              562.6    388.3    -          top-f3
-Latest register                694.0    463.3    595        top-f3
-Skew across the slice          131.4    75.0     100        top-f3
-Latest SRAM clock pin          650.0    439.3    -          top-f3
-Spread of the four bank taps   25.4     -        15         top-f3
+Earliest register              431.8    297.4    -          top-s4b
+Latest register                624.3    413.8    595        top-s4b
+Skew across the slice          192.4    116.4    100        top-s4b
+Latest SRAM clock pin          587.1    381.9    -          top-s4b
+Spread of the four bank taps   3.2      -        15         top-s4b
 ============================== ======== ======== ========== ================
 
 The insertion at a bank register is the H-tree to the bank clock pin plus
 the tree inside the bank, whose mean register arrival was 230 ps at SS and
-149 ps at FF on an earlier layout of the bank (run bank-so2). The H-tree
-script reported the four bank taps within 3.3 ps on the estimate of the
-tree (run top-s3a). On the routed extraction the final report of the flow
-reads 25.4 ps, and the tap report of the flat timing in the hand-off reads
-25.2 ps, with late arrivals from 429.4 ps at ``u_bank_0`` to 454.6 ps at
-``u_bank_3``. The taps of the east banks come about 25 ps after those of
-the west banks.
+149 ps at FF on an earlier layout of the bank (run bank-so2). The router is
+given the H-tree's nets first, on M6 and M7 and with the two bank tap nets
+matched in length, and the tap report of the flat timing reads the four
+bank taps within 3.2 ps on the routed extraction, with late arrivals from
+385.5 to 388.7 ps (25.4 ps apart in run top-f3). The
+egress's free registers in the east column arrive first and the tag
+pipeline's registers last.
 
 4 Resets and link bring-up
 ==========================
@@ -189,7 +189,7 @@ messages in flight.
 
 The slice has 21 scan chains, 33,074 scan flops in all. Chain ``4b + c`` is
 chain ``c`` of bank ``b``. The chains are listed below with their lengths
-from the scan stitching of the placed layouts (runs bank-r3 and top-s3a).
+from the scan stitching of the placed layouts (runs bank-r3 and top-s4b).
 
 ========= ============ ============== ================================
 Chains    Clock        Flops a chain  Place
@@ -197,9 +197,9 @@ Chains    Clock        Flops a chain  Place
 0 to 15   ``clk``      714 for even   The four banks, 2858 flops each
                        ``c``, 715 for
                        odd ``c``
-16, 17    ``clk``      5467           Top level, along strips 10 um
+16, 18    ``clk``      5467           Top level, along strips 10 um
                                       wide from west to east
-18        ``clk``      5466           As chain 16
+17        ``clk``      5466           As chain 16
 19        ``clk``      5138           As chain 16
 20        ``ring_clk`` 104            Ring node and its synchronizers
 ========= ============ ============== ================================
@@ -228,15 +228,20 @@ sign-off are listed below.
 ============== ========= ============================ ==========
 Level          Share     Measured                     Run
 ============== ========= ============================ ==========
-Top level      2.0%      2.73% VDD, 2.24% VSS         top-so3
-Bank           1.0%      0.77%                        bank-so8
-Sum            3.0%      3.50% VDD, 3.01% VSS
+Top level      2.0%      2.84% VDD, 2.79% VSS at the  top-so4
+                         top's own cells
+Bank           1.0%      0.77%                        bank-so9
+Sum            3.0%      3.61% VDD, 3.56% VSS
 ============== ========= ============================ ==========
 
 The sum adds the one figure of the bank to each rail of the top level.
-Both rails are over the limit of 3%.
+Both rails are over the limit of 3%. The top's drop analysis now draws the
+banks' power too, each bank's at one point of its abstract, where it reads
+13.8% on each rail; the top's own cells are given above. The age SRAMs now
+stand under the column of VDD bumps at x = 30 um, and the worst SRAM drops
+1.67% on VDD and 2.48% on VSS (run top-so4).
 
-The power on the sign-off workload is 141.9 mW for each bank (run bank-so8)
+The power on the sign-off workload is 141.9 mW for each bank (run bank-so9)
 and 65.0 mW for the top level with the banks left out (run top-so3). Both
 are estimates, since the SRAM power comes from typical views and the
 macro figures of the specification.
@@ -338,21 +343,21 @@ bank abstract rather than the bank layout.
 10 Open items
 =============
 
-The slice is not signed off. The misses of its last whole sign-off run and
-of the flat timing are listed below.
+The slice is not signed off. The misses of its sign-off checks and of the
+flat timing on the last layout are listed below.
 
 =========================== ======================= ============ ==========
 Item                        Figure                  Limit        Run
 =========================== ======================= ============ ==========
-Setup at SS                 -152.4 ps               0            top-so3
-Setup at SS, flat           -143.7 ps               0            top-f3
-Hold at FF                  -4.7 ps on 10 ends      0            top-so3
-Output setup at SS          -50.5 ps on 4 outputs   0            top-so3
-Slew at SS                  664 pins over           320 ps       top-so3
-Static drop, top level      2.73% VDD, 2.24% VSS    2.0%         top-so3
-Clock insertion at SS       694.0 ps                595 ps       top-f3
-Clock skew at SS            131.4 ps                100 ps       top-f3
-Bank taps at SS             25.4 ps                 15 ps        top-f3
+Setup at SS                 -136.0 ps, 1779 ends    0            top-so4
+Setup at SS, flat           -161.9 ps               0            top-s4b
+Hold at FF                  -0.014 ps on 1 end      0            top-so4
+Output setup at SS          -28.4 ps on 3 outputs   0            top-so4
+Slew at SS                  496 pins over           320 ps       top-so4
+Static drop, top's cells    2.84% VDD, 2.79% VSS    2.0%         top-so4
+Static drop at the banks    13.8%                   2.0%         top-so4
+Clock insertion at SS       624.3 ps                595 ps       top-s4b
+Clock skew at SS            192.4 ps                100 ps       top-s4b
 Port register skew at SS    48.2 ps                 44.45 ps     top-so3
 Router markers at bank pins 4598 on M5              0            top-so3
 =========================== ======================= ============ ==========
@@ -360,18 +365,14 @@ Router markers at bank pins 4598 on M5              0            top-so3
 The worst output miss is at ``in_crd_req``. The routed ECO padded hold at
 ``in_crd_req``, ``in_crd_fill`` and ``out_valid`` and took their setup, and
 the chip must not count on the full output budget there. The router
-markers are end-of-line keep-outs where the top-level wires end on the
-interface pins of the banks. The bank abstract in the hand-off was written
-after run top-f3 was routed, with the M5 wire that continues each pin drawn
-into the pin, and the top level has not yet been routed on it.
+markers were end-of-line keep-outs where the top-level wires ended on the
+interface pins of the banks; the bank abstract now draws the M5 wire that
+continues each pin into the pin, and run top-s4b was routed on it, but the
+routing check had not ended on it when this was written. The drop at the
+banks is read where the analysis draws each bank's power, at one point of
+its abstract.
 
 The SRAMs are models with an abstract and a typical Liberty view only, and
 their cells in both GDS files are empty. The chip must supply the real
-memories. The bank's last whole sign-off run (run bank-so8) read an RTL
-file that has changed since, and it is to be repeated. DRC ran on 550 of
-the slice's 2747 windows of 10 um (run top-so3).
-
-The outline, the pin places, the clock arrivals and the drops are those of
-the present floorplan, which is being replaced by one with a spine between
-the bank tiers. The figures named with runs top-f3, top-s3a and top-so3
-will change with the next layout.
+memories. DRC ran on 550 of the slice's 2747 windows of 10 um (run top-so3),
+and not on run top-s4b.

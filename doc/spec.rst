@@ -563,10 +563,12 @@ buses also use M6 over the channel-side edges of the
 banks, where the banks route only up to M5, and global routing takes 5% of
 the capacity of M6 and M7 for its margin instead of the platform's 25%.
 
-The three tag SRAMs and the two age SRAMs stand against the west edge,
+The three tag SRAMs and the two age SRAMs stand in the west column,
 mirrored (MY) so that their pins face east, with the tag pipeline beside
 the pins. Tags 0 and 1 are stacked from the north edge, and tag 2 and the
-two age SRAMs from the south edge. The band between them, from 151.2 to
+two age SRAMs from the south edge. The tags stand against the west edge and
+the age SRAMs line up with the tags' pin edge (x = 24.84 um), which puts
+the column of VDD bumps at x = 30 um over them (section 6.5). The band between them, from 151.2 to
 232.68 um, lies level with the horizontal channel and holds the west pins
 and the ingress.
 
@@ -717,10 +719,15 @@ M8       1.8          8         VDD and VSS alternate every 4 um; every
 M9       1.8          8         As M8
 ======== ============ ========= ===========================================
 
-Each SRAM has a grid of its own over it, joined to the SRAM's M4 supply
-rails and up to M8. The SRAMs draw two thirds of the top level's power in
-the west column, and with only the core grid an age SRAM met one M5 strap
-pair and dropped 19% (run top-so1).
+The drop analysis counts each SRAM's power as its Liberty power plus the
+specification's estimate at 1.125 GHz, 6 mW for a tag SRAM and 2 mW for an
+age SRAM. Each SRAM has a grid of its own over
+it, joined to the SRAM's M4 supply rails and up to M8. The SRAMs draw two
+thirds of the top level's power in the west column, and with only the core
+grid an age SRAM met one M5 strap pair and dropped 19% (run top-so1).
+Against the west edge the age SRAMs stood 29 um from the nearest VDD bump
+and still dropped 2.73% (run top-so3), so they now stand under the bumps
+of x = 30 um.
 
 ======== ============ ================ ================ =======================
 Layer    Width (um)   Pitch, tag SRAM  Pitch, age SRAM  Joins

@@ -95,3 +95,18 @@ top-e1,2026-12-21,abede15,top,final,-462.8,-238176.7,-12.9,,1,14222.2,83857,tria
 top-so2,2026-12-21,dac4703,top,signoff,-155.1,,-15.8,,,13784.7,76644,whole run on top-f2 stopped after 35 min to sign off top-f3; passed design size placement structure grid bench coverage macros crossings equiv parasitics corners; setup 2098 ends; output setup -2.1 ps at out_data[197]; out_valid's feed-through met; hold -15.8 ps at FF (340 ends) -5.3 ps at TT; 667 slew pins at SS
 top-f3,2026-12-21,7da4952,top,final,-143.4,-77723.8,1.0,,1,14203.0,82194,routed ECO top-e2 on top-f2 with the banks' views and the HB cells barred at three threads: hold at FF met; flat timing SS setup -143.7 ps; hold met at SS and FF in both modes; insertion 694.0 ps; skew 131.4 ps; bank taps 25.4 ps apart; hold buffers 6.83%; SLVT 12.3%
 top-so3,2026-12-21,7da4952,top,signoff,-152.4,-75230.0,-4.7,,4599,14203.0,82194,whole run on top-f3 in 3 h 3 min at 14 cores: SIGNOFF FAIL with 22 checks passed; open slack electrical ir; failed rtl (its stale pending row alone) routing (4598 end-of-line keep-out markers at the banks' pins and one M4 spacing) clocks (port skew 48.2 ps) levels (the bank's run read RTL since changed); drc on 550 of 2747 windows passed; see top_grid_clock_eco.rst
+bank-so9,2026-12-21,a0c107f,bank,signoff,2.6,,1.4,,0,2753.3,14109,whole run on the bank of run bank-e2 with the RTL and bench of commit a0c107f in 29 min at -j 6: SIGNOFF PASS with 28 checks passed; the top's levels check passes on it
+top-sp1,2026-12-21,11863f9,top,place,-687.1,-3823.0,,,,12679.6,65617,spine trial: die 610.74 x 423.9 um; fences for ingress with dispatch and egress; cells left in the vertical channel; tree stopped on bank taps 22.9 ps apart; see top_spine_trial.rst
+top-sp2,2026-12-21,11863f9,top,grt,-284.8,-408961.0,-97.4,90,,13448.3,73937,spine trial: cells out of the channel and an east end leg (-344.1 ps and taps 86.4 ps apart) then the H-tree nets kept to M6 and M7 by the router; hold at FF; taps 47.1 ps apart
+top-sp3,2026-12-21,11863f9,top,grt,-311.7,-225040.8,-89.1,,,13457.9,73882,spine trial: trunk halves with repeaters; region taps with the clock gates; ideal clocks -281.0 ps on p_code and p_wr_data; write bus 625 ps to its latest pin
+top-sp4,2026-12-21,11863f9,top,grt,-1309.6,-1484102.9,-110.2,,,14460.2,85217,spine trial: dispatch registers left free; -1030.6 ps at placement
+top-sp5,2026-12-21,11863f9,top,grt,-856.0,-2860436.7,-85.7,,,14501.8,86712,spine trial: dispatch fenced at the spine's west end; write bus 1151 ps to its latest pin
+top-sp6,2026-12-21,11863f9,top,grt,-455.2,-284769.0,-97.8,18,,14366.7,83526,spine trial: setup repair on the global routes; ideal clocks -544.6 ps on a path through the vertical channel and hold cells
+top-sp7,2026-12-21,11863f9,top,grt,-1274.0,-3694443.5,-483.3,,,15214.9,94449,spine trial: tag pipeline fenced into the west column; setup only after the tree; trees up to 975 ps
+top-sp8,2026-12-21,11863f9,top,grt,-558.3,-251371.9,-262.7,,,13704.2,74886,spine trial: west fence taken away; tree nets on M5 to M7; skew 338 ps on the tree's estimate
+top-sp9,2026-12-21,b34e5be,top,grt,-282.9,-279413.4,-13.6,,,13986.2,78965,spine trial: gate taps ahead and delay cells ahead of the early taps; groups 573 to 729 ps; insertion 605.1 ps; taps 44.8 ps apart; lost to top-s4a
+top-s4a,2026-12-21,9be3f29,top,grt,-193.0,-242507.6,-20.1,85,,13983.5,78280,columns on the RTL of a0c107f and the bank abstract with its pin wires in the ports; H-tree nets kept to M6 and M7 and tree nets to M5 to M7 by the router; insertion 515.0 ps; bank taps 2.5 ps apart on the global routes; hold at FF
+top-s4a,2026-12-21,9be3f29,top,final,-177.6,,0.4,,1,,,routed to one violation; routed ECO at three threads: setup -177.6 ps held and hold at FF from -29.5 to +0.4 ps on its extraction with 917 slew misses; the layout was then lost to a rebuild that make started after a checkout touched the flow's scripts; see top_clock_routes.rst
+top-s4b,2026-12-21,b3bdc62,top,grt,-258.2,-259462.2,-60.5,,,13659.2,75487,as top-s4a with the age SRAMs under the VDD bumps at x = 30 um; insertion 570.9 ps and bank taps 5.8 ps apart on the global routes
+top-s4b,2026-12-21,b3bdc62,top,final,-162.8,-76988.2,0.1,,2,13866.6,78307,routed to two violations; routed ECO: hold at FF from -58.1 to +0.3 ps; flat timing SS setup -161.9 ps (1000 ends or more) hold +11.2 ps at SS and -0.3 ps at FF (one end); insertion 624.3 ps; skew 192.4 ps; bank taps 3.2 ps apart; hold buffers 4.74%; SLVT 10.8%; scan flush of 21 chains passed; rebuilt from the committed files to the same DEF
+top-so4,2026-12-21,b3bdc62,top,signoff,-136.0,-52800.0,-0.014,,,13866.6,78307,sign-off checks alone on top-s4b (--only): slack (setup 1779 ends; output setup -28.4 ps on 3; hold at FF one end) electrical (496 slew pins at SS) ir (13.8% at the banks' supply points; the top's cells 2.84% VDD 2.79% VSS) open; parasitics and corners passed; see top_clock_routes.rst
