@@ -219,3 +219,28 @@ bank from synthesis or placement gives other ends to the ECO.
 The views were written again from bank-e2 with the abstract of the current
 view script. The top level has not been run on them, and flat timing of the
 bank within the top was not rerun.
+
+7 Runs on the frozen RTL
+========================
+
+The bank's layout of run bank-e2 was signed off again on the RTL and bench
+of commit a0c107f, once as a whole run (run bank-so9, 29 min at -j 6) and
+once with the release bars, with nothing open (run bank-rel1, 54 min at
+-j 4). Both give SIGNOFF PASS. The release run's verdict lines are below.
+
+::
+
+    PASS  slack        36 of 36 items passed, 396 s
+    PASS  electrical   13 of 13 items passed, 395 s
+    PASS  routing      6 of 6 items passed, 1107 s
+    PASS  clocks       10 of 10 items passed, 1198 s
+    PASS  rtl          7 of 7 items passed, 1592 s
+    PASS  ir           2 of 2 items passed, 1919 s
+    PASS  gatesim      24 of 24 items passed, 2017 s
+    PASS  drc          3 of 3 items passed, 3190 s
+    PASS  mutants      2 of 2 items passed, 3210 s
+    SIGNOFF PASS strand_bank: 29 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults
+
+The top level has since been routed on the abstract of the current view
+script (run top-s4b).
