@@ -358,7 +358,7 @@ Static drop, top's cells    2.84% VDD, 2.79% VSS    2.0%         top-so4
 Static drop at the banks    13.8%                   2.0%         top-so4
 Clock insertion at SS       624.3 ps                595 ps       top-s4b
 Clock skew at SS            192.4 ps                100 ps       top-s4b
-Port register skew at SS    48.2 ps                 44.45 ps     top-so3
+Port register skew at SS    125.9 ps                44.45 ps     top-so4
 Router markers at bank pins 4598 on M5              0            top-so3
 =========================== ======================= ============ ==========
 

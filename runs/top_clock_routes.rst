@@ -92,7 +92,9 @@ Hold, FF                            -4.7 ps, 10 ends        -0.014 ps, 1 end
 Slew over 320 ps, SS                664 pins                496 pins
 Static drop, top's own cells        2.73% VDD, 2.24% VSS    2.84% VDD, 2.79% VSS
 Static drop, worst point            as above                13.8% at the banks
-Parasitics, corners                 passed                  passed
+Port registers' skew, SS            48.2 ps, 33 registers   125.9 ps, 33 registers
+Parasitics, corners, SDC,           passed                  passed
+constraints, exceptions, levels
 =================================== ======================= =======================
 
 The worst setup end moved from the write bus to the east banks
@@ -112,10 +114,38 @@ The age SRAMs are no longer the worst.
 3 Not checked
 =============
 
+The port registers' skew grew with the clock skew: the egress's free
+registers in the east column (``u_egress.holding`` at 449.8 ps) stand
+125.9 ps before the port registers' mean (575.7 ps).
+
 Run top-so4 ran the command's checks one group at a time, not as a whole
 run, and no whole sign-off run was made on run top-s4b in this session. Its
-check of clocks (the port registers' skew) and of routing (the router's
-rules, with the markers at the banks' pins) had not ended when this record
-was written, and their rows in ``signoff/pending`` keep the figures of run
-top-so3. DRC, LVS, equivalence, the RTL check, gate simulation and the
+check of routing (the router's rules, with the markers at the banks' pins)
+had not ended when this record was written, and its row in
+``signoff/pending`` keeps the figures of run top-so3. DRC, LVS, equivalence, the RTL check, gate simulation and the
 mutants were not run on run top-s4b.
+
+4 Tap alignment trial
+=====================
+
+A trial (run top-s4c, ``CLOCK_ALIGN_WINDOW_PS=15``) put delay cells ahead of
+the taps whose registers came early on the tree's estimate: seven ahead of
+the east column's register tap (its 98 registers 146.9 ps early) and one
+ahead of its gate tap. The figures are below, from flat timing at SS.
+
+=================================== ============ ============
+Figure                              top-s4b      top-s4c
+=================================== ============ ============
+Setup                               -161.9       -159.1
+Setup, total over the ends (ns)     -75.6        -38.5
+Hold at FF                          -0.3         +2.9
+Insertion                           624.3        690.6
+Skew                                192.4        153.8
+Bank taps                           3.2          19.4
+=================================== ============ ============
+
+The estimate under-read the east column's late arrivals, so the delay cells
+overshot: the egress's registers now came last, at 690.6 ps. The bank taps
+of this layout's routes came 19.4 ps apart. The trial was not kept; a
+smaller window counted on the routed extraction would be the next try.
+
