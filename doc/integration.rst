@@ -359,16 +359,16 @@ Static drop at the banks    13.8%                   2.0%         top-so4
 Clock insertion at SS       624.3 ps                595 ps       top-s4b
 Clock skew at SS            192.4 ps                100 ps       top-s4b
 Port register skew at SS    125.9 ps                44.45 ps     top-so4
-Router markers at bank pins 4598 on M5              0            top-so3
+Router markers              2 (M4 spacing, V6 cut)  0            top-so4
 =========================== ======================= ============ ==========
 
 The worst output miss is at ``in_crd_req``. The routed ECO padded hold at
 ``in_crd_req``, ``in_crd_fill`` and ``out_valid`` and took their setup, and
-the chip must not count on the full output budget there. The router
-markers were end-of-line keep-outs where the top-level wires ended on the
-interface pins of the banks; the bank abstract now draws the M5 wire that
-continues each pin into the pin, and run top-s4b was routed on it, but the
-routing check had not ended on it when this was written. The drop at the
+the chip must not count on the full output budget there. The 4598
+end-of-line keep-out markers where the top-level wires ended on the
+interface pins of the banks (run top-so3) are gone since the bank abstract
+draws the M5 wire that continues each pin into the pin; one M4 spacing
+marker at tag SRAM 1's edge and one V6 cut spacing marker remain. The drop at the
 banks is read where the analysis draws each bank's power, at one point of
 its abstract.
 

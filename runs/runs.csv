@@ -109,6 +109,6 @@ top-s4a,2026-12-21,9be3f29,top,grt,-193.0,-242507.6,-20.1,85,,13983.5,78280,colu
 top-s4a,2026-12-21,9be3f29,top,final,-177.6,,0.4,,1,,,routed to one violation; routed ECO at three threads: setup -177.6 ps held and hold at FF from -29.5 to +0.4 ps on its extraction with 917 slew misses; the layout was then lost to a rebuild that make started after a checkout touched the flow's scripts; see top_clock_routes.rst
 top-s4b,2026-12-21,b3bdc62,top,grt,-258.2,-259462.2,-60.5,,,13659.2,75487,as top-s4a with the age SRAMs under the VDD bumps at x = 30 um; insertion 570.9 ps and bank taps 5.8 ps apart on the global routes
 top-s4b,2026-12-21,b3bdc62,top,final,-162.8,-76988.2,0.1,,2,13866.6,78307,routed to two violations; routed ECO: hold at FF from -58.1 to +0.3 ps; flat timing SS setup -161.9 ps (1000 ends or more) hold +11.2 ps at SS and -0.3 ps at FF (one end); insertion 624.3 ps; skew 192.4 ps; bank taps 3.2 ps apart; hold buffers 4.74%; SLVT 10.8%; scan flush of 21 chains passed; rebuilt from the committed files to the same DEF
-top-so4,2026-12-21,b3bdc62,top,signoff,-136.0,-52800.0,-0.014,,,13866.6,78307,sign-off checks alone on top-s4b (--only): slack (setup 1779 ends; output setup -28.4 ps on 3; hold at FF one end) electrical (496 slew pins at SS) ir (13.8% at the banks' supply points; the top's cells 2.84% VDD 2.79% VSS) open; parasitics and corners passed; see top_clock_routes.rst
+top-so4,2026-12-21,b3bdc62,top,signoff,-136.0,-52800.0,-0.014,,2,13866.6,78307,sign-off checks alone on top-s4b (--only): slack (setup 1779 ends; output setup -28.4 ps on 3; hold at FF one end) electrical (496 slew pins at SS) ir (13.8% at the banks' supply points; the top's cells 2.84% VDD 2.79% VSS) open; routing 2 markers (M4 spacing at tag SRAM 1 and one V6 cut spacing) where top-so3 had 4599; parasitics corners sdc constrained exceptions levels passed; clocks open on port skew 125.9 ps; see top_clock_routes.rst
 bank-rel1,2026-12-21,2479fde,bank,release,2.6,,1.4,,0,2753.3,14109,signoff run --release on the bank of run bank-e2 with the RTL of a0c107f in 54 min at -j 4: SIGNOFF PASS with 29 checks passed; nothing open
 top-s4c,2026-12-21,0db27e7,top,final,-159.1,-38775.6,1.2,,,13827.4,77680,trial with CLOCK_ALIGN_WINDOW_PS=15: 7 delay cells ahead of the east column's register tap and 1 ahead of its gate tap; flat timing SS setup -159.1 ps (TNS -38.5 ns against -75.6 ns of top-s4b) hold +12.4 ps at SS and +2.9 ps at FF; insertion 690.6 ps; skew 153.8 ps; bank taps 19.4 ps apart; not kept

@@ -93,6 +93,7 @@ Slew over 320 ps, SS                664 pins                496 pins
 Static drop, top's own cells        2.73% VDD, 2.24% VSS    2.84% VDD, 2.79% VSS
 Static drop, worst point            as above                13.8% at the banks
 Port registers' skew, SS            48.2 ps, 33 registers   125.9 ps, 33 registers
+Router's rules, markers             4599                    2
 Parasitics, corners, SDC,           passed                  passed
 constraints, exceptions, levels
 =================================== ======================= =======================
@@ -118,11 +119,20 @@ The port registers' skew grew with the clock skew: the egress's free
 registers in the east column (``u_egress.holding`` at 449.8 ps) stand
 125.9 ps before the port registers' mean (575.7 ps).
 
+The routing check (2 h 22 min at -j 4, its three tile sizes) found two
+markers where run top-so3 found 4599: the 4598 end-of-line keep-outs at the
+banks' pins are gone with the abstract's pin wires. One M4 spacing marker
+at tag SRAM 1's edge (33.238, 316.68 um) stands as before, and one V6 cut
+spacing marker at (532.016, 211.152 um) is new.
+
+::
+
+    OPEN  routing      4 of 6 items passed, 8508 s
+            fail rules/Lef58CutSpacingTable/V6: 1 ... net25121 at 532.016 211.152 um
+            fail rules/Metal_Spacing/M4: 1 ... _023839_ and inst:u_tag_pipe.g_tag_ram[1].u_tag_ram.u_macro at 33.238 316.680 um
+
 Run top-so4 ran the command's checks one group at a time, not as a whole
-run, and no whole sign-off run was made on run top-s4b in this session. Its
-check of routing (the router's rules, with the markers at the banks' pins)
-had not ended when this record was written, and its row in
-``signoff/pending`` keeps the figures of run top-so3. DRC, LVS, equivalence, the RTL check, gate simulation and the
+run, and no whole sign-off run was made on run top-s4b in this session. DRC, LVS, equivalence, the RTL check, gate simulation and the
 mutants were not run on run top-s4b.
 
 4 Tap alignment trial
