@@ -54,6 +54,11 @@ ECO_VIEWS_strand_slice_fast := build/strand_bank/views/strand_bank_fast.lib
 ECO_ROUNDS           ?= 3
 ECO_ROUTE_ITERATIONS ?= 20
 
+# Hold slack that the top's repair aims for at FF, in ps. Run top-s4b left
+# +0.3 ps by the repair's own reading, and sign-off read -0.014 ps on the
+# same end (run top-so4), so the repair keeps a few ps in hand.
+ECO_HOLD_MARGIN ?= 3
+
 eco: $(BUILD)/5_eco.def
 
 $(BUILD)/5_eco.def: $(BUILD)/5_route.def $(ECO_FILES) $(SDC)
@@ -64,7 +69,7 @@ $(BUILD)/5_eco.def: $(BUILD)/5_route.def $(ECO_FILES) $(SDC)
 	ECO_SLOW_LIBS="$(call corner_libs,slow) $(ECO_VIEWS_$(DESIGN)_slow)" \
 	ECO_FAST_LIBS="$(call corner_libs,fast) $(ECO_VIEWS_$(DESIGN)_fast)" \
 	BANK_FLOW=flow/$(DESIGN) BANK_SDC=$(SDC) DESIGN_FLOW=flow/$(DESIGN) TOP_SDC=$(SDC) \
-	DONT_USE_CELLS="$(ECO_DONT_USE)" ECO_ROUNDS=$(ECO_ROUNDS) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) \
+	DONT_USE_CELLS="$(ECO_DONT_USE)" ECO_ROUNDS=$(ECO_ROUNDS) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	timeout 5400 laypnr -exit -no_init -threads $(ECO_THREADS_$(DESIGN)) $(ECO_SCRIPT_$(DESIGN)) \
 	  > $(ECO_WORK)/eco.log 2>&1 || { tail -20 $(ECO_WORK)/eco.log; exit 1; }
 	cp $(ORFS_REPORTS)/5_4_eco_* $(BUILD)/

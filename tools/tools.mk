@@ -5,7 +5,7 @@
 #   make -f tools/tools.mk bank-synth bank-place
 
 DESIGN  ?= strand_bank
-THREADS ?= $(shell n=$$(nproc); echo $$(( n < 4 ? n : 4 )))
+THREADS ?= 4
 
 TOOLS_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 BUILD     := build/$(DESIGN)
@@ -121,11 +121,16 @@ $(BUILD)/3_place.def: $(BUILD)/2_floorplan.def $(FLOW_FILES)
 
 # The stages after placement each start from the last one's database, so a
 # change to the clock settings reruns from the tree and one to the routing
-# settings from global routing. Detailed routing may take up to eight
-# threads. Repair after the tree keeps the reset gates in front of
-# registers, so that sign-off can pair each register's reset with the
-# synthesized netlist.
-ROUTE_THREADS ?= $(shell n=$$(nproc); echo $$(( n < 8 ? n : 8 )))
+# settings from global routing. Repair after the tree keeps the reset
+# gates in front of registers, so that sign-off can pair each register's
+# reset with the synthesized netlist.
+#
+# Runs repeat exactly only at a fixed thread count, so detailed routing
+# takes the count of the runs that were judged: eight for the bank (run
+# bank-e2), six for the top (run top-s4b).
+ROUTE_THREADS_strand_bank  := 8
+ROUTE_THREADS_strand_slice := 6
+ROUTE_THREADS ?= $(ROUTE_THREADS_$(DESIGN))
 LATE_REPAIR   := PNR_KEEP_RESET_GATES=1
 
 # The top's H-tree nets are given their layers and lengths before global

@@ -63,7 +63,7 @@ foreach inst [$block getInsts] {
 }
 set fillers [lsort -unique $fillers]
 
-repair_routed_timing -rounds $::env(ECO_ROUNDS) \
+repair_routed_timing -rounds $::env(ECO_ROUNDS) -hold_margin $::env(ECO_HOLD_MARGIN) \
   -extract_args [list -ext_model_file $rules] \
   -route_args [list -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1]
 
