@@ -154,20 +154,32 @@ signoff-layout:
 	$(MAKE) bank-final
 	$(MAKE) slice-final
 
-# The sign-off command at each level, then the project's own checks. Every
-# step runs whatever the others give, and the target fails at the end if
-# any of them failed.
-signoff: signoff-layout
-	@mkdir -p $(SIGNOFF_OUT)
-	@failed=""; \
-	for level in bank slice; do \
-	  signoff run signoff/strand_$$level.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/strand_$$level \
-	    > $(SIGNOFF_OUT)/strand_$$level.log 2>&1 || failed="$$failed signoff:$$level"; \
-	  tail -1 $(SIGNOFF_OUT)/strand_$$level.log; \
-	done; \
+# The sign-off command at each level, and the project's own checks. The
+# bank's run starts as soon as its layout is done, beside the top's layout;
+# the top's run waits for it, since its levels check reads the bank's
+# result, and the own checks run beside the top's. Every step runs whatever
+# the others give, and the target fails at the end if any of them failed.
+signoff_level = ( signoff run signoff/strand_$(1).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/strand_$(1) \
+                    > $(SIGNOFF_OUT)/strand_$(1).log 2>&1; echo $$? > $(SIGNOFF_OUT)/strand_$(1).status )
+
+signoff:
+	@rm -rf $(SIGNOFF_OUT); mkdir -p $(SIGNOFF_OUT)
+	$(MAKE) bank-final
+	@$(call signoff_level,bank) & \
+	bank=$$!; \
+	$(MAKE) slice-final; slice_layout=$$?; \
+	wait $$bank; \
+	if [ $$slice_layout -eq 0 ]; then $(call signoff_level,slice) & fi; \
+	failed=""; \
+	[ $$slice_layout -eq 0 ] || failed="$$failed slice-final"; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check > $(SIGNOFF_OUT)/$$check.log 2>&1 || failed="$$failed $$check"; \
 	  echo "$$check: $$(tail -1 $(SIGNOFF_OUT)/$$check.log)"; \
+	done; \
+	wait; \
+	for level in bank slice; do \
+	  [ -s $(SIGNOFF_OUT)/strand_$$level.log ] && tail -1 $(SIGNOFF_OUT)/strand_$$level.log; \
+	  [ "$$(cat $(SIGNOFF_OUT)/strand_$$level.status 2>/dev/null)" = 0 ] || failed="$$failed signoff:$$level"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every level and check passed"
