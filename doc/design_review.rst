@@ -9,15 +9,15 @@ Design review
 1 Scope
 =======
 
-The plan of the slice was reviewed before design work by reviewers who had
-no part in it and worked only from the requirements and the plan. They
-worked concrete cases through it (ordinary operation, limits, errors and mode
-changes, and the budgets) and reported the faults that they could show. A
-second reading of the plan and the requirements added cases S1 to S6. Each
-fault below was fixed in the plan, or the reason for no fix is given, and
-each is covered by a named testbench run, model or flow run. The testbench
-runs are those of ``tb/strand_slice_tb.sv`` (``+test=NAME``), and the models
-are ``model/strand_messages.m`` and ``model/strand_pipeline.m``.
+The plan of the slice was reviewed independently before design work, only
+against the requirements and the plan. Concrete cases were worked through
+it (ordinary operation, limits, errors and mode changes, and the budgets),
+and the faults that could be shown were reported. A second reading of the
+plan and the requirements added cases S1 to S6. Each fault below was fixed
+in the plan, or the reason for no fix is given, and each is covered by a
+named testbench run, model or flow run. The testbench runs are those of
+``tb/strand_slice_tb.sv`` (``+test=NAME``), and the models are
+``model/strand_messages.m`` and ``model/strand_pipeline.m``.
 
 2 Findings
 ==========
@@ -129,13 +129,14 @@ The findings are listed below with their fix and cover.
 
 The plan's floorplan was changed to put the top's region in a spine
 between the bank tiers, after the column floorplan missed setup at SS by
-about 150 ps on the long buses (runs top-f3 and top-so3). A reviewer who had
-no part in that change read the requirements and the changed plan and
-found the four faults below, for which the plan was corrected. The spine
+about 150 ps on the long buses (runs top-f3 and top-so3). The changed plan
+was reviewed against the requirements, independently of that change, and
+the four faults below were found and corrected in the plan. The spine
 was then laid out as a trial, judged at global route against the column
 floorplan, and not adopted (``runs/top_spine_trial.rst``), so the
 specification's floorplan sections still describe the columns and were not
-reviewed again. Each row's cover is the trial's run.
+reviewed again. The findings are listed below, and each row's cover is the
+trial's run.
 
 .. list-table::
    :header-rows: 1
@@ -149,21 +150,21 @@ reviewed again. Each row's cover is the trial's run.
    * - R13
      - A spine sized from the region's total (25 to 30 um) starts at 58 to 70% with the ingress, egress and bus repeaters, while the west column sits near 15%
      - high
-     - The spine is sized from its contents at 52%, about 35 um, and the west column takes the rest, about 48 um
-     - runs top-sp1 to top-sp8: a spine of 35.1 um started at 43.1% and the west column at 59.4% (51.4% over the region); the spine had room for the repeaters and global routing closed with at most 134 gcell edges one track over
+     - The spine is sized from its contents at 52%, about 35 um, and the west column takes the rest, about 48 um.
+     - In runs top-sp1 to top-sp8 a spine of 35.1 um started at 43.1% and the west column at 59.4% (51.4% over the region). The spine had room for the repeaters, and global routing closed with at most 134 gcell edges one track over.
    * - R14
      - Pin bands level with a 25 to 30 um spine hold 455 to 546 pins at two tracks a pin, against 675 to 717 west and 562 to 600 east
      - medium
-     - A west band of about 40 um centred on the spine, clear of the SRAM stacks, and east pins that do not fit at the spine's end beside the east banks' interface bands
-     - run top-sp2: 719 west pins in a band of 41.4 um in groups of 32 bits on M4 and M6, 564 east pins level with the spine and 38 on M6 beside it; ordered groups of 64 and more did not fit on one layer
+     - A west band of about 40 um centred on the spine, clear of the SRAM stacks, and east pins that do not fit at the spine's end beside the east banks' interface bands.
+     - Run top-sp2 placed 719 west pins in a band of 41.4 um in groups of 32 bits on M4 and M6, 564 east pins level with the spine and 38 on M6 beside it. Ordered groups of 64 and more did not fit on one layer.
    * - R15
      - East of the vertical channel the write bus, four read buses and other nets need about 1,700 tracks against 1,730 to 1,920
      - medium
-     - The read buses are merged by their valids inside the spine, facing banks first, leaving about 1,200 wires east of the channel
-     - commit 3c46231 keeps each facing pair's merge as a net, since synthesis had paired bank 0 with bank 1; runs top-sp2 to top-sp8 placed the 1024 merge gates between their pins
+     - The read buses are merged by their valids inside the spine, facing banks first, leaving about 1,200 wires east of the channel.
+     - Commit 3c46231 keeps each facing pair's merge as a net, since synthesis had paired bank 0 with bank 1. Runs top-sp2 to top-sp8 placed the 1024 merge gates between their pins.
    * - R16
      - An early west column helps no bus, whose registers stand in the spine, and a write register fed from the west column's tap sits far down the clock route
      - medium
-     - Each node drives a spine tap beside its bank taps, the root midway between the nodes, and the intended arrival of each group is stated
-     - runs top-sp2 to top-sp8: the spine taps came within 50 ps of each other, but the trees below them reached the ingress's gated registers 230 to 550 ps after their tap, and the skew on the tree's estimate was 338 ps; the clock was the main reason the spine lost at global route
+     - Each node drives a spine tap beside its bank taps, the root midway between the nodes, and the intended arrival of each group is stated.
+     - In runs top-sp2 to top-sp8 the spine taps came within 50 ps of each other, but the trees below them reached the ingress's gated registers 230 to 550 ps after their tap, and the skew on the tree's estimate was 338 ps. The clock was the main reason the spine lost at global route.
 

@@ -33,9 +33,9 @@ was routed and extracted on the bank abstract.
 -----------
 
 The slice is a rectangle of 662.364 by 400.68 um (265,396 um2), with its
-origin at the south-west corner (runs top-f3 and top-s4b). The four banks, 275.4 by
-194.4 um each, form a 2 by 2 array flush with the north and south edges,
-between a west column of 85.536 um and an east column of 14.052 um. The
+origin at the south-west corner (runs top-f3 and top-s4b). The four banks,
+275.4 by 194.4 um each, form a 2 by 2 array flush with the north and south
+edges, between a west column of 85.536 um and an east column of 14.052 um. The
 north banks are placed R0 and the south banks MX, so that every bank's
 interface edge faces the horizontal channel from y = 194.4 to 206.28 um.
 
@@ -122,15 +122,16 @@ the tree inside the bank, whose mean register arrival was 230 ps at SS and
 given the H-tree's nets first, on M6 and M7 and with the two bank tap nets
 matched in length, and the tap report of the flat timing reads the four
 bank taps within 3.2 ps on the routed extraction, with late arrivals from
-385.5 to 388.7 ps (25.4 ps apart in run top-f3). The
-egress's free registers in the east column arrive first and the tag
-pipeline's registers last.
+385.5 to 388.7 ps (25.4 ps apart in run top-f3). The egress's free
+registers in the east column arrive first and the tag pipeline's registers
+last.
 
 4 Resets and link bring-up
 ==========================
 
 The slice has two resets, each synchronized by two flops in its clock
-domain. Both clocks must run while a reset is asserted.
+domain. Both clocks must run while a reset is asserted. The resets are
+listed below.
 
 ============== ============ ========================= ==========================
 Reset          Domain       Assertion                 Shortest pulse
@@ -237,9 +238,9 @@ Sum            3.0%      3.61% VDD, 3.56% VSS
 The sum adds the one figure of the bank to each rail of the top level.
 Both rails are over the limit of 3%. The top's drop analysis now draws the
 banks' power too, each bank's at one point of its abstract, where it reads
-13.8% on each rail; the top's own cells are given above. The age SRAMs now
-stand under the column of VDD bumps at x = 30 um, and the worst SRAM drops
-1.67% on VDD and 2.48% on VSS (run top-so4).
+13.8% on each rail. The figures above are those of the top's own cells.
+The age SRAMs now stand under the column of VDD bumps at x = 30 um, and the
+worst SRAM drops 1.67% on VDD and 2.48% on VSS (run top-so4).
 
 The power on the sign-off workload is 141.9 mW for each bank (run bank-so9)
 and 65.0 mW for the top level with the banks left out (run top-so3). Both
@@ -269,10 +270,10 @@ All ports, min                  0           0
 =============================== =========== ===========
 
 Cell and net delays carry derates of 5% early and late, and the cell
-delays of the SRAMs 10%. ``rst_n`` and ``ring_rst_n`` are bounded to 889 ps without a
-hold check, and so are the handshake paths between the ring node and the
-core registers, which pass synchronizers. In functional mode the scan
-ports have no setup check.
+delays of the SRAMs 10%. ``rst_n`` and ``ring_rst_n`` are bounded to 889 ps
+without a hold check, and so are the handshake paths between the ring node
+and the core registers, which pass synchronizers. In functional mode the
+scan ports have no setup check.
 
 Port delays are set against the register nearest the mean clock arrival
 (``at_mean_arrival``), a procedure in ``sdc.tcl`` of the sign-off command,
@@ -367,10 +368,10 @@ The worst output miss is at ``in_crd_req``. The routed ECO padded hold at
 the chip must not count on the full output budget there. The 4598
 end-of-line keep-out markers where the top-level wires ended on the
 interface pins of the banks (run top-so3) are gone since the bank abstract
-draws the M5 wire that continues each pin into the pin; one M4 spacing
-marker at tag SRAM 1's edge and one V6 cut spacing marker remain. The drop at the
-banks is read where the analysis draws each bank's power, at one point of
-its abstract.
+draws the M5 wire that continues each pin into the pin. One M4 spacing
+marker at tag SRAM 1's edge and one V6 cut spacing marker remain. The drop
+at the banks is read where the analysis draws each bank's power, at one
+point of its abstract.
 
 The SRAMs are models with an abstract and a typical Liberty view only, and
 their cells in both GDS files are empty. The chip must supply the real

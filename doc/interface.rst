@@ -108,9 +108,9 @@ Bits        Field   Meaning
 The set index is ``addr[13:6]`` and the tag is ``addr[43:14]``. Opcodes 1 to
 3 belong to the request class and opcode 4 to the fill class. A message with
 another opcode spends a request-class credit, is dropped, and that credit is
-returned. ``in_be`` is read only
-for a partial write. A partial write with every byte enabled behaves as a
-full-line write, and one with no byte enabled completes without effect.
+returned. ``in_be`` is read only for a partial write. A partial write with
+every byte enabled behaves as a full-line write, and one with no byte
+enabled completes without effect.
 
 3.2 Egress header
 -----------------
@@ -143,7 +143,7 @@ Every unused bit of ``out_hdr`` and ``out_data`` is 0.
 Each edge runs two credit loops, one per direction of flow control. The
 receiver of a loop drives a link signal that says its buffers are live, and
 the sender drives one that says it holds a count of credits. A loop is up
-while both of its link signals are high.
+while both of its link signals are high. The loops are listed below.
 
 ================ =========== ============= ====================================
 Loop             Sender      Receiver      Link signals (sender, receiver)
@@ -165,13 +165,13 @@ The rules are these.
    yet granted, at most one credit per class per cycle.
 4. A receiver returns a credit only while the loop is up.
 
-The slice holds 8 request-class slots and 12 fill-class slots. The fill class
-has one slot for every miss-table entry (4) and every merge entry (2 in each
-of the 4 banks), so every fill
-that the slice has asked for can always be accepted, whatever the state of
-the egress. ``in_crd_link`` rises only after the core reset has ended and the
-tag invalidation walk has finished (256 cycles). ``out_link`` is high while
-the core domain is out of reset.
+The slice holds 8 request-class slots and 12 fill-class slots. The fill
+class has one slot for every miss-table entry (4) and every merge entry (2
+in each of the 4 banks), so every fill that the slice has asked for can
+always be accepted, whatever the state of the egress. ``in_crd_link`` rises
+only after the core reset has ended and the tag invalidation walk has
+finished (256 cycles). ``out_link`` is high while the core domain is out of
+reset.
 
 The slice's ``out_valid`` is the AND of a registered valid and
 ``out_crd_link``, so a message leaves only while the loop is up.
@@ -242,8 +242,9 @@ Case                                     Outcome
 ======================================== ==================================
 read or write behind a partial write     waits until the merged line is
 that holds a merge entry                 written
-full or partial write to a line whose    joins the entry: byte enables are
-merge entry waits for its fill           ORed and the later bytes win
+full or partial write to a line whose    joins the entry, whose byte
+merge entry waits for its fill           enables are ORed, and the later
+                                         bytes win
 partial write to a bank with no free     waits in the replay queue
 merge entry, or to a set in which a
 merge entry holds another line
@@ -261,10 +262,11 @@ fill for ownership, line present         merges into the present line
 fill for ownership, line absent          allocates the merged line
 request to a set whose second bank       waits until that write is done
 cycle is pending
-fill of a read miss, and a full or       either may issue first, with one
-partial write of its line that arrived   result: the read returns the data
-before the fill                          that memory sent, and the line
-                                         holds the write merged over it
+fill of a read miss, and a full or       either may issue first with the
+partial write of its line that arrived   same result. The read returns the
+before the fill                          data that memory sent, and the
+                                         line holds the write merged over
+                                         it
 hits and allocations of different lines  take effect in issue order, and
 of one set                               each victim choice sees every
                                          earlier hit and allocation of the
@@ -311,7 +313,7 @@ a core request is core-touched from the start.
 ------------------
 
 Tag entries and 64-bit data words carry SEC-DED codes. A correctable tag
-error is corrected in line: the operation takes one extra cycle, rewrites
+error is corrected in line. The operation takes one extra cycle and rewrites
 the corrected row, and the operations behind it wait that cycle. A tag entry
 with an uncorrectable error is treated as invalid, is never written back,
 and is counted in ``TAG_LOST``. A data word with a correctable error is
@@ -329,7 +331,7 @@ returned as good. The event is counted in ``POISONED``.
 Registers are 16 bits wide and are reached over the ring. Register 0 is in
 the ring domain and works while the core domain is in reset. The others are
 in the core domain. Counters saturate at 65535 and are cleared by a write of
-any value.
+any value. The registers are listed below.
 
 ================= ===== ====== ======= =======================================
 Register          Addr  Access Reset   Function
@@ -366,10 +368,9 @@ return their value after that cycle, with its events and its write, and an
 event in the cycle in which a write clears its counter is not counted.
 ``IO_WAYS``, ``IO_UNREAD`` and ``CORE_MISSES`` return their value in that
 cycle, so a read in the cycle in which an epoch ends returns the values
-from before it.
-A write of ``INJECT`` replaces an injection that is still armed. An
-injection is taken by the first write of its kind that decides after the
-``INJECT`` write has reached the core domain.
+from before it. A write of ``INJECT`` replaces an injection that is still
+armed. An injection is taken by the first write of its kind that decides
+after the ``INJECT`` write has reached the core domain.
 
 Every 4096 core cycles an epoch ends. If its count of I/O lines evicted
 unread (valid, I/O-allocated, never core-touched) is at least ``IO_GROW``
@@ -398,10 +399,11 @@ Bits    Field    Meaning
 
 A node forwards a packet with a nonzero hop count, less one, two cycles
 after it arrives. A request with a hop count of 0 is for this node. The node
-removes it and later sends a response in its place: the same header with
-``resp`` set and the status, and a data flit that holds the register's value
-after the access. Responses pass every node unchanged. Only one request may
-be on the ring at a time, so a response never meets another packet.
+removes it and later sends a response in its place. The response is the same
+header with ``resp`` set and the status, followed by a data flit that holds
+the register's value after the access. Responses pass every node unchanged.
+Only one request may be on the ring at a time, so a response never meets
+another packet.
 
 A core-domain access crosses to ``clk`` by a request and acknowledge
 handshake. While the core domain is in reset, as seen through a synchronizer

@@ -15,8 +15,7 @@ processor carries 64 slices, 16 MB in all. A slice holds 256 KB as 16 ways of
 writes skip the read for ownership, and between 2 and 8 ways are reserved for
 I/O data. The slice sits on a west-to-east mesh segment. Its ports, messages,
 registers and ordering rules are given in the interface document
-(``doc/interface.rst``), and this document describes how the slice meets
-them.
+(``doc/interface.rst``).
 
 The kit is ASAP7 and the core clock ``clk`` runs at 1.125 GHz (889 ps) at the
 SS corner, 0.63 V and 100 C. The design is hierarchical. The top level
@@ -409,7 +408,7 @@ Pair  West edge    Contents
 ===== ============ ==========================================================
 0     0            Data word 0 (bits 127:0)
 1     55.08        Data word 1
-2     110.16       Check SRAMs, sub-banks 0 and 1 below 2 and 3; the upper
+2     110.16       Check SRAMs, sub-banks 0 and 1 below 2 and 3. The upper
                    tier above them is closed to cells
 3     165.24       Data word 2
 4     220.32       Data word 3
@@ -419,10 +418,9 @@ The upper tier starts at 110.4 um. The lower tier ends 0.096 um (two M4
 pitches) below it and starts at 26.304 um, and the check SRAMs stand at
 26.304 and 68.4 um. The gap is needed because each SRAM's lowest read pin
 lies 0.048 um above its edge, and an SRAM abutted below would block M4
-within the 0.072 um of wide-metal spacing.
-Left open, the upper tier of pair 2 drew the decoders of all four words into
-the middle of the bank and the read path missed the clock by 363 ps, so it
-has no rows.
+within the 0.072 um of wide-metal spacing. Left open, the upper tier of
+pair 2 drew the decoders of all four words into the middle of the bank and
+the read path missed the clock by 363 ps, so it has no rows.
 
 5.2 Track count
 ---------------
@@ -553,29 +551,29 @@ The placed top level is shown below.
 
    The slice after placement, with the banks in pink and the SRAMs in green
 
-The horizontal channel runs from y = 194.4 to 206.28 um, 11.88 um (44
-rows), across the whole array. It carries the top's buses to and from the
-banks' interface edges, their repeaters and the clock H-tree. Global
-placement is kept out of both channels by soft blockages, which are taken
-away before the repair at placement, because the detailed placer treats
-them as hard. Only repair buffers and clock cells are placed there. The
-buses also use M6 over the channel-side edges of the
-banks, where the banks route only up to M5, and global routing takes 5% of
-the capacity of M6 and M7 for its margin instead of the platform's 25%.
+The horizontal channel runs from y = 194.4 to 206.28 um, 11.88 um (44 rows),
+across the whole array. It carries the top's buses to and from the banks'
+interface edges, their repeaters and the clock H-tree. Global placement is
+kept out of both channels by soft blockages, which are taken away before the
+repair at placement, because the detailed placer treats them as hard. Only
+repair buffers and clock cells are placed there. The buses also use M6 over
+the channel-side edges of the banks, where the banks route only up to M5,
+and global routing takes 5% of the capacity of M6 and M7 for its margin
+instead of the platform's 25%.
 
 The three tag SRAMs and the two age SRAMs stand in the west column,
 mirrored (MY) so that their pins face east, with the tag pipeline beside
 the pins. Tags 0 and 1 are stacked from the north edge, and tag 2 and the
 two age SRAMs from the south edge. The tags stand against the west edge and
 the age SRAMs line up with the tags' pin edge (x = 24.84 um), which puts
-the column of VDD bumps at x = 30 um over them (section 6.5). The band between them, from 151.2 to
-232.68 um, lies level with the horizontal channel and holds the west pins
-and the ingress.
+the column of VDD bumps at x = 30 um over them (section 6.5). The band
+between them, from 151.2 to 232.68 um, lies level with the horizontal
+channel and holds the west pins and the ingress.
 
 The egress registers and the gates that serve only them (about 9800
-cells) are fenced into the east column. Without the fence,
-global placement spreads every cell from the middle of the die and the
-bank array pushes the whole egress into the larger west column. The
+cells) are fenced into the east column. Without the fence, global
+placement spreads every cell from the middle of the die and the bank array
+pushes the whole egress into the larger west column. The
 buffers of the east ports and the repair's buffers in the column join the
 fence, since the detailed placer moves every other cell out of it. The
 fence is taken away before the clock tree.
@@ -627,7 +625,7 @@ to at most 64% with the repair buffers of placement.
 
 The pins are grouped by interface, each group in bit order. They are
 placed on M4 and M6 on the west and east edges, and ``clk`` on M7 on the
-south edge.
+south edge. The edge and place of each group are listed below.
 
 =================================================== ====== ===============================
 Ports                                               Edge   Place
@@ -676,9 +674,9 @@ spacing. The router is given these nets first, on M6 and M7 within a fifth
 over their half-perimeter, with the two bank tap nets matched in length,
 because on the routed layout of run top-f3 the bank taps came 25.4 ps apart
 against 3.1 ps on the tree's estimate. The tree builder works only below
-the column buffers, the clock gates and ``ring_clk``. The clock gates hang on a tap of their own, a level
-ahead of the registers, because the tree builder does not balance gated
-branches against free ones.
+the column buffers, the clock gates and ``ring_clk``. The clock gates hang
+on a tap of their own, a level ahead of the registers, because the tree
+builder does not balance gated branches against free ones.
 
 Before the tree, a clock gate whose registers span more than 100 um in y is
 cloned, one clone for each 100 um, each with the same clock, enable and
@@ -686,7 +684,7 @@ test enable and placed at the centre of its registers. Each egress queue
 entry gates 560 registers over the full height of the east column, so it
 becomes four or five gates, and each ingress slot three or four. Clock nets
 below the taps are routed on M5 to M7, on whose resistance the tree builder
-estimates them; the router is given that range for each of them, since its
+estimates them. The router is given that range for each of them, since its
 clock layer range holds only for clock nets that reach no register.
 
 The insertion of a bank register is the H-tree to the bank pin plus the
@@ -714,20 +712,21 @@ M1, M2   0.018        0.54      Rails on every row
 M5       0.12         10.8      Columns and channels
 M6       0.288        21.6      Whole die, onto the banks' M5 straps
 M7       0.544        21.6      Whole die
-M8       1.8          8         VDD and VSS alternate every 4 um; every
-                                fifth strap of a rail lies under its bumps
+M8       1.8          8         VDD and VSS alternate every 4 um, and
+                                every fifth strap of a rail lies under its
+                                bumps
 M9       1.8          8         As M8
 ======== ============ ========= ===========================================
 
 The drop analysis counts each SRAM's power as its Liberty power plus the
 specification's estimate at 1.125 GHz, 6 mW for a tag SRAM and 2 mW for an
-age SRAM. Each SRAM has a grid of its own over
-it, joined to the SRAM's M4 supply rails and up to M8. The SRAMs draw two
-thirds of the top level's power in the west column, and with only the core
-grid an age SRAM met one M5 strap pair and dropped 19% (run top-so1).
-Against the west edge the age SRAMs stood 29 um from the nearest VDD bump
-and still dropped 2.73% (run top-so3), so they now stand under the bumps
-of x = 30 um.
+age SRAM. Each SRAM has a grid of its own over it, joined to the SRAM's M4
+supply rails and up to M8. The SRAMs draw two thirds of the top level's
+power in the west column, and with only the core grid an age SRAM met one
+M5 strap pair and dropped 19% (run top-so1). Against the west edge the age
+SRAMs stood 29 um from the nearest VDD bump and still dropped 2.73% (run
+top-so3), so they now stand under the bumps of x = 30 um. The SRAM grids
+are listed below.
 
 ======== ============ ================ ================ =======================
 Layer    Width (um)   Pitch, tag SRAM  Pitch, age SRAM  Joins
