@@ -45,7 +45,7 @@ add up there.
   behind a clock gate in RVT (``g_entry[1].u_entry.u_clock_gate.u_icg``),
   whose delay falls from 26 ps at SS to 14 ps at FF, while the input
   registers hang on a branch of SLVT buffers alone. At SS both are clocked
-  within 3 ps of each other, at FF the input registers come 5 to 8 ps
+  within 3 ps of each other, and at FF the input registers come 5 to 8 ps
   later.
 - The 5% derates apply to both clock paths without credit for their common
   part, which opens a window of about 21 ps at FF between the reference

@@ -50,10 +50,10 @@ column, up to 140 um from the command pins:
                              -34.5   slack (VIOLATED)
 
 Paths of the same kind end at all 16 ``access_merge_select`` registers,
-from ``cmd_valid`` and ``cmd_entry[0]``. The fix belongs in the RTL:
-register the raw command bits and decode after the register, or keep one
-decoded copy next to the command pins. Until then these inputs use more than
-the bank's 222 ps share.
+from ``cmd_valid`` and ``cmd_entry[0]``. The fix belongs in the RTL, which
+can register the raw command bits and decode after the register, or keep
+one decoded copy next to the command pins. Until then these inputs use more
+than the bank's 222 ps share.
 
 The input register's clock gate takes ``cmd_valid`` as its enable. The
 setup repair at placement times gate enables against the clock tree to come,

@@ -48,8 +48,8 @@ columns and the output registers.
 3 Fix
 =====
 
-The upper tier of pair 2 was closed to cells: its rows and taps are removed
-after tap insertion and a placement blockage covers it
+The upper tier of pair 2 was closed to cells. Its rows and taps are removed
+after tap insertion, and a placement blockage covers it
 (``flow/strand_bank/rows.tcl``). The decoders then sit in the band and in
 the channels of their own columns. The starting utilization does not change,
 since sign-off counts the whole core.

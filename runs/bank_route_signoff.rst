@@ -23,7 +23,7 @@ figures are the flow's own, on estimated wires up to global routing, with
 ``scan_en`` free. The last column is sign-off's.
 
 ======================== ======== ======== ======== ======== ==========
-Figure                   Tree     Global   Routed   Sign-off  Unit
+Figure                   Tree     Global   Routed   Sign-off Unit
 ======================== ======== ======== ======== ======== ==========
 Setup WNS, SS            0.0      -1.3     2.2      2.5      ps
 Setup TNS, SS            0.0      -1.3     0.0      0.0      ps

@@ -16,29 +16,32 @@ report, a review or a failing test, named in its commit.
 
 The RTL's last changes were called for by the layout and sign-off runs:
 
-* commit e7ba609: the egress's push data no longer selects all 512 bits by
-  a bank's valid, after the placement record of runs top-p10 to top-p17
-  (top_place_legalization.rst);
-* commit 0dbcd9c: the RTL's assertions wait for a first reset, after gate
-  simulation from a random start (bank sign-off, bank_route_signoff.rst);
-* commit ae6d1e0: the merge table's writes check their slot, after the
-  sign-off RTL check of run top-so1 found eight registers differing.
+* In commit e7ba609 the egress's push data no longer selects all 512 bits
+  by a bank's valid. It followed the placement record of runs top-p10 to
+  top-p17 (``top_place_legalization.rst``).
+* In commit 0dbcd9c the RTL's assertions wait for a first reset. It
+  followed gate simulation from a random start (bank sign-off,
+  ``bank_route_signoff.rst``).
+* In commit ae6d1e0 the merge table's writes check their slot. It followed
+  the sign-off RTL check of run top-so1, which found eight registers
+  differing.
 
 The runs after it call for none:
 
-* run top-so3, a whole sign-off run of the top laid out from commit
-  ae6d1e0's RTL, finds no register of the RTL check differing (its one
+* Run top-so3, a whole sign-off run of the top laid out from commit
+  ae6d1e0's RTL, finds no register of the RTL check differing. Its one
   failed item was the pending row of the eight merge-table registers,
-  under which nothing failed any more, and which is removed), and passes
-  equivalence, structure, crossings, the bench, coverage and mutants
-  (runs/signoff.csv). The RTL check is no full proof: 725 of 69069 compare
-  points rest on 20,000 random cycles;
-* its misses, setup and hold on the long buses between the columns and the
-  banks, the clock's insertion and skew, slew, and the static drop at the
-  age SRAMs, lie in the layout (top_grid_clock_eco.rst). The return stage,
-  from a bank's read register to the egress register, is one cycle in the
-  specification's pipeline and fixes the read hit latency at 8 clocks, so a
-  register in the channel would break a target; the layout is to close it.
+  under which nothing failed any more, and that row is removed. The run
+  passes equivalence, structure, crossings, the bench, coverage and
+  mutants (``runs/signoff.csv``). The RTL check is no full proof, because
+  725 of 69069 compare points rest on 20,000 random cycles.
+* Its misses (setup and hold on the long buses between the columns and
+  the banks, the clock's insertion and skew, slew, and the static drop at
+  the age SRAMs) lie in the layout (``top_grid_clock_eco.rst``). The return
+  stage, from a bank's read register to the egress register, is one cycle
+  in the specification's pipeline and fixes the read hit latency at 8
+  clocks, so a register in the channel would break a target. The layout is
+  to close it.
 
 2 Checks at the freeze
 ======================
@@ -57,12 +60,13 @@ Commit   Change                                        Reason
 ======== ============================================= ==========================================
 3c46231  The read buses of facing banks (0 over 2, 1   The design review's finding on the
          over 3) are merged first and each pair's      spine's track count (R15), and the
-         result is kept as a net; the function is      synthesized netlist, which had paired
+         result is kept as a net. The function is      synthesized netlist, which had paired
          unchanged                                     bank 0 with bank 1 and 2 with 3
-a0c107f  The egress's send falls with its link         The testbench's ``core_reset`` run: a
-                                                       core reset while read data leaves every
-                                                       cycle found a message presented in the
-                                                       cycle after ``out_link`` fell
+a0c107f  The egress's send falls with its link         The testbench's ``core_reset`` run, in
+                                                       which a core reset while read data
+                                                       leaves every cycle found a message
+                                                       presented in the cycle after
+                                                       ``out_link`` fell
 ======== ============================================= ==========================================
 
 The bank's whole sign-off run on commit a0c107f (run bank-so9) gave

@@ -24,14 +24,14 @@ All figures are at SS unless FF is named.
 
 Run top-s4a had the first two changes and run top-s4b all three. Run
 top-s4a's layout was lost to a rebuild that the make rules started after a
-checkout touched the flow's scripts; its figures below are those of its
+checkout touched the flow's scripts. Its figures below are those of its
 own stages.
 
 1 Results
 =========
 
-The figures are listed below against run top-f3, the last layout of the
-previous session.
+The figures are listed below against run top-f3, the last routed layout
+before them.
 
 =================================== ============ ============ ============
 Figure                              top-f3       top-s4a      top-s4b
@@ -69,12 +69,12 @@ Bank taps, SS, within 15 ps              25.4         3.2
 
 The routed bank taps now meet their 15 ps (3.2 ps), and the insertion fell
 by 70 ps, because the H-tree and the trees below the taps kept to their
-layers. The skew grew: with their trees on M5 to M7, the egress's free
+layers. The skew grew. With their trees on M5 to M7, the egress's free
 registers in the east column now arrive first (431.8 ps at
 ``u_egress.return_hdr_q[25]``), and the tag pipeline's registers last
 (624.3 ps at ``u_tag_pipe.skid[654]``). Setup at SS is 18 ps worse on the
-flat figure; the worst ends remain the long buses between the west banks
-and the east column.
+flat figure, and the worst ends remain the long buses between the west
+banks and the east column.
 
 2 Sign-off checks
 =================
@@ -115,13 +115,13 @@ The age SRAMs are no longer the worst.
 3 Not checked
 =============
 
-The port registers' skew grew with the clock skew: the egress's free
+The port registers' skew grew with the clock skew. The egress's free
 registers in the east column (``u_egress.holding`` at 449.8 ps) stand
 125.9 ps before the port registers' mean (575.7 ps).
 
 The routing check (2 h 22 min at -j 4, its three tile sizes) found two
-markers where run top-so3 found 4599: the 4598 end-of-line keep-outs at the
-banks' pins are gone with the abstract's pin wires. One M4 spacing marker
+markers where run top-so3 found 4599. The 4598 end-of-line keep-outs at
+the banks' pins are gone with the abstract's pin wires. One M4 spacing marker
 at tag SRAM 1's edge (33.238, 316.68 um) stands as before, and one V6 cut
 spacing marker at (532.016, 211.152 um) is new.
 
@@ -132,14 +132,15 @@ spacing marker at (532.016, 211.152 um) is new.
             fail rules/Metal_Spacing/M4: 1 ... _023839_ and inst:u_tag_pipe.g_tag_ram[1].u_tag_ram.u_macro at 33.238 316.680 um
 
 Run top-so4 ran the command's checks one group at a time, not as a whole
-run, and no whole sign-off run was made on run top-s4b in this session. DRC, LVS, equivalence, the RTL check, gate simulation and the
-mutants were not run on run top-s4b.
+run, and no whole sign-off run was made on run top-s4b. DRC, LVS,
+equivalence, the RTL check, gate simulation and the mutants were not run on
+run top-s4b.
 
 4 Tap alignment trial
 =====================
 
 A trial (run top-s4c, ``CLOCK_ALIGN_WINDOW_PS=15``) put delay cells ahead of
-the taps whose registers came early on the tree's estimate: seven ahead of
+the taps whose registers came early on the tree's estimate, seven ahead of
 the east column's register tap (its 98 registers 146.9 ps early) and one
 ahead of its gate tap. The figures are below, from flat timing at SS.
 
@@ -155,7 +156,7 @@ Bank taps                           3.2          19.4
 =================================== ============ ============
 
 The estimate under-read the east column's late arrivals, so the delay cells
-overshot: the egress's registers now came last, at 690.6 ps. The bank taps
-of this layout's routes came 19.4 ps apart. The trial was not kept; a
+overshot and the egress's registers now came last, at 690.6 ps. The bank
+taps of this layout's routes came 19.4 ps apart. The trial was not kept. A
 smaller window counted on the routed extraction would be the next try.
 

@@ -36,14 +36,15 @@ is the merged read bus ORed with the masked identifier, so a bank's valid
 no longer selects all 512 bits at the queue (commit e7ba609).
 
 A pre-tree latency of -230 ps on the bank clock pins was tried in top-p14
-and taken back: the timer already takes the bank's insertion from the
+and taken back. The timer already takes the bank's insertion from the
 clock tree path of its timing view, so it was counted twice.
 
 3 Result
 ========
 
-The figures are the flow's own report after detailed placement (placement
-parasitics, SS, 5% derates, 27 ps setup uncertainty).
+The runs are compared below with the figures of the flow's own report
+after detailed placement (placement parasitics, SS, 5% derates, 27 ps setup
+uncertainty).
 
 ======= ============================================ ========= ==========
 Run     Change                                       WNS (ps)  TNS (ns)

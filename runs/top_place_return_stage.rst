@@ -30,8 +30,8 @@ bench passes with read hits at 1000 per kclk.
 ========
 
 The figures below are from a separate timing session on the placed
-database (the layout tool, placement parasitics, the flow's SDC at SS), with the
-repair's own figure beside it.
+database (the layout tool, placement parasitics, the flow's SDC at SS),
+with the repair's own figure beside it.
 
 ======= ========================================= ========= ========== =========
 Run     Change                                    WNS (ps)  TNS (ns)   Repair's

@@ -55,7 +55,7 @@ top-pJ   pH with a placement density of 0.70                -519.6   -1345479
 ======== ================================================== ======== =========
 
 Runs top-p1 to top-p6 each synthesized the RTL as it stood in the working
-tree, which others were still changing. Runs top-pC and top-p6 match to the
+tree, which was still being changed. Runs top-pC and top-p6 match to the
 picosecond, so the flow repeats itself on one netlist. Run top-p8 repeated
 top-pC through the make rules. Run top-p10 was top-pE through the make
 rules, and was stopped by the rules' limit of 360 s on placement while
@@ -114,10 +114,8 @@ These paths cross the die or converge on the east column.
   column to the egress registers in one cycle.
 * The four read buses, 2048 bits, all end in the east column.
 
-Global routing of top-pA reported::
-
-    [WARNING GRT-9012] 16% of the die asks for more than detailed routing
-    can fill, up to 660% near (631.6, 206.3) um.
+Global routing of top-pA reported that 16% of the die asked for more than
+detailed routing could fill, up to 660% near (631.6, 206.3) um.
 
 The hot spot is the east end of the horizontal channel, where the read
 buses enter the east column (439% in top-pC). These need changes to the

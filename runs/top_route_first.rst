@@ -27,7 +27,8 @@ and the bank taps stood 3.1 to 3.3 ps apart.
 
 The first global routes overflowed in the horizontal channel's east half
 and over the east banks beside it, where the read buses of all four banks
-and the write buses to the east banks run to the east column.
+and the write buses to the east banks run to the east column. The global
+routing runs are listed below.
 
 ======= ====================================================== ==========
 Run     Change                                                 Overflow
@@ -63,9 +64,9 @@ violation, and reached GDS. The figures below are from the flow's final
 report on extracted parasitics and from the flat timing script on the final
 netlists of both levels.
 
-============================== ============ ===========================
+============================== ============= ===========================
 Figure                         top-f1        Limit
-============================== ============ ===========================
+============================== ============= ===========================
 Placed setup at SS (estimate)  -26.7 ps      -45 ps
 Setup at SS, global routes     -300.3 ps     met
 Setup at SS, final             -198.6 ps     met
@@ -77,10 +78,10 @@ Skew at SS (flat)              289.2 ps      100 ps
 Bank taps at SS (final)        9.3 ps apart  15 ps
 Hold buffers                   7.50%         10% of cell area
 SLVT share                     19.46%        35% of cells
-============================== ============ ===========================
+============================== ============= ===========================
 
-The H-tree script's tap report on the placed layout of top-f1 (SS,
-clock wires estimated on M6)::
+The H-tree script's tap report on the placed layout of top-f1 (SS, clock
+wires estimated on M6) reads::
 
     bank       arrival (ps)
     u_bank_0          322.5
@@ -89,7 +90,7 @@ clock wires estimated on M6)::
     u_bank_3          319.9
     skew                3.3   limit 15.0
 
-Lines of the flat timing report at SS in the functional mode::
+The flat timing report at SS in the functional mode reads, in part::
 
     setup_wns_ps                       -198.7  at least 0     FAIL
     setup_tns_ps                     -32507.8  at least 0     FAIL  955 ends short
@@ -97,20 +98,21 @@ Lines of the flat timing report at SS in the functional mode::
     skew_ps                             289.2  at most 100    FAIL  32970 flops
 
 The registers' arrivals on the final layout at SS, without clock gates and
-SRAMs, were read by module: the egress 445 to 754 ps (median 724), the
-ingress 570 to 664, the tag pipeline 548 to 679 and the registers behind
-the ring 548 to 563 ps. A trial with four delay buffers ahead of each
-column's register tap moved the egress's earliest register from 445 to
-587 ps, but its gated registers to 778 ps, and was not kept.
+SRAMs, were read by module. The egress registers arrived at 445 to 754 ps
+(median 724), the ingress at 570 to 664, the tag pipeline at 548 to 679 and
+the registers behind the ring at 548 to 563 ps. A trial with four delay
+buffers ahead of each column's register tap moved the egress's earliest
+register from 445 to 587 ps, but its gated registers to 778 ps, and was not
+kept.
 
-The scan flush of the placed top (``slice-scan-shift``) passes: 21 chains,
-33,074 scan flops, every bit of each ``scan_out`` as shifted in.
+The scan flush of the placed top (``slice-scan-shift``) passes on 21 chains
+and 33,074 scan flops, with every bit of each ``scan_out`` as shifted in.
 
 4 Open
 ======
 
 Setup and hold are missed after routing, since no repair runs on the
-global routes. The skew comes from the top's own trees: the registers of
+global routes. The skew comes from the top's own trees. The registers of
 the egress queue behind their clock gates are clocked at up to 707 ps and
 the egress return registers at 418 ps. The next work is an ECO on the
 routed layout for setup, hold and slew, and a tree whose gated branches are

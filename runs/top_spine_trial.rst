@@ -1,5 +1,5 @@
 .. ============================================================================
-.. top_spine_trial.rst : top laid out around a spine, judged at global route
+.. top_spine_trial.rst : top around a spine, judged at global route
 .. ============================================================================
 
 ==============================================
@@ -8,7 +8,7 @@ Top level: the spine floorplan, a trial
 
 The top's setup misses at SS sat on the long buses between the columns and
 the banks (runs top-f3 and top-so3), so the top was laid out again around
-a spine between the bank tiers: the top's region became a west column of
+a spine between the bank tiers. The top's region became a west column of
 47.952 um with the SRAMs and the tag pipeline, and a spine of 35.1 um
 (130 rows) between the tiers, from the west column to the east edge, with
 the ingress and dispatch under the west banks, the egress at the east end,
@@ -80,21 +80,21 @@ Two things failed:
   the east ones. Below the taps, the ingress's 12,492 registers behind 60
   clock gates spread over 275 um of spine, and the trees reached them 230 to
   550 ps after their tap, against 130 ps for free registers under the same
-  tap; the tree builder did not balance the gated branches against the free
+  tap. The tree builder did not balance the gated branches against the free
   ones. The west column's registers span its 424 um height and were fed
   through a leg of 150 um, and came 760 to 930 ps after the clock. The skew
   on the tree's own estimate was 338 ps (run top-sp8), which a repair of
-  the standing tree brought only to 335 ps. Most setup misses with the clock propagated
-  were skew: in run top-sp2 the worst path launched at 679.5 ps and
-  captured at 387.4 ps.
+  the standing tree brought only to 335 ps. Most setup misses with the
+  clock propagated were skew. In run top-sp2 the worst path launched at
+  679.5 ps and captured at 387.4 ps.
 * The tag pipeline's paths into the dispatch registers. The dispatch
   registers drive the banks and sit in the spine, and the merge and
   check-bit logic in front of them comes from the tag pipeline, which the
   west column holds in a strip 14.7 um wide beside the SRAMs. These paths
   (``p_code``, ``p_wr_data``, ``p_wr_be``) missed by up to 281 ps with ideal
-  clocks (run top-sp3). Moving the dispatch moved the miss: left free, the
+  clocks (run top-sp3). Moving the dispatch moved the miss. Left free, the
   registers went west and the write bus missed by 1030 ps at placement
-  (run top-sp4); in a fence of their own at the spine's west end, the write
+  (run top-sp4). In a fence of their own at the spine's west end, the write
   bus reached the east banks 1151 ps after the clock (run top-sp5).
 
 The best spine run, top-sp9, with gate taps a level ahead and delay cells
@@ -102,9 +102,9 @@ in front of the early taps, brought the register groups within 573 to 729
 ps and hold near met, but read -282.9 ps, against -193.0 ps of the column
 floorplan laid out on the same RTL, bank abstract and H-tree routing (run
 top-s4a), and the spine's ideal figure of -281.0 ps (run top-sp3) stood
-against -259.0 ps, so the column floorplan was kept. The issue's
-next design, feed-through repeaters inside the bank for the other column's
-buses, was not tried in this session.
+against -259.0 ps, so the column floorplan was kept. The next design
+considered, feed-through repeaters inside the bank for the other column's
+buses, was not tried.
 
 3 What would be needed
 ======================
