@@ -1,5 +1,5 @@
 # ============================================================================
-# flat_timing.tcl : flat timing of the slice and its banks, one corner
+# flat_timing.tcl : flat slice timing with its banks, one corner
 # ============================================================================
 
 set design $::env(FLAT_DESIGN)

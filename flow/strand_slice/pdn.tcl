@@ -1,5 +1,5 @@
 # ============================================================================
-# pdn.tcl : slice power grid, M1 rails to the M9 bump mesh
+# pdn.tcl : slice power grid from M1 rails to bumps
 # ============================================================================
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

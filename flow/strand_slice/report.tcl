@@ -1,5 +1,5 @@
 # ============================================================================
-# report.tcl : placed timing, area and the east column's fence of the slice
+# report.tcl : placed timing, area and east fence of the slice
 # ============================================================================
 
 set block [ord::get_db_block]
