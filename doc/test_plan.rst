@@ -153,7 +153,7 @@ Core reset during read hits to each      ``DATA_FIXED`` and ``DATA_LOST`` 0 afte
 sub-bank of bank 0, with no egress       first request after it misses
 credit
 Core reset while read data leaves every  No message once ``out_link`` has fallen, the line       ``core_reset``
-cycle                                    misses afterwards (section 5)
+cycle                                    misses afterwards (below)
 Messages in the first two cycles after   Dropped, with no read data and no effect on the lines   ``core_reset``
 the core reset ends, and during the walk
 Core register read in the first ring     Status 1, or status 0 with the reset value              ``core_reset``
@@ -169,6 +169,13 @@ cutting a register read or write         lost, links up and core traffic complet
 First packet in the first ring cycle     ``SCRATCH`` 0 and ``IO_GROW`` kept                      ``ring_reset``
 after the ring reset ends
 ======================================== ======================================================= ================
+
+The case in which a core reset cuts read data that leaves every cycle
+failed on the frozen RTL. The slice presented a message in the
+cycle after ``out_link`` had fallen, because the egress registers take
+their reset one cycle after ``out_link`` falls, while the interface requires
+that a sender presents a message only while its loop is up. The egress's
+send now falls with its link, and the case passes.
 
 4 Mutants
 =========
@@ -254,13 +261,6 @@ poisons, because the poison and the injection then flip three check bits.
 
 5 Open points
 =============
-
-The case of section 3 in which a core reset cuts read data that leaves
-every cycle failed on the frozen RTL. The slice presented a message in the
-cycle after ``out_link`` had fallen, because the egress registers take
-their reset one cycle after ``out_link`` falls, while the interface requires
-that a sender presents a message only while its loop is up. The egress's
-send now falls with its link, and the case passes.
 
 The interface does not define an ``INJECT`` mask of three or more bits, nor
 a data injection on a merged write that poisons a word. In the second case

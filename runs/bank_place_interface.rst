@@ -91,7 +91,7 @@ case on ``scan_en`` for one repair after stitching, which builds its tree of
 =============
 
 Hold is judged with ideal clocks only. The equivalence of the placed netlist
-with the RTL was proved for bank-p5 and bank-p6 (runs bank-e1 and bank-e2,
+with the RTL was proved for bank-p5 and bank-p6 (runs bank-q1 and bank-q2,
 ``scan_en`` held at 0). The early sign-off check passed (runs bank-x1 and
 bank-x2) only with ``[[timing.port]]`` entries for the bank added to a
 scratch copy of ``signoff/strand_bank.toml``. Without them it fails on the

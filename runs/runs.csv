@@ -7,12 +7,12 @@ bank-s2,2026-12-20,2fb3d8c,bank,synth,-16,,,,,26890.9,14434,committed bank RTL w
 bank-p4,2026-12-20,2fb3d8c,bank,place,-34.5,-178.1,1.1,0.0991,,2444.3,17499,worst paths from cmd_valid through logic to access_merge_select; see bank_place_interface.rst
 bank-s3,2026-12-20,e2de70b,bank,synth,-16,,,,,26861.2,14144,with uncommitted encoder and package edits of others in the working tree; SLVT 12.9%
 bank-p5,2026-12-20,e2de70b,bank,place,-22.8,-172.3,2.8,0.0994,,2418.3,17115,netlist of bank-s3; scan_en port buffer; utilization 52.08%; see bank_place_interface.rst
-bank-e1,2026-12-20,e2de70b,bank,equivalence,,,,,,,,placed netlist of bank-p5 against its RTL with scan_en=0: EQUIVALENT; one XOR made XNOR by hand: NOT-EQUIVALENT
+bank-q1,2026-12-20,e2de70b,bank,equivalence,,,,,,,,placed netlist of bank-p5 against its RTL with scan_en=0: EQUIVALENT; one XOR made XNOR by hand: NOT-EQUIVALENT
 bank-x0,2026-12-20,b15bf57,bank,early,,,,,,,,signoff --early on bank-p3 with the configuration as committed: SIGNOFF FAIL only in sdc (input_delay; output_delay; driver; load: no [[timing.port]] for the bank)
 bank-x1,2026-12-20,e2de70b,bank,early,,,,,,,,signoff --early on bank-p5 with the bank port limits in a scratch copy of the configuration: SIGNOFF PARTIAL
 bank-s4,2026-12-20,a040865,bank,synth,-16,,,,,26890.9,14434,clean clone; SLVT 16.0%; build/strand_bank/synth.v
 bank-p6,2026-12-20,a040865,bank,place,0.0,0.0,-0.1,0.0991,,2438.0,17416,clean clone; worst setup +0.6 from cmd_valid to access_merge_select; utilization 52.12%; build/strand_bank/3_place.def
-bank-e2,2026-12-20,a040865,bank,equivalence,,,,,,,,placed netlist of bank-p6 against the RTL with scan_en=0: EQUIVALENT
+bank-q2,2026-12-20,a040865,bank,equivalence,,,,,,,,placed netlist of bank-p6 against the RTL with scan_en=0: EQUIVALENT
 bank-x2,2026-12-20,a040865,bank,early,,,,,,,,signoff --early on bank-p6 with the bank port limits in a scratch copy of the configuration: SIGNOFF PARTIAL
 bank-m1,2026-12-20,a040865,bank,synth,-11,,,,,26489.1,12180,MERGE_ENTRIES=1 from a copy of the package
 bank-m2,2026-12-20,a040865,bank,synth,-16,,,,,26890.9,14434,MERGE_ENTRIES=2 from a copy of the package
