@@ -19,3 +19,7 @@ if {[info exists ::env(CLOCK_BALANCE_WINDOW_PS)] && $::env(CLOCK_BALANCE_WINDOW_
 
 set stage 5_1_grt
 source $::env(DESIGN_DIR)/summary.tcl
+
+# Worst paths on the global routes
+report_checks -path_delay max -group_path_count 3 -fields {slew cap} -digits 1 > $::env(REPORTS_DIR)/5_1_grt_setup.rpt
+report_checks -path_delay min -group_path_count 3 -fields {slew cap} -digits 1 > $::env(REPORTS_DIR)/5_1_grt_hold.rpt
