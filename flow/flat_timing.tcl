@@ -113,9 +113,9 @@ foreach line [split $delay_messages \n] {
 # Constraints
 # ----------------------------------------------------------------------------
 
-# Set before the SDC, so that its own SRAM derates stand. The top's SDC
-# names only its own SRAMs, so the bank SRAMs are given the 10% of the
-# bank's constraints here.
+# The bank SRAMs get the 10% derate of the bank's constraints here, since
+# the top's SDC names only the top's SRAMs. These are set before the SDC so
+# that its SRAM derates stand.
 set_timing_derate -early 0.95
 set_timing_derate -late  1.05
 set bank_rams [get_lib_cells -quiet {*/fakeram_256x128 */fakeram_256x64}]
@@ -141,6 +141,7 @@ report_checks -path_delay min -group_path_count 20 -fields {slew cap fanout} -di
 report_checks -path_delay max -group_path_count 1000 -endpoint_path_count 1 -format end -digits 1 > $out/setup_ends.rpt
 report_checks -path_delay min -group_path_count 1000 -endpoint_path_count 1 -format end -digits 1 > $out/hold_ends.rpt
 
+# Figures
 set lines {}
 set failed 0
 proc figure {name value limit ok {note ""}} {
@@ -173,7 +174,7 @@ figure hold_tns_ps  [format %.1f [sta::total_negative_slack -min]] "at least 0" 
 # ----------------------------------------------------------------------------
 
 # Paths into a bank pass one of its input pins, and paths out of it one of
-# its output pins. The bank alone is timed from and to its own ports.
+# its output pins. A bank timed alone is checked at its ports.
 proc worst_hold {label args} {
   upvar out out
   with_output_to_variable text {report_checks -path_delay min {*}$args -group_path_count 1 -digits 1}
@@ -221,8 +222,8 @@ foreach {label selection} $crossings {
 # ----------------------------------------------------------------------------
 
 # Insertion at a flop is the mean of its early and late arrival, so the 5%
-# derates cancel. SRAM clock pins are listed but left out of the limits, as
-# the SRAMs are balanced through buffers of their own.
+# derates cancel. SRAM clock pins are listed but left out of the limits,
+# because the SRAMs are balanced through separate clock buffers.
 report_clock_latency -clock clk -digits 1 > $out/clock.rpt
 report_clock_skew -clock clk -digits 1 >> $out/clock.rpt
 report_clock_skew -hold -clock clk -digits 1 >> $out/clock.rpt

@@ -8,8 +8,8 @@ foreach lib $::env(GATE_LIBS) {
 }
 
 # Constraints
-# Names that match nothing and endpoints without a constraint are reported
-# as warnings here, and the make rule that runs this script fails on them.
+# Unmatched names and unconstrained endpoints are only warnings here, so
+# the make rule that runs this script fails on them.
 read_sdc $::env(GATE_SDC)
 check_setup -verbose
 
@@ -45,7 +45,6 @@ foreach inst [$block getInsts] {
 }
 puts "macros: [expr {[llength $boxes] / 2}] placed legally"
 
-# Supplies
-# Every supply pin must reach the grid, which stops with an error if not.
+# Supply connections
 check_power_grid -net VDD
 check_power_grid -net VSS

@@ -2,10 +2,10 @@
 # clock_hold_cells.tcl : HB delay cells free for hold repair
 # ============================================================================
 
-# The platform bars every *xp* cell, and with them the HB delay cells. Hold
-# repair then builds its delays from buffers, with about twice the cells
-# and area. The bar is written out cell by cell without the HB cells, and
-# the stage's later set_dont_use reads it from DONT_USE_CELLS.
+# The platform bars every *xp* cell, which includes the HB delay cells, and
+# hold repair then needs about twice the cells and area in buffers. The bar
+# is expanded cell by cell without the HB cells and written back to
+# DONT_USE_CELLS, where the stage's later set_dont_use reads it.
 set barred {}
 foreach pattern $::env(DONT_USE_CELLS) {
   if {$pattern ne "*xp*_ASAP7*"} {

@@ -2,12 +2,12 @@
 # clock_prepare.tcl : SRAM clock buffers, clock wire values
 # ============================================================================
 
-# The tree builder puts SRAMs on a macro tree of their own, clocked well
-# ahead of the registers. Each SRAM clock pin gets a buffer of its own
-# instead, which the builder balances with the registers like any other sink
-# with a delay behind it. The buffer stands at the lower end of the SRAM's
-# pin edge, nearest the registers, and drives the wire up the edge to the
-# clock pin at the top corner.
+# SRAM clock buffers
+# The tree builder would put the SRAMs on a separate macro tree, clocked
+# well ahead of the registers. A buffer in front of each SRAM clock pin is
+# balanced with the registers like any other sink. It is placed at the
+# lower end of the pin edge, nearest the registers, and drives the wire up
+# to the clock pin at the top corner.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set index 0
@@ -26,6 +26,6 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 
-# The platform estimates clock wires at 51 ohm/um. The tree is routed on M4
-# and M5, and M5 has 19.
+# The platform estimates clock wires at 51 ohm/um, but the tree is routed
+# on M4 and M5, so they are estimated on M5 (19 ohm/um).
 set_wire_rc -clock -layer M5

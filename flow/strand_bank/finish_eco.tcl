@@ -37,11 +37,10 @@ puts [format "Routed: setup %.1f ps at SS, hold %.1f ps at FF" \
         [sta::time_sta_ui [sta::worst_slack_scene $fast min]]]
 
 # ----------------------------------------------------------------------------
-# Timing helpers
+# Timing procedures
 # ----------------------------------------------------------------------------
 
-# Worst setup slack at the cell's pins and at the drivers of its inputs,
-# whose delay its input load sets
+# Worst setup slack at the cell and at the drivers of its inputs
 proc pin_slack {inst} {
   set worst 1e30
   foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
@@ -116,12 +115,12 @@ proc swappable {inst} {
 # Hold delay cells
 # ----------------------------------------------------------------------------
 
-# Sign-off extracts the routed layout with less capacitance than the flow,
-# and read hold up to 4.2 ps worse at FF on this layout, so ends aim 6 ps
-# above zero here. An HB1xp67 in SLVT at the data pin adds about 9 ps at FF
-# for 13 to 21 ps at SS, the best ratio among the delay cells. An end gets
-# one only where 10 ps of setup are left after it, which covers the 2.3 ps
-# by which sign-off reads input paths worse.
+# Sign-off extracts less capacitance than the flow and read hold up to
+# 4.2 ps worse at FF on this layout, so ends aim 6 ps above zero. An
+# HB1xp67 in SLVT at the data pin adds about 9 ps at FF for 13 to 21 ps at
+# SS, the best ratio among the delay cells. An end gets one only where
+# 10 ps of setup are left after it, which covers the 2.3 ps by which
+# sign-off reads input paths worse.
 set hold_target  6.0
 set setup_margin 10.0
 set delay_cell   HB1xp67_ASAP7_75t_SL

@@ -9,7 +9,7 @@ set out   $::env(REPORTS_DIR)
 
 estimate_parasitics -placement
 
-# Paths
+# Worst paths
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $out/3_place_setup.rpt
 report_checks -path_delay min -group_path_count 10 -digits 1 > $out/3_place_hold.rpt
 
@@ -29,10 +29,9 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 
-# Scan chains
-# Each chain is followed from its scan_in port through buffers and
-# inverters, SI to QN, to its scan_out port. A break or a stray flop stops
-# the flow.
+# Scan chain trace
+# Each chain is traced from scan_in through buffers and inverters, SI to
+# QN, to scan_out. A break or a flop outside the chains stops the flow.
 proc next_stop {net} {
   set todo [list $net]
   set found {}

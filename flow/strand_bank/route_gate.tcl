@@ -7,11 +7,10 @@
 # ----------------------------------------------------------------------------
 
 # The repair takes a hold fix back where it costs setup elsewhere on the
-# same net, and so leaves ends short of hold that have setup to spare. Each
-# of these gets a delay cell at its own data pin, where it costs 22 to 30 ps
-# of setup on that end alone. A second round catches ends that need two.
-# Hold reads about 4 ps lower once routed, so these ends aim 5 ps past the
-# repair's margin.
+# same net, which leaves ends short of hold with setup to spare. Each gets
+# a delay cell at its data pin, costing 22 to 30 ps of setup on that end
+# alone, and a second round catches ends that need two. Hold reads about
+# 4 ps lower once routed, so these ends aim 5 ps past the repair's margin.
 set hold_target [expr {$::env(HOLD_SLACK_MARGIN) + 5}]
 set index 0
 for {set round 0} {$round < 2} {incr round} {
@@ -41,8 +40,8 @@ puts "Hold left short: $index delay cells"
 # Figures and gate
 # ----------------------------------------------------------------------------
 
-# The global router stops on overflow by itself. Timing is checked here at
-# the slow corner.
+# Overflow stops the global router itself, so only setup at the slow
+# corner is checked here.
 set stage 5_1_grt
 source $::env(BANK_FLOW)/summary.tcl
 

@@ -13,8 +13,8 @@ set block [ord::get_db_block]
 
 # No horizontal layer crosses an SRAM, so a net that reaches the SRAMs of
 # two pairs has to run down one channel, along the band and up the other.
-# The global router does not find that way and crosses the SRAMs instead.
-# Each pair gets a buffer of its own in the band below its channel.
+# The global router does not find that way and crosses the SRAMs instead,
+# so each pair is given a separate buffer in the band below its channel.
 set dbu        [$block getDbUnitsPerMicron]
 set pair_pitch [expr {double([[$block getDieArea] dx]) / $dbu / 5}]
 set band_top   inf
@@ -56,9 +56,8 @@ if {$index} {
   detailed_placement
 }
 
-# The buffers that drive SRAM inputs keep their loads. Otherwise the repairs
-# after global routing remove some of them and join the loads of two pairs
-# on one net again.
+# SRAM input drivers are set dont_touch. The repairs after global routing
+# would otherwise remove some of them and join the loads of two pairs again.
 set kept 0
 foreach net [$block getNets] {
   set driver [$net getFirstOutput]

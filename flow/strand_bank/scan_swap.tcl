@@ -6,11 +6,11 @@ set db      [ord::get_db]
 set block   [ord::get_db_block]
 set scan_en [[$block findBTerm scan_en] getNet]
 
-# Swap
-# DFFHQNx1 to x3 have the scan twins SDFHx1 to x3, with the same pins and
-# the added SE and SI. The database swaps masters only with equal pins, so
-# each flop is made anew under its own name. SI stays open until the chains
-# are stitched.
+# Flop swap
+# DFFHQNx1 to x3 have the scan twins SDFHx1 to x3, with SE and SI added.
+# The database swaps masters only between equal pin sets, so each flop is
+# recreated under the same name. SI stays open until the chains are
+# stitched.
 set swapped 0
 foreach inst [$block getInsts] {
   if {![regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> size vt]} {
@@ -33,7 +33,7 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
-# Check
+# Flops left unswapped
 set left {}
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]

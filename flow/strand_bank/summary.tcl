@@ -11,7 +11,7 @@ set dbu   [$block getDbUnitsPerMicron]
 # ----------------------------------------------------------------------------
 
 # Taps, fill and decaps are left out, as sign-off counts cells. Hold
-# buffers are the repair's own, named hold*.
+# buffers are those named hold*.
 set cells      0
 set cell_area  0.0
 set hold_cells 0

@@ -15,12 +15,12 @@ read_db $::env(ODB)
 # Pin wires
 # ----------------------------------------------------------------------------
 
-# The abstract draws each M5 pin 0.084 um long and the bank's own wire that
-# continues it as an obstruction. A top-level wire that ends on the pin then
+# The abstract draws each M5 pin 0.084 um long and the bank wire that
+# continues it as an obstruction. A top-level wire ending on the pin then
 # has its end-of-line keep-out on that obstruction, and the top's routing
-# check marked 4598 pins (run top-so3). A shape that overlaps or abuts a pin
-# on its layer is the pin's net, so it is moved from the obstruction into
-# the pin's port.
+# check marked 4598 pins (run top-so3). Every obstruction shape that
+# overlaps or abuts a pin on its layer belongs to the pin's net, so it is
+# moved into the pin's port.
 proc overlaps {a b} {
   lassign $a ax0 ay0 ax1 ay1
   lassign $b bx0 by0 bx1 by1

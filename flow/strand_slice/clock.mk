@@ -9,9 +9,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # The SDC is read again after the tree, when SDC_FILE is no longer set.
 export TOP_SDC = $(SDC_FILE)
 
-# Buffers of the trees below the taps
+# Tree buffers below the taps
 export TOP_TREE_BUFFERS = BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 
-# Repair after the tree and at global route
+# Repair margins
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN  = 10

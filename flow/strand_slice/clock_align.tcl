@@ -2,12 +2,10 @@
 # clock_align.tcl : delay cells ahead of the early taps
 # ============================================================================
 
-# The registers below each tap arrive at their own mean, set by the tree
-# builder's tree and, behind clock gates, the gate and its tree. Each tap
-# whose registers come more than the window ahead of the latest tap's gets
-# delay cells in front of it, so that the taps' means meet. On run top-s4b
-# the east column's free registers came first, 431.8 ps against 624.3 ps
-# at the latest, and they capture the read buses of the west banks.
+# Each tap whose registers arrive, on average, more than the window ahead
+# of the latest tap gets delay cells in front of it. On run top-s4b the
+# east column's free registers came first, 431.8 ps against 624.3 ps at
+# the latest, and they capture the read buses of the west banks.
 set align_cell   BUFx4_ASAP7_75t_R
 set align_step   18.0
 set align_window $::env(CLOCK_ALIGN_WINDOW_PS)
@@ -40,6 +38,7 @@ proc tap_registers {buffer} {
   return $found
 }
 
+# Register means per tap
 set block [ord::get_db_block]
 set means {}
 foreach name $align_taps {
@@ -60,6 +59,7 @@ foreach name $align_taps {
 }
 set latest [tcl::mathfunc::max {*}[dict values $means]]
 
+# Delay cells
 set added 0
 dict for {name mean} $means {
   set cells [expr {int(($latest - $mean - $align_window) / $align_step + 0.5)}]

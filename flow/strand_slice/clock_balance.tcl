@@ -2,19 +2,18 @@
 # clock_balance.tcl : delay in front of early registers, SRAMs and banks
 # ============================================================================
 
-# The tree builder balances each tap's tree on its own and the gated
+# The tree builder balances each tap's tree separately and the gated
 # branches not at all. On the global routes the egress's gated registers
 # came at 669 to 762 ps, the ingress's at 586 to 657, the free registers
 # at about 610 and the banks' registers at 637 to 664 ps (run top-s3a, SS).
 # Each leaf net whose latest sink is more than balance_window_ps ahead of
-# the slice's latest register gets buffers in front of its sinks, one at a
-# time, until it is inside the window. A leaf net is one that reaches the
-# clock pins of registers, or an SRAM's clock buffer. The banks' registers
-# stand a fixed insertion behind their clock pin, and the two bank taps
-# get the same buffers, so that the four banks stay together.
+# the slice's latest register gets buffers in front of its sinks, one per
+# round, until it is inside the window. A leaf net reaches register clock
+# pins or an SRAM's clock buffer. Both bank taps get the same buffers, so
+# that the four banks stay together.
 #
-# The caller has the clock propagated and sets balance_estimate to the
-# arguments of estimate_parasitics that fit the stage.
+# The caller propagates the clock and sets balance_estimate to the
+# estimate_parasitics arguments of the stage.
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]

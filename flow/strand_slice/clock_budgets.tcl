@@ -15,14 +15,14 @@ set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 
-# The link's feed-throughs (in_link to in_crd_req and in_crd_fill,
-# out_crd_link to out_valid) run from port to port, and both of their port
-# delays count from one register's clock pin. The flow's timing derates that
-# pin's latency early at one end and late at the other, with no common-path
-# credit between ports, so each check loses about 81 ps at SS (flat timing
-# of run top-s4b: 612.2 against 531.2 ps). Hold repair therefore padded
-# these paths with buffers that sign-off, which gives the credit, did not
-# ask for, and their setup failed by 28.4 ps (run top-so4). The flow leaves
-# hold on port-to-port paths to sign-off, whose constraints keep the check
-# in both modes and at every corner; setup stays timed here.
+# Hold on port-to-port paths is left to sign-off, whose constraints keep
+# the check in both modes and at every corner. Setup stays timed here. The
+# link's feed-throughs (in_link to in_crd_req and in_crd_fill, out_crd_link
+# to out_valid) have both port delays counted from one register's clock
+# pin. The flow derates that pin's latency early at one end and late at the
+# other, with no common-path credit between ports, so each check loses
+# about 81 ps at SS (612.2 against 531.2 ps in the flat timing of run
+# top-s4b). Hold repair padded these paths with buffers that sign-off, which
+# gives the credit, did not need, and their setup failed by 28.4 ps (run
+# top-so4).
 set_false_path -hold -from [all_inputs] -to [all_outputs]

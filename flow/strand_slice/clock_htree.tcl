@@ -9,10 +9,9 @@ set dbu   [$block getDbUnitsPerMicron]
 set trunk_cell  BUFx24_ASAP7_75t_R
 set branch_cell BUFx16f_ASAP7_75t_R
 
-# The column taps reach the top's registers through the tree builder's
-# local trees and the clock gates, about 130 ps more than the bank's own
-# insertion behind its pin (run top-c3). The bank taps wait that much in a
-# chain of buffers.
+# The bank taps get a chain of delay buffers. The column taps reach the
+# top's registers through the local trees and the clock gates, about
+# 130 ps more than the bank's insertion behind its pin (run top-c3).
 set bank_delay_cells 3
 set tap_skew_limit 15.0
 
@@ -65,17 +64,15 @@ proc connect {net_name driver loads} {
 # Fixed points
 # ----------------------------------------------------------------------------
 
-# Each node sits in the horizontal channel between the clock pins of a
-# north and a south bank, and the root midway between the nodes, so the
-# four bank taps see the same path. The root is at the middle of the array
-# when the banks' clock pins are at the middle of their edges. Each node
-# drives a bank buffer between the two bank pins and its column's buffer,
-# just outside the array on the channel's axis, so that a column tap is one
-# buffer and one leg behind the node. The local tree below the tap then
-# stands for the bank's own insertion (230 ps at SS). The clock gates hang
-# on a buffer of their own beside the column buffer, fed from the node as
-# well, because the tree builder does not balance gated branches against
-# free ones. A buffer at the clk pin drives the rise to the root.
+# Each node is placed in the horizontal channel between the clock pins of
+# a north and a south bank, with the root midway between the nodes, so the
+# four bank taps see the same path. Each node drives a bank buffer between
+# the two bank pins and a column buffer just outside the array on the
+# channel's axis, so a column tap is one buffer and one leg behind the
+# node. The local tree below the tap then stands for the bank's insertion
+# (230 ps at SS). The clock gates hang on a separate buffer beside the
+# column buffer, because the tree builder does not balance gated branches
+# against free ones. A buffer at the clk pin drives the rise to the root.
 lassign [inst_box u_bank_0] array_west north_low
 lassign [inst_box u_bank_3] east_low south_low array_east
 set channel_y [expr {([lindex [inst_box u_bank_2] 3] + $north_low) / 2}]
@@ -150,8 +147,8 @@ set east_gate_tap [connect htree_east_gate_tap $east_gates [dict get $sinks east
 # Routing rule
 # ----------------------------------------------------------------------------
 
-# The trunk and the bank taps get double width and spacing. The flow keeps
-# clock nets above the leaves on M6 and M7, where the clk pin already is.
+# The trunk and the bank taps get double width and spacing on M6 and M7,
+# where the flow keeps clock nets above the leaves and the clk pin is.
 create_ndr -name htree -width {M6:M7 *2} -spacing {M6:M7 *2}
 foreach net [concat $trunk_nets [list $clock_net]] {
   assign_ndr -ndr htree -net [$net getName]
@@ -183,8 +180,7 @@ set ::env(CTS_ARGS) [list -clk_nets $tree_nets -sink_clustering_enable -repair_c
 # Tap arrivals
 # ----------------------------------------------------------------------------
 
-# Arrival of the rising edge at each bank clock pin at the slow corner, with
-# the trunk estimated on M6
+# Rising arrivals at SS, with the trunk estimated on M6
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M6
 estimate_parasitics -placement

@@ -9,9 +9,9 @@ set dbu   [$block getDbUnitsPerMicron]
 # Egress fence
 # ----------------------------------------------------------------------------
 
-# The fence served global placement. From here on the detailed placer
-# would push every new tree and repair buffer out of the east column, so
-# the fence is taken away and its cells stay where they are.
+# The fence is removed and its cells stay in place. From here on the
+# detailed placer would push every new tree and repair buffer out of the
+# east column.
 foreach group [$block getGroups] {
   foreach inst [$group getInsts] {
     $group removeInst $inst
@@ -26,10 +26,9 @@ foreach region [$block getRegions] {
 # SRAM clock buffers
 # ----------------------------------------------------------------------------
 
-# The tree builder puts SRAMs on a macro tree of their own, clocked well
-# ahead of the registers. Each tag and age SRAM gets a buffer of its own at
-# the lower end of its pin edge, which the builder balances with the
-# registers like any other sink.
+# The tree builder would put the SRAMs on a separate macro tree, clocked
+# well ahead of the registers. A buffer at the lower end of each tag and
+# age SRAM's pin edge is balanced with the registers like any other sink.
 set clock_net [[$block findBTerm clk] getNet]
 set index 0
 foreach inst [$block getInsts] {
@@ -65,13 +64,13 @@ detailed_placement
 # Clock gate clones
 # ----------------------------------------------------------------------------
 
-# Each entry of the egress queue is one clock gate over 560 registers that
-# run the full height of the east column, and the ingress slots' gates
-# reach over 200 um. The tree below such a gate took 300 ps (run top-f1),
-# against about 190 ps for the free registers. A gate whose registers
-# span more than gate_segment in y is cloned, one clone for each segment,
-# with its CLK, ENA and SE on the same nets, and each clone stands at the
-# centre of its registers.
+# A gate whose registers span more than gate_segment in y is cloned once
+# per segment, with CLK, ENA and SE on the same nets, and each clone is
+# placed at the centre of its registers. Each egress queue entry is one
+# clock gate over 560 registers that run the full height of the east
+# column, and the ingress slots' gates reach over 200 um. The tree below
+# such a gate took 300 ps (run top-f1), against about 190 ps for the free
+# registers.
 set gate_segment 100.0
 set clones 0
 foreach inst [$block getInsts] {
@@ -145,8 +144,8 @@ detailed_placement
 
 source $::env(DESIGN_DIR)/clock_htree.tcl
 
-# The platform estimates clock wires at 51 ohm/um. The trees below the
-# taps are routed on M4 and M5, and M5 has 19.
+# The platform estimates clock wires at 51 ohm/um, but the trees below the
+# taps are routed on M4 and M5, so they are estimated on M5 (19 ohm/um).
 set_wire_rc -clock -layer M5
 
 # Signal wires as at placement

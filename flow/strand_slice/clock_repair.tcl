@@ -5,13 +5,14 @@
 source $::env(DESIGN_DIR)/clock_budgets.tcl
 source $::env(DESIGN_DIR)/clock_hold_cells.tcl
 
-# A trial aligns the taps' register means when CLOCK_ALIGN_WINDOW_PS is
-# given (clock_align.tcl); the flow leaves it out.
+# Tap alignment trial
+# Runs only when CLOCK_ALIGN_WINDOW_PS is set, and the flow leaves it unset.
 if {[info exists ::env(CLOCK_ALIGN_WINDOW_PS)] && $::env(CLOCK_ALIGN_WINDOW_PS) ne ""} {
   estimate_parasitics -placement
   source $::env(DESIGN_DIR)/clock_align.tcl
 }
 
+# Repair
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

@@ -2,10 +2,10 @@
 # egress_fence.tcl : cells that the east column's fence must hold
 # ============================================================================
 
-# The detailed placer keeps every cell outside a fence that is not a member
-# of its group. Port buffers and repair buffers join no group by
-# themselves, so without this the buffers of the east ports and of the
-# egress's own nets were legalized into the channels, up to 300 um away.
+# The detailed placer keeps every cell that is not in the fence's group
+# outside it. Port and repair buffers join no group by themselves, and
+# without these procedures the buffers of the east ports and egress nets
+# were legalized into the channels, up to 300 um away.
 
 proc egress_fence {} {
   set block [ord::get_db_block]
@@ -93,12 +93,12 @@ proc fence_inside_cells {} {
   puts "egress_fence: $joined cells inside the east column joined its fence"
 }
 
-# The interface gives out_valid as the AND of a registered valid and the
-# input out_crd_link, and the two port budgets leave about 106 ps for that
-# path. Global placement put the gate beside the valid's register, 128 um
-# south of the pins (run top-f1). A gate that drives an east output's
-# buffer and reads an east input's buffer goes next to that output buffer;
-# the registered input, which has the whole cycle, takes the long wire.
+# A gate that drives an east output's buffer and reads an east input's
+# buffer is moved next to that output buffer, and the registered input,
+# which has the whole cycle, takes the long wire. The interface gives
+# out_valid as the AND of a registered valid and out_crd_link, and the two
+# port budgets leave about 106 ps for that path. Global placement put the
+# gate beside the valid's register, 128 um south of the pins (run top-f1).
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {

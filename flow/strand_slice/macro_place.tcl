@@ -66,10 +66,10 @@ place_macro -macro_name u_bank_3 -location [list $east_x 0]        -orientation 
 # Tag and age SRAMs
 # ----------------------------------------------------------------------------
 
-# The SRAMs stand against the west edge, mirrored so that their pins face
-# east. Tags 0 and 1 sit at the north end and tag 2 and the age SRAMs at the
-# south end, which leaves a band beside the horizontal channel for the
-# ingress and the west pins.
+# The SRAMs are placed against the west edge, mirrored so that their pins
+# face east. Tags 0 and 1 sit at the north end and tag 2 and the age SRAMs
+# at the south end, which leaves a band beside the horizontal channel for
+# the ingress and the west pins.
 set tag_rams [instances_of fakeram7_256x256]
 set age_rams [instances_of fakeregfile_128x64]
 if {[llength $tag_rams] != 3 || [llength $age_rams] != 2} {
@@ -131,12 +131,12 @@ create_blockage -soft -region [list $west_x $bank_height $array_east $north_y]
 # Egress fence
 # ----------------------------------------------------------------------------
 
+# The egress is fenced into the east column, next to the east pins.
 # Global placement starts every cell at the middle of the die, and the bank
-# array then pushes them all into the larger west column. The egress is
-# fenced into the east column, next to the east pins. Synthesis flattens
-# the logic, so the fence takes the egress registers and then every gate
-# whose outputs reach only the fence or the east outputs, or whose inputs
-# come only from the fence.
+# array then pushes them all into the larger west column. Synthesis
+# flattens the logic, so the fence takes the egress registers and then
+# every gate whose outputs reach only the fence or the east outputs, or
+# whose inputs come only from the fence.
 proc is_register {inst} {
   regexp {^(SDF|DFF|ICG)} [[$inst getMaster] getName]
 }

@@ -2,6 +2,7 @@
 # pdn.tcl : slice power grid from M1 rails to bumps
 # ============================================================================
 
+# Supplies
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -14,21 +15,23 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
+# Rails
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
+# Straps
 # M5 reaches only the columns, the channels and the SRAMs, since the banks
 # block M1 to M5.
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 10.8 -offset 1.5
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 21.6 -offset 5.4
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 21.6 -offset 5.4
 
-# Bump mesh: M8 and M9 carry no signal, so both rails alternate every 4 um
-# on them, 1.8 um wide, under the deck's limit of 2 um. The bumps stand
-# every 40 um, staggered by 20 um, so every fifth strap of a rail lies
-# under a row of its bumps. With one strap of each rail every 40 um, the
-# mesh alone dropped 20 mV in the west column, whose SRAMs draw two thirds
-# of the top's power.
+# Bump mesh
+# M8 and M9 carry no signal, so both rails alternate every 4 um on them,
+# 1.8 um wide, under the deck's limit of 2 um. With bumps every 40 um,
+# staggered by 20 um, every fifth strap of a rail lies under a row of its
+# bumps. One strap of each rail every 40 um dropped 20 mV in the mesh alone
+# in the west column, whose SRAMs draw two thirds of the top's power.
 add_pdn_stripe -grid core -layer M8 -width 1.8 -spacing 2.2 -pitch 8.0 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.8 -spacing 2.2 -pitch 8.0 -offset 2.0
 
@@ -50,13 +53,12 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name banks -voltage_domains CORE -macro -cells strand_bank -halo {0 0 0 0}
 add_pdn_connect -grid banks -layers {M5 M6}
 
-# The SRAMs have M4 supply rails across their width, which the core grid's
-# M5 straps, 10.8 um apart, met once over an age SRAM: its 8 mW then ran
-# through one M5 strap and dropped 19% (run top-so1). Each SRAM gets M5,
-# M6 and M7 straps of its own, joined to the mesh above, and the age SRAMs,
-# which draw as much as a tag SRAM on a quarter of the area, get them twice
-# as dense. No halo in y, so the rows next to an SRAM keep the core grid's
-# straps down to the SRAM's edge.
+# Each SRAM gets dedicated M5, M6 and M7 straps joined to the mesh above.
+# The core grid's M5 straps, 10.8 um apart, met the M4 rails of an age SRAM
+# only once, and its 8 mW ran through that one strap and dropped 19% (run
+# top-so1). The age SRAMs draw as much as a tag SRAM on a quarter of the
+# area, so their straps are twice as dense. There is no halo in y, so the
+# rows next to an SRAM keep the core grid's straps down to its edge.
 define_pdn_grid -name tag_rams -voltage_domains CORE -macro \
   -cells fakeram7_256x256 -halo {1.0 0.0 1.0 0.0}
 add_pdn_stripe -grid tag_rams -layer M5 -width 0.12  -spacing 0.072 -pitch 2.16 -offset 0.54

@@ -10,12 +10,12 @@ set out   $::env(REPORTS_DIR)
 source [file join [file dirname [info script]] place_estimates.tcl]
 estimate_parasitics -placement
 
-# Paths. Hold is left out until the tree is built.
+# Worst setup paths
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $out/3_place_setup.rpt
 report_checks -path_delay max -group_path_count 500 -endpoint_path_count 1 -format end > $out/3_place_ends.rpt
 
-# Area of the top's own region: the die less the bank outlines and the two
-# plain channels between them.
+# Region area
+# The top's region is the die less the four banks and the two channels.
 proc um2 {box dbu} {
   expr {double([$box dx]) * [$box dy] / $dbu / $dbu}
 }
@@ -36,7 +36,7 @@ foreach box $banks {
 }
 set xs [lsort -integer $xs]
 set ys [lsort -integer $ys]
-# Sorted edges: west bank x0 x1, east bank x2 x3 (each twice)
+# Every bank edge appears twice in the sorted lists.
 set array_west  [lindex $xs 0]
 set array_east  [lindex $xs end]
 set array_south [lindex $ys 0]
@@ -54,6 +54,7 @@ set channels_area [expr {(double($channel_x1 - $channel_x0) * ($array_north - $a
                         - double($channel_x1 - $channel_x0) * ($channel_y1 - $channel_y0)) / $dbu / $dbu}]
 set region_area [expr {[um2 $die $dbu] - $banks_area - $channels_area}]
 
+# Cells, utilization and fence
 set cells     0
 set cell_area 0.0
 set used_area 0.0

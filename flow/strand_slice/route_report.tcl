@@ -4,10 +4,11 @@
 
 estimate_parasitics -global_routing
 
-# A trial balances the clock here, on the global routes, when
-# CLOCK_BALANCE_WINDOW_PS is given (clock_balance.tcl). The new buffers
-# and the cells that legalization moves are routed again. The flow leaves
-# it out: with a window of 80 ps it cost 86 ps of setup (run top-s3b).
+# Clock balance trial
+# Runs on the global routes only when CLOCK_BALANCE_WINDOW_PS is set, and
+# reroutes the new buffers and the cells that legalization moves. The flow
+# leaves it unset because a window of 80 ps cost 86 ps of setup (run
+# top-s3b).
 if {[info exists ::env(CLOCK_BALANCE_WINDOW_PS)] && $::env(CLOCK_BALANCE_WINDOW_PS) ne ""} {
   global_route -start_incremental
   set balance_estimate -global_routing

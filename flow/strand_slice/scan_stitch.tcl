@@ -48,7 +48,7 @@ foreach inst [$block getInsts] {
   dict lappend flops $port $inst
 }
 
-# A synchronizer's first stage is followed in its chain by its own second
+# A synchronizer's first stage is followed in its chain by its second
 # stage, so that its output still reaches one flop only.
 proc chain_units {insts} {
   set next_stage {}
@@ -156,9 +156,8 @@ proc stitch {index units} {
     }
   }
 
-  # The scan_out ports are on the east edge. A buffer beside the last flop
-  # drives the port, so that the long wire is a net of its own and the
-  # flop's functional loads stay off it.
+  # A buffer beside the last flop drives the scan_out port on the east
+  # edge, which keeps the long wire off the flop's functional net.
   set last [$output getInst]
   set driver [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] scan_out_driver_$index]
   set port_net [odb::dbNet_create $block scan_out_chain_$index]
@@ -175,11 +174,9 @@ proc stitch {index units} {
   puts [format "scan_stitch: chain %2d  %5d flops" $index $length]
 }
 
-# The core flops stand in the west column, the channels and the east
-# column. A chain that ran from one column to the other would take a
-# 550 um hop between two flops, which the scan input's setup check sees in
-# the functional mode too. The west half gets three chains and the east
-# half one.
+# The west half gets three chains and the east half one. A chain from one
+# column to the other would take a 550 um hop between two flops, which the
+# scan input's setup check sees in the functional mode too.
 set die_middle [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
 set halves {west {} east {}}
 foreach unit [chain_units [dict get $flops clk]] {

@@ -2,9 +2,9 @@
 # scan_swap.tcl : scan flops in place of the top's own flops
 # ============================================================================
 
-# The kit has no scan command here, so each DFFHQN is rebuilt as the SDFH of
-# the same drive and flavour under the same name. SI stays open until the
-# chains are stitched after the first global placement.
+# No scan insertion command is available at this step, so each DFFHQN is
+# rebuilt as the SDFH of the same drive and flavour under the same name. SI
+# stays open until the chains are stitched after the first global placement.
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
