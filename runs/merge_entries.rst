@@ -48,11 +48,19 @@ flops, 0.8% of the core, so 3 entries start at about 52.8% and 4 at about
 slot for every miss-table entry and every merge entry of the four banks, so
 that every fill that the slice has asked for can be accepted whatever the
 state of the egress. Each further merge entry per bank therefore adds four
-fill slots of 572 bits to the top. The first synthesis of the top at 2
+fill slots of 572 bits to the top, about 4400 cells, besides the 2100 to
+2300 cells that it adds to each bank.
+
+At 2 entries the slice already places at about 134,600 cells, 67,119 in
+the top and 16,860 in each bank (run top-s5), against the 114,000 of the
+plan. A third entry would add about 13,200 cells, 12% of the plan. Both outlines are also at
+their die-area goals, the top with 4 um2 and the bank with 2 um2 to spare.
+The top's region starts at 52.0% (20,757 of 39,903 um2, run top-s5), and
+4400 more cells of about 0.33 um2 would start it at about 55.7%, above the
+54% that the floorplan step accepts, so the top would have to grow past
+its goal. The bank would start at about 52.9%, inside the band.
+
+The top's cell ceiling, which decided the value at the first synthesis,
+is now 106,000 and no longer binds. The first synthesis of the top at 2
 entries (run top-s1, commit 684bf9e) gave 52636 cells, of which 52442 are
-neither buffers nor ties, against the ceiling of 54000 that the sign-off
-size check derives from the specification's 36000. Three entries would add
-about 4400 cells to the top and pass that ceiling, so 2 is the largest value
-that both levels accept. The bank then places at about 17400 cells, below
-its estimate of 24000, and the slice as a whole at about 122000 (run
-bank-p6 and the top's placement).
+neither buffers nor ties.

@@ -112,3 +112,11 @@ top-s4b,2026-12-21,b3bdc62,top,final,-162.8,-76988.2,0.1,,2,13866.6,78307,routed
 top-so4,2026-12-21,b3bdc62,top,signoff,-136.0,-52800.0,-0.014,,2,13866.6,78307,sign-off checks alone on top-s4b (--only): slack (setup 1779 ends; output setup -28.4 ps on 3; hold at FF one end) electrical (496 slew pins at SS) ir (13.8% at the banks' supply points; the top's cells 2.84% VDD 2.79% VSS) open; routing 2 markers (M4 spacing at tag SRAM 1 and one V6 cut spacing) where top-so3 had 4599; parasitics corners sdc constrained exceptions levels passed; clocks open on port skew 125.9 ps; see top_clock_routes.rst
 bank-rel1,2026-12-21,2479fde,bank,release,2.6,,1.4,,0,2753.3,14109,signoff run --release on the bank of run bank-e2 with the RTL of a0c107f in 54 min at -j 4: SIGNOFF PASS with 29 checks passed; nothing open
 top-s4c,2026-12-21,0db27e7,top,final,-159.1,-38775.6,1.2,,,13827.4,77680,trial with CLOCK_ALIGN_WINDOW_PS=15: 7 delay cells ahead of the east column's register tap and 1 ahead of its gate tap; flat timing SS setup -159.1 ps (TNS -38.5 ns against -75.6 ns of top-s4b) hold +12.4 ps at SS and +2.9 ps at FF; insertion 690.6 ps; skew 153.8 ps; bank taps 19.4 ps apart; not kept
+bank-e3,2026-12-21,2592aae,bank,final,2.1,0.0,5.2,,0,2753.3,20892,make signoff from a clean checkout at eight sign-off jobs: synthesis to GDS with the ECO in 3.5 min; placed WNS 0.0 ps (+28.1 worst) on 16860 cells; the same final figures as run bank-e2; hold buffers 8.35%; SLVT 11.15%; flat timing setup +2.2 ps hold +24.6 ps at SS; scan flush passed
+bank-so10,2026-12-21,2592aae,bank,signoff,2.6,,1.4,,0,2753.3,14109,whole run on bank-e3 within make signoff in 13 min at -j 8: SIGNOFF PASS with 28 checks passed; power 141.9 mW; IR 0.77%
+top-s5,2026-12-21,2592aae,top,place,-21.0,-21.8,,,,12851.3,67119,make signoff from a clean checkout; hold left to sign-off on the port-to-port feed-throughs (commit ffdfe61); start utilization 52.02% of the top's region
+top-s5,2026-12-21,2592aae,top,grt,-236.2,-222855.3,-11.9,,,13658.9,75481,no repair on the global routes; hold figure at FF; bank taps 7.4 ps apart; insertion 533.3 ps
+top-s5,2026-12-21,2592aae,top,final,-190.9,-39677.0,3.7,,1,13997.9,80068,routed to one M4 spacing violation; routed ECO aiming at 3 ps of hold at FF; flat timing SS setup -189.9 ps (1000 ends or more) hold -36.4 ps at SS and -27.1 ps at FF on in_crd_fill and in_crd_req without common-path credit; insertion 608.8 ps; skew 159.2 ps; bank taps 17.2 ps apart; hold buffers 5.66%; SLVT 10.58%; scan flush of 21 chains and the four-state reset check passed; see release_1_0.rst
+top-m8a,2026-12-21,d864306,top,grt,-243.3,-141714.7,-70.0,13,,13688.0,76512,trial in the working tree: M8 straps of 0.48 um every 2 um and the 2611 nets of 150 um or more kept to M7 and M8; TNS 36% below run top-s5 and the worst slack not better; not routed; see top_bus_trials.rst
+top-est1,2026-12-21,d5739e4,top,grt,-486.2,-720694.7,-9.6,,,14188.1,82560,trial in the working tree: wire estimates from the extraction rules at placement and after the tree; placement read -186.0 ps on 73872 cells and the tree -273.4 ps; repair strung up to 16 buffers on bank status outputs; SLVT 19.7%; not kept; see top_bus_trials.rst
+top-w1,2026-12-21,d5739e4,top,final,-329.1,-374300.0,-61.1,43,,,,trial in the working tree: the 2123 nets of 150 um or more drawn twice as wide on M6 and M7 by a non-default rule before global routing; global routes -665.6 ps with insertion 633.3 ps; routed figures on the ECO's extraction before its repairs with 1798 slew misses; ECO stopped; not kept; see top_bus_trials.rst
