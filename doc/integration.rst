@@ -33,11 +33,12 @@ was routed and extracted on the bank abstract.
 -----------
 
 The slice is a rectangle of 662.364 by 400.68 um (265,396 um2), with its
-origin at the south-west corner (runs top-f3 and top-s4b). The four banks,
-275.4 by 194.4 um each, form a 2 by 2 array flush with the north and south
-edges, between a west column of 85.536 um and an east column of 14.052 um. The
-north banks are placed R0 and the south banks MX, so that every bank's
-interface edge faces the horizontal channel from y = 194.4 to 206.28 um.
+origin at the south-west corner (runs top-f3, top-s4b and top-s5). The
+four banks, 275.4 by 194.4 um each, form a 2 by 2 array flush with the
+north and south edges, between a west column of 85.536 um and an east
+column of 14.052 um. The north banks are placed R0 and the south banks
+MX, so that every bank's interface edge faces the horizontal channel from
+y = 194.4 to 206.28 um.
 
 Signals are routed on M1 to M7 across the whole outline, and M8 and M9
 carry the power mesh (section 7). No chip-level wire may cross the slice.
@@ -46,9 +47,9 @@ carry the power mesh (section 7). No chip-level wire may cross the slice.
 --------
 
 The signal pins are listed below by interface, each group in bit order.
-Places are pin centres in um from the origin (run top-s4b). The M4 pins
-are 0.084 by 0.024 um on a pitch of 0.096 um, and the M6 pins 0.069 by
-0.032 um on a pitch of 0.128 um.
+Places are pin centres in um from the origin (runs top-s4b and top-s5).
+The M4 pins are 0.084 by 0.024 um on a pitch of 0.096 um, and the M6 pins
+0.069 by 0.032 um on a pitch of 0.128 um.
 
 ================ ============================================ ====== ====== ======================
 Interface        Ports                                        Edge   Layer  Place
@@ -81,17 +82,17 @@ as driven by ``BUFx4_ASAP7_75t_R`` and the outputs as loaded with 4 fF.
 -------------------------
 
 ``clk`` enters on M7 at (366.928, 0.035) um on the south edge, under the
-vertical channel between the west and east banks (run top-s4b). The pin
-drives only the entry buffer of the H-tree, a ``BUFx24_ASAP7_75t_R`` placed
-1 um north of it.
+vertical channel between the west and east banks (runs top-s4b and
+top-s5). The pin drives only the entry buffer of the H-tree, a
+``BUFx24_ASAP7_75t_R`` placed 1 um north of it.
 
 The port budgets of section 8 count from the mean clock arrival at the
 registers of the slice, not from the pin. The chip clock tree must
 therefore deliver the rising edge to ``clk`` earlier than to the registers
 of the neighbouring stops by the mean insertion of the slice. The
 specification limits the insertion to 595 ps at SS. The mean register
-arrival of the routed slice is 565.3 ps at SS and 374.2 ps at FF (final
-report of run top-s4b, estimate).
+arrival of the routed slice is 558.7 ps at SS and 369.5 ps at FF (final
+report of run top-s5, estimate).
 
 ``ring_clk`` (5 ns, asynchronous to ``clk``) enters on the west edge and
 reaches the ring node and scan chain 20 through a separate tree. The
@@ -102,27 +103,29 @@ the same way.
 ----------------------
 
 The clock figures of the slice are listed below. They come from the flat
-timing of the routed top level with the bank netlists and parasitics,
-except the tap spread, which is taken from the final report of the flow on
-the same layout. All of them are estimates.
+timing of the routed top level with the bank netlists and parasitics, and
+all of them are estimates.
 
 ============================== ======== ======== ========== ================
 Figure                         SS (ps)  FF (ps)  Limit (ps) Run
 ============================== ======== ======== ========== ================
-Earliest register              431.8    297.4    -          top-s4b
-Latest register                624.3    413.8    595        top-s4b
-Skew across the slice          192.4    116.4    100        top-s4b
-Latest SRAM clock pin          587.1    381.9    -          top-s4b
-Spread of the four bank taps   3.2      -        15         top-s4b
+Earliest register              449.6    310.6    -          top-s5
+Latest register                608.8    402.6    595        top-s5
+Skew across the slice          159.2    92.0     100        top-s5
+Latest SRAM clock pin          597.0    384.9    -          top-s5
+Spread of the four bank taps   17.2     -        15         top-s5
 ============================== ======== ======== ========== ================
 
 The insertion at a bank register is the H-tree to the bank clock pin plus
 the tree inside the bank, whose mean register arrival was 230 ps at SS and
 149 ps at FF on an earlier layout of the bank (run bank-so2). The router is
 given the H-tree's nets first, on M6 and M7 and with the two bank tap nets
-matched in length, and the tap report of the flat timing reads the four
-bank taps within 3.2 ps on the routed extraction, with late arrivals from
-385.5 to 388.7 ps (25.4 ps apart in run top-f3). The egress's free
+matched in length. The tap report of the flat timing reads the four bank
+taps 17.2 ps apart on the routed extraction, with late arrivals of 381.7
+ps at the west banks and 398.9 ps at the east banks (3.2 ps apart in run
+top-s4b and 25.4 ps in run top-f3). The trunk's east branch was routed 48
+um longer than its west branch, through the channel past the east banks'
+tap buffers. The egress's free
 registers in the east column arrive first and the tag pipeline's registers
 last.
 
@@ -190,7 +193,8 @@ messages in flight.
 
 The slice has 21 scan chains, 33,074 scan flops in all. Chain ``4b + c`` is
 chain ``c`` of bank ``b``. The chains are listed below with their lengths
-from the scan stitching of the placed layouts (runs bank-r3 and top-s4b).
+from the scan stitching of the placed layouts (runs bank-r3, top-s4b and
+top-s5).
 
 ========= ============ ============== ================================
 Chains    Clock        Flops a chain  Place
@@ -229,10 +233,10 @@ sign-off are listed below.
 ============== ========= ============================ ==========
 Level          Share     Measured                     Run
 ============== ========= ============================ ==========
-Top level      2.0%      2.84% VDD, 2.79% VSS at the  top-so4
+Top level      2.0%      2.86% VDD, 2.79% VSS at the  top-so5
                          top's own cells
-Bank           1.0%      0.77%                        bank-so9
-Sum            3.0%      3.61% VDD, 3.56% VSS
+Bank           1.0%      0.77%                        bank-so10
+Sum            3.0%      3.63% VDD, 3.56% VSS
 ============== ========= ============================ ==========
 
 The sum adds the one figure of the bank to each rail of the top level.
@@ -240,11 +244,12 @@ Both rails are over the limit of 3%. The top's drop analysis now draws the
 banks' power too, each bank's at one point of its abstract, where it reads
 13.8% on each rail. The figures above are those of the top's own cells.
 The age SRAMs now stand under the column of VDD bumps at x = 30 um, and the
-worst SRAM drops 1.67% on VDD and 2.48% on VSS (run top-so4).
+worst SRAM drops 1.67% on VDD and 2.50% on VSS (run top-so5).
 
-The power on the sign-off workload is 141.9 mW for each bank (run bank-so9)
-and 65.0 mW for the top level with the banks left out (run top-so3). Both
-are estimates, since the SRAM power comes from typical views and the
+The power on the sign-off workload is 141.9 mW for each bank (run bank-so10)
+and 632.0 mW for the slice with its four banks, so about 64.3 mW for the
+top level's own cells and SRAMs (run top-so5). All of them are estimates,
+since the SRAM power comes from typical views and the
 macro figures of the specification.
 
 8 Constraints and budgets
@@ -345,35 +350,38 @@ bank abstract rather than the bank layout.
 =============
 
 The slice is not signed off. The misses of its sign-off checks and of the
-flat timing on the last layout are listed below.
+flat timing on the layout of release 1.0 are listed below. The best figure
+of any earlier layout is given where it differs.
 
-=========================== ======================= ============ ==========
-Item                        Figure                  Limit        Run
-=========================== ======================= ============ ==========
-Setup at SS                 -136.0 ps, 1779 ends    0            top-so4
-Setup at SS, flat           -161.9 ps               0            top-s4b
-Hold at FF                  -0.014 ps on 1 end      0            top-so4
-Output setup at SS          -28.4 ps on 3 outputs   0            top-so4
-Slew at SS                  496 pins over           320 ps       top-so4
-Static drop, top's cells    2.84% VDD, 2.79% VSS    2.0%         top-so4
-Static drop at the banks    13.8%                   2.0%         top-so4
-Clock insertion at SS       624.3 ps                595 ps       top-s4b
-Clock skew at SS            192.4 ps                100 ps       top-s4b
-Port register skew at SS    125.9 ps                44.45 ps     top-so4
-Router markers              2 (M4 spacing, V6 cut)  0            top-so4
-=========================== ======================= ============ ==========
+=========================== ======================= ============ ========== ================
+Item                        Figure                  Limit        Run        Best earlier
+=========================== ======================= ============ ========== ================
+Setup at SS                 -185.7 ps, 1250 ends    0            top-so5    -136.0 ps
+Setup at SS, flat           -189.9 ps               0            top-s5     -143.7 ps
+Hold at FF                  -0.24 ps on 1 end       0            top-so5    -0.014 ps
+Output setup at SS          -20.2 ps at out_valid   0            top-so5    -2.1 ps
+Slew at SS                  522 pins over           320 ps       top-so5    496 pins
+Capacitance                 1 bank output over      23.04 fF     top-so5    met
+Static drop, top's cells    2.86% VDD, 2.79% VSS    2.0%         top-so5    2.73% VDD
+Static drop at the banks    13.8%                   2.0%         top-so5
+Clock insertion at SS       608.8 ps                595 ps       top-s5
+Clock skew at SS            159.2 ps                100 ps       top-s5     131.4 ps
+Bank tap spread at SS       17.2 ps                 15 ps        top-s5     3.2 ps
+Port register skew at SS    109.7 ps                44.45 ps     top-so5    48.2 ps
+Router markers              1 (M4 spacing)          0            top-so5
+=========================== ======================= ============ ========== ================
 
-The worst output miss is at ``in_crd_req``. The routed ECO padded hold at
-``in_crd_req``, ``in_crd_fill`` and ``out_valid`` and took their setup, and
-the chip must not count on the full output budget there. The 4598
-end-of-line keep-out markers where the top-level wires ended on the
-interface pins of the banks (run top-so3) are gone since the bank abstract
-draws the M5 wire that continues each pin into the pin. One M4 spacing
-marker at tag SRAM 1's edge and one V6 cut spacing marker remain. The drop
-at the banks is read where the analysis draws each bank's power, at one
-point of its abstract.
+The output miss is on the feed-through from ``out_crd_link`` to
+``out_valid``, which has 106 ps between its port budgets and takes about
+126 ps on the routed layout, so the chip must not count on the full output
+budget there. ``in_crd_req`` and ``in_crd_fill`` meet theirs. The one
+router marker is an M4 spacing at tag SRAM 1's edge. The drop at the banks
+is read where the analysis draws each bank's power, at one point of its
+abstract. The bank taps, which met their limit on an earlier layout (run
+top-s4b), are 17.2 ps apart because the trunk's east branch is routed 48
+um longer than its west branch.
 
 The SRAMs are models with an abstract and a typical Liberty view only, and
 their cells in both GDS files are empty. The chip must supply the real
-memories. DRC ran on 550 of the slice's 2747 windows of 10 um (run top-so3),
-and not on run top-s4b.
+memories. DRC ran on 550 of the slice's 2747 windows of 10 um and passed
+there (run top-so5).

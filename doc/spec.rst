@@ -55,8 +55,8 @@ The first synthesis of the top level (run top-s1) gave 52,636 cells, 21,087
 of them registers, against the plan's estimate of 18,000. The buffers of the
 ingress (about 19,000 cells, of which 12,000 registers) and the egress
 (about 8,000) make up most of it, so the top's estimate is re-based at
-53,000. With ``MERGE_ENTRIES`` at 2 each bank places at about 17,400 cells,
-and the slice at about 123,000.
+53,000. With ``MERGE_ENTRIES`` at 2 each bank places at 16,860 cells and
+the top at 67,119, so the slice places at about 134,600 (run top-s5).
 
 The tag entry and age row are laid out as below. Entry ``e`` of a set is
 at bits ``48e+47:48e`` of its 768-bit row, and tag memory ``k`` holds row bits
