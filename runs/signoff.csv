@@ -24,11 +24,11 @@ strand_slice,core_area_um2,265396
 strand_slice,die_area_um2,265396
 strand_slice,excepted_endpoints,222
 strand_slice,exceptions,16
-strand_slice,hold_slack_ns,-0.004712
+strand_slice,hold_slack_ns,-0.000238
 strand_slice,max_delays_ns,0.889
 strand_slice,period_ns,0.889
-strand_slice,power_mw,64.964
-strand_slice,setup_slack_ns,-0.152347
+strand_slice,power_mw,631.97
+strand_slice,setup_slack_ns,-0.185718
 strand_slice,synth_cells,53687
 strand_slice,timed_endpoints,94752
 strand_slice,wire_length_um,2.25431e+06
