@@ -63,9 +63,17 @@ The power now counts each bank with the 141.9 mW of its own run, which run
 top-so3 left out, and the setup slack moved with the layout. The figures
 were renewed by a run of the slack and power checks on the same layout
 with the sign-off command's record option (run top-so6), and the file was
-committed. Every other check that the top fails is on the pending list, so
-a whole run on this layout would now read SIGNOFF OPEN. That was not run
-again.
+committed. A second whole run on the same layout, from a clone of commit
+e26e0bb, then took 1 h 58 min and read:
+
+::
+
+   SIGNOFF OPEN strand_slice (not signed off): 24 passed; open: routing,
+   ir, slack, clocks, electrical; not applicable: lock, frozen, antenna,
+   rebuilt, faults
+
+Its figures were those of run top-so5 on every check (run top-so7), and
+every check that fails is on the pending list.
 
 The checks that the top level misses are listed below with their figures.
 Each stands in ``signoff/pending`` with its cause and its best figure of

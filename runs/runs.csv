@@ -122,3 +122,4 @@ top-est1,2026-12-21,d5739e4,top,grt,-486.2,-720694.7,-9.6,,,14188.1,82560,trial 
 top-w1,2026-12-21,d5739e4,top,final,-329.1,-374300.0,-61.1,43,,,,trial in the working tree: the 2123 nets of 150 um or more drawn twice as wide on M6 and M7 by a non-default rule before global routing; global routes -665.6 ps with insertion 633.3 ps; routed figures on the ECO's extraction before its repairs with 1798 slew misses; ECO stopped; not kept; see top_bus_trials.rst
 top-so5,2026-12-21,2592aae,top,signoff,-185.7,-37810.0,-0.24,,1,13997.9,80068,whole run on top-s5 within make signoff in 1 h 50 min at -j 8: SIGNOFF FAIL with 23 checks passed; failed record (the committed figures were run top-so3's); open slack (setup 1250 ends; output setup -20.2 ps at out_valid; hold at FF one end) electrical (522 slew pins at SS; one bank output over its capacitance limit) ir (13.8% at the banks; 2.86% VDD 2.79% VSS at the top's cells) clocks (port skew 109.7 ps) routing (one M4 spacing marker); drc passed on 550 of 2747 windows; power 632.0 mW with the banks; see release_1_0.rst
 top-so6,2026-12-21,2592aae,top,signoff,-185.7,,-0.24,,,,,slack and power alone on top-s5 with the record option: runs/signoff.csv renewed (power 631.97 mW; setup -0.185718 ns; hold -0.000238 ns)
+top-so7,2026-12-21,e26e0bb,top,signoff,-185.7,-37810.0,-0.24,,1,13997.9,80068,second whole run on top-s5 from a clone of e26e0bb with the renewed runs/signoff.csv in 1 h 58 min at -j 8: SIGNOFF OPEN with 24 checks passed; record passed; open routing ir slack clocks electrical with the figures of run top-so5; drc passed on 550 of 2747 windows
