@@ -13,8 +13,12 @@ if {[info exists ::env(CLOCK_ALIGN_WINDOW_PS)] && $::env(CLOCK_ALIGN_WINDOW_PS) 
 }
 
 # Repair
+# The repair may move or replace the gate of out_valid, which goes beside
+# its output buffer again before legalization.
+source $::env(DESIGN_DIR)/egress_fence.tcl
 estimate_parasitics -placement
 repair_timing_helper
+place_feedthrough_gates
 detailed_placement
 check_placement -verbose
 

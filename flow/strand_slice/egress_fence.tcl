@@ -108,16 +108,29 @@ proc driver_of {net} {
   return NULL
 }
 
+# After the tree the fence is gone (clock_prepare.tcl), and the east ports
+# are those within the east column's width of the die's east edge.
+set ::east_column_width 14052
+
 proc place_feedthrough_gates {} {
   set block  [ord::get_db_block]
-  set region [egress_fence]
-  set box    [fence_box $region]
+  set region NULL
+  foreach candidate [$block getRegions] {
+    if {[$candidate getName] eq "egress"} {
+      set region $candidate
+    }
+  }
+  if {$region ne "NULL"} {
+    set east [[fence_box $region] xMin]
+  } else {
+    set east [expr {[[$block getDieArea] xMax] - $::east_column_width}]
+  }
   set moved 0
   foreach bterm [$block getBTerms] {
     if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] ne "SIGNAL"} {
       continue
     }
-    if {[[$bterm getBBox] xMin] < [$box xMin] || [$bterm getNet] eq "NULL"} {
+    if {[[$bterm getBBox] xMin] < $east || [$bterm getNet] eq "NULL"} {
       continue
     }
     set buffer [driver_of [$bterm getNet]]
@@ -128,14 +141,26 @@ proc place_feedthrough_gates {} {
     if {$gate eq "NULL" || [is_buffer $gate] || [[$gate getMaster] isSequential]} {
       continue
     }
+    # The repair may put buffers between the input's port buffer and the
+    # gate, so the input is followed back through buffers to a port.
     set from_port 0
     foreach iterm [$gate getITerms] {
       if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
         continue
       }
-      set source [driver_of [$iterm getNet]]
-      if {$source ne "NULL" && [is_buffer $source] && [[[$source findITerm A] getNet] getBTerms] ne ""} {
-        set from_port 1
+      set net [$iterm getNet]
+      for {set depth 0} {$depth < 4 && !$from_port} {incr depth} {
+        set source [driver_of $net]
+        if {$source eq "NULL" || ![is_buffer $source]} {
+          break
+        }
+        set net [[$source findITerm A] getNet]
+        if {$net eq "NULL"} {
+          break
+        }
+        if {[$net getBTerms] ne ""} {
+          set from_port 1
+        }
       }
     }
     if {!$from_port} {
@@ -143,7 +168,7 @@ proc place_feedthrough_gates {} {
     }
     lassign [$buffer getLocation] x y
     $gate setLocation [expr {$x - [[$gate getMaster] getWidth] - 500}] $y
-    if {[$gate getGroup] eq "NULL"} {
+    if {$region ne "NULL" && [$gate getGroup] eq "NULL"} {
       join_fence $gate $region
     }
     puts "egress_fence: feed-through gate [$gate getName] moved beside the buffer of [$bterm getName]"

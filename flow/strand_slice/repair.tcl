@@ -25,3 +25,8 @@ repair_timing -setup -setup_margin 0 -repair_tns 100
 
 # The repair's buffers inside the east column stay there.
 fence_inside_cells
+
+# The repair remapped the gate of out_valid and placed the new one beside
+# the valid's register, 97 um north of the pins (run top-s5), so the gate
+# goes beside its output buffer again.
+place_feedthrough_gates
