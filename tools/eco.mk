@@ -54,10 +54,11 @@ ECO_VIEWS_strand_slice_fast := build/strand_bank/views/strand_bank_fast.lib
 ECO_ROUNDS           ?= 3
 ECO_ROUTE_ITERATIONS ?= 20
 
-# Hold slack that the top's repair aims for at FF, in ps. Run top-s4b left
-# +0.3 ps by the repair's own reading, and sign-off read -0.014 ps on the
-# same end (run top-so4), so the repair keeps a few ps in hand.
-ECO_HOLD_MARGIN ?= 3
+# Hold slack that the top's repair aims for at FF, in ps. Sign-off read
+# -0.014 ps (run top-so4) and -0.24 ps (run top-so5) on ends that the
+# repair's own extraction read at +0.3 ps and +4.0 ps, so the repair keeps
+# 8 ps in hand.
+ECO_HOLD_MARGIN ?= 8
 
 eco: $(BUILD)/5_eco.def
 
