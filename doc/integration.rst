@@ -225,6 +225,9 @@ every 40 um, staggered. VDD bumps stand at (30 + 40i, 30 + 40j) um and VSS
 bumps at (10 + 40i, 10 + 40j) um from the origin, where the M8 and
 M9 straps of their rail cross. These straps are 1.8 um wide, VDD and VSS
 alternate every 4 um, and every fifth strap of a rail lies under its bumps.
+The drop figures below take each bump as a pad at least 16 um wide that
+joins the M9 strap of its rail under its centre along 16 um; the package
+must give at least that contact.
 
 Each rail may drop 3% of the supply in all, shared out between the levels
 because their drops add. The shares and the static drops measured by

@@ -702,8 +702,13 @@ stops the flow when they do not. The insertion at any register is at most
 
 Each rail may drop 3% of the supply, of which 2.0% is the top level's and
 1.0% the bank's. The slice is fed from bumps above it, one VDD and one VSS
-bump every 40 um, staggered, taken at (30 + 40i, 30 + 40j) um for VDD and
-(10 + 40i, 10 + 40j) um for VSS. The top level's grid is listed below.
+bump every 40 um, staggered, centred at (30 + 40i, 30 + 40j) um for VDD and
+(10 + 40i, 10 + 40j) um for VSS. Each bump is taken as a pad 16 um wide
+that joins the M9 strap of its rail under its centre along the pad's whole
+width, and the drop analysis feeds it at five points on that strap, 4 um
+apart (``scripts/bump_sources.py`` writes them into the sign-off
+configuration). The straps of the rail 8 um either side lie at the pad's
+edge and are not counted. The top level's grid is listed below.
 
 ======== ============ ========= ===========================================
 Layer    Width (um)   Pitch     Use
