@@ -82,11 +82,15 @@ set north_stack [lrange $tag_rams 0 1]
 set south_stack [list [lindex $tag_rams 2] {*}$age_rams]
 
 # The SRAMs' M4 pins are on the 0.048 um M4 tracks when the SRAM's origin
-# is, so the north stack starts a little below the die edge.
+# is, so the north stack starts a little below the die edge. Abutting, the
+# M4 wire from tag 0's lowest pin ran 0.048 um above tag 1's obstruction,
+# and the router left that spacing violation in every run (runs top-so3 to
+# top-so5), so the two stand ten tracks apart.
 set m4_pitch 0.048
-set top [expr {floor($die_height / $m4_pitch) * $m4_pitch}]
+set stack_gap [expr {10 * $m4_pitch}]
+set top [expr {floor($die_height / $m4_pitch) * $m4_pitch + $stack_gap}]
 foreach name $north_stack {
-  set top [expr {$top - $tag_height}]
+  set top [expr {$top - $stack_gap - $tag_height}]
   place_macro -macro_name $name -location [list 0 $top] -orientation MY -exact
 }
 
