@@ -123,3 +123,14 @@ top-w1,2026-12-21,d5739e4,top,final,-329.1,-374300.0,-61.1,43,,,,trial in the wo
 top-so5,2026-12-21,2592aae,top,signoff,-185.7,-37810.0,-0.24,,1,13997.9,80068,whole run on top-s5 within make signoff in 1 h 50 min at -j 8: SIGNOFF FAIL with 23 checks passed; failed record (the committed figures were run top-so3's); open slack (setup 1250 ends; output setup -20.2 ps at out_valid; hold at FF one end) electrical (522 slew pins at SS; one bank output over its capacitance limit) ir (13.8% at the banks; 2.86% VDD 2.79% VSS at the top's cells) clocks (port skew 109.7 ps) routing (one M4 spacing marker); drc passed on 550 of 2747 windows; power 632.0 mW with the banks; see release_1_0.rst
 top-so6,2026-12-21,2592aae,top,signoff,-185.7,,-0.24,,,,,slack and power alone on top-s5 with the record option: runs/signoff.csv renewed (power 631.97 mW; setup -0.185718 ns; hold -0.000238 ns)
 top-so7,2026-12-21,e26e0bb,top,signoff,-185.7,-37810.0,-0.24,,1,13997.9,80068,second whole run on top-s5 from a clone of e26e0bb with the renewed runs/signoff.csv in 1 h 58 min at -j 8: SIGNOFF OPEN with 24 checks passed; record passed; open routing ir slack clocks electrical with the figures of run top-so5; drc passed on 550 of 2747 windows
+top-ir1,2026-12-21,e019c87,top,signoff,,,,,,,,drop check alone on the layout of run top-s5 with each bump fed at five points along the M9 strap under a 16 um pad: top's own cells 2.68% VDD and 2.36% VSS (2.86% and 2.79% in run top-so5); bank nodes 13.39% VDD and 13.47% VSS; see top_port_gate_hold.rst
+top-t1,2026-12-21,8d4e4e7,top,grt,-377.0,-306161.6,-122.1,,,13658.9,75481,trial in the working tree: the flow of commit 8d4e4e7 without the trace of out_valid's gate back through buffers; the H-tree's trunk routed with the bank taps 207.5 ps apart; not kept; see top_port_gate_hold.rst
+top-t1,2026-12-21,8d4e4e7,top,final,-120.0,-1720.7,7.9,,1,14621.6,84784,trial: routed ECO aiming at 8 ps of hold; flat timing SS setup -120.0 ps on a late clock (insertion 737.7 ps; skew 144.4 ps; bank taps 45.8 ps apart); not kept; see top_port_gate_hold.rst
+top-s6,2026-12-21,8d4e4e7,top,place,-33.1,-33.9,,,,12851.3,67119,out_valid's gate beside its output buffer after the repair at placement and after the tree (commit f321f57); built from the synthesis and bank of run top-s5
+top-s6,2026-12-21,8d4e4e7,top,grt,-246.4,-118844.9,-44.3,,,13708.1,76228,bank taps 17.3 ps apart; insertion 534.5 ps
+top-s6,2026-12-21,8d4e4e7,top,final,-162.8,-108983.8,5.1,,1,14131.5,81968,routed to one M4 spacing violation at tag SRAM 1; routed ECO aiming at 8 ps of hold at FF (commit 8d4e4e7); flat timing SS setup -160.3 ps; insertion 636.0 ps; skew 198.9 ps; bank taps 9.1 ps apart; hold buffers 6.53%; SLVT 9.92%; not kept; see top_port_gate_hold.rst
+top-so8,2026-12-21,e019c87,top,signoff,-131.7,-50910.0,4.29,,,,,slack and power alone on top-s6 with the record option: setup -131.7 ps on 1906 ends worst u_bank_2/rd_data[1] to u_egress.out_data[1]; no output budget missed; hold met; power 632.02 mW
+top-s7,2026-12-21,09c3ab4,top,place,-38.8,-94.9,,,,12850.7,67229,tags 0 and 1 ten M4 tracks apart (commit 09c3ab4) with the fixes of run top-s6; built from the synthesis and bank of run top-s5; start utilization 52.02%
+top-s7,2026-12-21,09c3ab4,top,grt,-230.5,-122077.7,-8.2,,,13886.2,77190,bank taps 5.0 ps apart; insertion 531.3 ps
+top-s7,2026-12-21,09c3ab4,top,final,-157.5,-46592.6,7.6,,0,14384.5,83947,routed with no violation; flat timing SS setup -157.7 ps (1000 ends or more) and hold -39.2 ps at SS and -25.5 ps at FF on in_crd_req in_crd_fill and out_valid without common-path credit; insertion 616.4 ps; skew 153.7 ps; bank taps 8.8 ps apart; hold buffers 7.19%; SLVT 16.76%; scan flush of 21 chains and the four-state reset check passed; see top_port_gate_hold.rst
+top-so9,2026-12-21,18ba979,top,signoff,-188.7,-39580.0,5.69,,0,14384.5,83947,whole run on top-s7 with the record option in 1 h 16 min at -j 8: SIGNOFF OPEN with 24 checks passed; open slack (setup 1219 ends worst u_tag_pipe.p_wr_be[43] to u_bank_1/wr_be[43]) electrical (660 slew pins at SS; no capacitance miss) ir (13.39% VDD 13.47% VSS at the bank nodes; 2.38% VDD 2.33% VSS at the top's cells) clocks (port skew 107.8 ps); hold and output budgets met; routing passed with no marker; drc passed on 550 of 2747 windows; power 632.43 mW with the banks; record wrote 17 figures to runs/signoff.csv
