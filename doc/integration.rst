@@ -91,8 +91,8 @@ registers of the slice, not from the pin. The chip clock tree must
 therefore deliver the rising edge to ``clk`` earlier than to the registers
 of the neighbouring stops by the mean insertion of the slice. The
 specification limits the insertion to 595 ps at SS. The mean register
-arrival of the routed slice is 558.7 ps at SS and 369.5 ps at FF (final
-report of run top-s5, estimate).
+arrival of the routed slice is 571.8 ps at SS and 374.3 ps at FF (final
+report of run top-s7, estimate).
 
 ``ring_clk`` (5 ns, asynchronous to ``clk``) enters on the west edge and
 reaches the ring node and scan chain 20 through a separate tree. The
@@ -109,11 +109,11 @@ all of them are estimates.
 ============================== ======== ======== ========== ================
 Figure                         SS (ps)  FF (ps)  Limit (ps) Run
 ============================== ======== ======== ========== ================
-Earliest register              449.6    310.6    -          top-s5
-Latest register                608.8    402.6    595        top-s5
-Skew across the slice          159.2    92.0     100        top-s5
-Latest SRAM clock pin          597.0    384.9    -          top-s5
-Spread of the four bank taps   17.2     -        15         top-s5
+Earliest register              462.7    314.6    -          top-s7
+Latest register                616.4    407.2    595        top-s7
+Skew across the slice          153.7    92.6     100        top-s7
+Latest SRAM clock pin          597.5    381.3    -          top-s7
+Spread of the four bank taps   8.8      -        15         top-s7
 ============================== ======== ======== ========== ================
 
 The insertion at a bank register is the H-tree to the bank clock pin plus
@@ -121,13 +121,13 @@ the tree inside the bank, whose mean register arrival was 230 ps at SS and
 149 ps at FF on an earlier layout of the bank (run bank-so2). The router is
 given the H-tree's nets first, on M6 and M7 and with the two bank tap nets
 matched in length. The tap report of the flat timing reads the four bank
-taps 17.2 ps apart on the routed extraction, with late arrivals of 381.7
-ps at the west banks and 398.9 ps at the east banks (3.2 ps apart in run
-top-s4b and 25.4 ps in run top-f3). The trunk's east branch was routed 48
-um longer than its west branch, through the channel past the east banks'
-tap buffers. The egress's free
-registers in the east column arrive first and the tag pipeline's registers
-last.
+taps 8.8 ps apart on the routed extraction, with late arrivals from 390.8
+to 399.6 ps (17.2 ps apart in run top-s5, whose trunk's east branch was
+routed 48 um longer than its west branch). The global route of the trunk
+depends on the placement around it: in a trial on run top-s5's placement
+with one gate moved (run top-t1) the taps came 45.8 ps apart. The egress's
+free registers in the east column arrive first and the tag pipeline's
+registers last.
 
 4 Resets and link bring-up
 ==========================
@@ -193,8 +193,8 @@ messages in flight.
 
 The slice has 21 scan chains, 33,074 scan flops in all. Chain ``4b + c`` is
 chain ``c`` of bank ``b``. The chains are listed below with their lengths
-from the scan stitching of the placed layouts (runs bank-r3, top-s4b and
-top-s5).
+from the scan stitching of the placed layouts (runs bank-r3, top-s4b,
+top-s5 and top-s7).
 
 ========= ============ ============== ================================
 Chains    Clock        Flops a chain  Place
@@ -202,9 +202,9 @@ Chains    Clock        Flops a chain  Place
 0 to 15   ``clk``      714 for even   The four banks, 2858 flops each
                        ``c``, 715 for
                        odd ``c``
-16, 18    ``clk``      5467           Top level, along strips 10 um
+16, 17    ``clk``      5467           Top level, along strips 10 um
                                       wide from west to east
-17        ``clk``      5466           As chain 16
+18        ``clk``      5466           As chain 16
 19        ``clk``      5138           As chain 16
 20        ``ring_clk`` 104            Ring node and its synchronizers
 ========= ============ ============== ================================
@@ -236,22 +236,24 @@ sign-off are listed below.
 ============== ========= ============================ ==========
 Level          Share     Measured                     Run
 ============== ========= ============================ ==========
-Top level      2.0%      2.86% VDD, 2.79% VSS at the  top-so5
+Top level      2.0%      2.38% VDD, 2.33% VSS at the  top-so9
                          top's own cells
 Bank           1.0%      0.77%                        bank-so10
-Sum            3.0%      3.63% VDD, 3.56% VSS
+Sum            3.0%      3.15% VDD, 3.10% VSS
 ============== ========= ============================ ==========
 
 The sum adds the one figure of the bank to each rail of the top level.
-Both rails are over the limit of 3%. The top's drop analysis now draws the
-banks' power too, each bank's at one point of its abstract, where it reads
-13.8% on each rail. The figures above are those of the top's own cells.
-The age SRAMs now stand under the column of VDD bumps at x = 30 um, and the
-worst SRAM drops 1.67% on VDD and 2.50% on VSS (run top-so5).
+Both rails are over the limit of 3%. The top's drop analysis draws the
+banks' power too, feeding each bank's current into the middle of each of
+its M5 supply straps, where it reads 13.39% on VDD and 13.47% on VSS. The
+figures above are those of the top's own cells, whose worst lie beside
+tag SRAM 0 in the west column and in the vertical channel between the
+banks. The age SRAMs stand under the column of VDD bumps at x = 30 um, and
+the worst SRAM drops 0.48% on VDD and 0.98% on VSS (run top-so9).
 
 The power on the sign-off workload is 141.9 mW for each bank (run bank-so10)
-and 632.0 mW for the slice with its four banks, so about 64.3 mW for the
-top level's own cells and SRAMs (run top-so5). All of them are estimates,
+and 632.4 mW for the slice with its four banks, so about 64.8 mW for the top
+level's own cells and SRAMs (run top-so9). All of them are estimates,
 since the SRAM power comes from typical views and the
 macro figures of the specification.
 
@@ -353,38 +355,33 @@ bank abstract rather than the bank layout.
 =============
 
 The slice is not signed off. The misses of its sign-off checks and of the
-flat timing on the layout of release 1.0 are listed below. The best figure
-of any earlier layout is given where it differs.
+flat timing on the current layout (runs top-s7 and top-so9) are listed
+below. The best figure of any earlier layout is given where it differs.
 
 =========================== ======================= ============ ========== ================
 Item                        Figure                  Limit        Run        Best earlier
 =========================== ======================= ============ ========== ================
-Setup at SS                 -185.7 ps, 1250 ends    0            top-so5    -136.0 ps
-Setup at SS, flat           -189.9 ps               0            top-s5     -143.7 ps
-Hold at FF                  -0.24 ps on 1 end       0            top-so5    -0.014 ps
-Output setup at SS          -20.2 ps at out_valid   0            top-so5    -2.1 ps
-Slew at SS                  522 pins over           320 ps       top-so5    496 pins
-Capacitance                 1 bank output over      23.04 fF     top-so5    met
-Static drop, top's cells    2.86% VDD, 2.79% VSS    2.0%         top-so5    2.73% VDD
-Static drop at the banks    13.8%                   2.0%         top-so5
-Clock insertion at SS       608.8 ps                595 ps       top-s5
-Clock skew at SS            159.2 ps                100 ps       top-s5     131.4 ps
-Bank tap spread at SS       17.2 ps                 15 ps        top-s5     3.2 ps
-Port register skew at SS    109.7 ps                44.45 ps     top-so5    48.2 ps
-Router markers              1 (M4 spacing)          0            top-so5
+Setup at SS                 -188.7 ps, 1219 ends    0            top-so9    -131.7 ps
+Setup at SS, flat           -157.7 ps               0            top-s7     -120.0 ps (1)
+Slew at SS                  660 pins over           320 ps       top-so9    496 pins
+Static drop, top's cells    2.38% VDD, 2.33% VSS    2.0%         top-so9
+Static drop at the banks    13.39% VDD, 13.47% VSS  2.0%         top-so9
+Clock insertion at SS       616.4 ps                595 ps       top-s7     608.8 ps
+Clock skew at SS            153.7 ps                100 ps       top-s7     131.4 ps
+Port register skew at SS    107.8 ps                44.45 ps     top-so9    48.2 ps
 =========================== ======================= ============ ========== ================
 
-The output miss is on the feed-through from ``out_crd_link`` to
-``out_valid``, which has 106 ps between its port budgets and takes about
-126 ps on the routed layout, so the chip must not count on the full output
-budget there. ``in_crd_req`` and ``in_crd_fill`` meet theirs. The one
-router marker is an M4 spacing at tag SRAM 1's edge. The drop at the banks
-is read where the analysis draws each bank's power, at one point of its
-abstract. The bank taps, which met their limit on an earlier layout (run
-top-s4b), are 17.2 ps apart because the trunk's east branch is routed 48
-um longer than its west branch.
+(1) On a trial layout whose clock reached the banks and the egress late
+(run top-t1, insertion 737.7 ps).
+
+Hold at FF, the output budgets (``out_valid`` among them), the capacitance
+limits, the router markers and the bank tap spread (8.8 ps) are met on this
+layout. The drop at the banks is read where the analysis feeds each bank's
+current, into the middle of each of its supply straps. The egress's free
+registers in the east column arrive about 108 ps before the port registers'
+mean, which is the port register skew.
 
 The SRAMs are models with an abstract and a typical Liberty view only, and
 their cells in both GDS files are empty. The chip must supply the real
 memories. DRC ran on 550 of the slice's 2747 windows of 10 um and passed
-there (run top-so5).
+there (run top-so9).

@@ -563,12 +563,15 @@ instead of the platform's 25%.
 
 The three tag SRAMs and the two age SRAMs stand in the west column,
 mirrored (MY) so that their pins face east, with the tag pipeline beside
-the pins. Tags 0 and 1 are stacked from the north edge, and tag 2 and the
-two age SRAMs from the south edge. The tags stand against the west edge and
-the age SRAMs line up with the tags' pin edge (x = 24.84 um), which puts
-the column of VDD bumps at x = 30 um over them (section 6.5). The band
-between them, from 151.2 to 232.68 um, lies level with the horizontal
-channel and holds the west pins and the ingress.
+the pins. Tags 0 and 1 are stacked from the north edge, 0.48 um (ten M4
+tracks) apart, since the M4 wire to tag 0's lowest pin ran 0.048 um above
+tag 1's obstruction when they abutted, and the router could not clear that
+spacing. Tag 2 and the two age SRAMs are stacked from the south edge. The
+tags stand against the west edge and the age SRAMs line up with the tags'
+pin edge (x = 24.84 um), which puts the column of VDD bumps at x = 30 um
+over them (section 6.5). The band between them, from 151.2 to 232.176 um,
+lies level with the horizontal channel and holds the west pins and the
+ingress.
 
 The egress registers and the gates that serve only them (about 9800
 cells) are fenced into the east column. Without the fence, global
@@ -582,8 +585,11 @@ fence is taken away before the clock tree.
 two port budgets leave about 106 ps for that path. Global placement put the
 gate beside the valid's register, 128 um south of the pins (run top-f1), so
 after global placement a gate that drives an east output's buffer and
-reads an east input's buffer is moved next to that output buffer, and the
-registered input, which has the whole cycle, takes the long wire.
+reads an east input's buffer, directly or through buffers, is moved next to
+that output buffer, and the registered input, which has the whole cycle,
+takes the long wire. The setup repairs at placement and after the tree
+replace and move the gate again, so it is moved back after each of them
+(runs top-s5 and top-s6).
 
 6.2 Outline
 -----------
