@@ -134,3 +134,7 @@ top-s7,2026-12-21,09c3ab4,top,place,-38.8,-94.9,,,,12850.7,67229,tags 0 and 1 te
 top-s7,2026-12-21,09c3ab4,top,grt,-230.5,-122077.7,-8.2,,,13886.2,77190,bank taps 5.0 ps apart; insertion 531.3 ps
 top-s7,2026-12-21,09c3ab4,top,final,-157.5,-46592.6,7.6,,0,14384.5,83947,routed with no violation; flat timing SS setup -157.7 ps (1000 ends or more) and hold -39.2 ps at SS and -25.5 ps at FF on in_crd_req in_crd_fill and out_valid without common-path credit; insertion 616.4 ps; skew 153.7 ps; bank taps 8.8 ps apart; hold buffers 7.19%; SLVT 16.76%; scan flush of 21 chains and the four-state reset check passed; see top_port_gate_hold.rst
 top-so9,2026-12-21,18ba979,top,signoff,-188.7,-39580.0,5.69,,0,14384.5,83947,whole run on top-s7 with the record option in 1 h 16 min at -j 8: SIGNOFF OPEN with 24 checks passed; open slack (setup 1219 ends worst u_tag_pipe.p_wr_be[43] to u_bank_1/wr_be[43]) electrical (660 slew pins at SS; no capacitance miss) ir (13.39% VDD 13.47% VSS at the bank nodes; 2.38% VDD 2.33% VSS at the top's cells) clocks (port skew 107.8 ps); hold and output budgets met; routing passed with no marker; drc passed on 550 of 2747 windows; power 632.43 mW with the banks; record wrote 17 figures to runs/signoff.csv
+bank-e4,2026-12-21,797bbd6,bank,final,2.1,0.0,5.2,,0,2753.3,20892,release 1.1: make signoff from a clean checkout at eight sign-off jobs; synthesis to GDS with the ECO in 3.5 min; the same final figures as runs bank-e2 and bank-e3; hold buffers 8.35%; SLVT 11.15%; flat timing setup +2.2 ps hold +24.6 ps at SS; scan flush passed; see release_1_1.rst
+bank-so11,2026-12-21,797bbd6,bank,signoff,2.6,,1.4,,0,2753.3,14109,release 1.1: whole run on bank-e4 within make signoff in 10 min at -j 8: SIGNOFF PASS with 28 checks passed; power 141.93 mW
+top-s8,2026-12-21,797bbd6,top,final,-157.5,-46592.6,7.6,,0,14384.5,83947,release 1.1: make signoff from a clean checkout; synthesis to GDS with the ECO in 12.5 min; every stage summary equal to run top-s7's; flat timing SS setup -157.7 ps; insertion 616.4 ps; skew 153.7 ps; bank taps 8.8 ps apart; hold buffers 7.19%; SLVT 16.76%; scan flush of 21 chains and the four-state reset check passed; see release_1_1.rst
+top-so10,2026-12-21,797bbd6,top,signoff,-188.7,-39580.0,5.69,,0,14384.5,83947,release 1.1: whole run on top-s8 within make signoff in 1 h 20 min at -j 8: SIGNOFF OPEN with 25 checks passed; record passed on 19 figures; the figures of run top-so9 on every check; drc passed on 550 of 2747 windows; see release_1_1.rst
