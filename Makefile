@@ -22,7 +22,7 @@ help:
 # Tests run by CI
 # ----------------------------------------------------------------------------
 
-test: test-function test-flow test-early test-floorplan test-targets
+test: test-function test-flow test-early test-floorplan test-targets test-views
 
 # Bench, mutants and the design description at both levels. The bank is
 # tested where it stands in the slice.
@@ -93,7 +93,7 @@ include tools/gate.mk
 # Layout targets
 # ----------------------------------------------------------------------------
 
-.PHONY: test-targets targets-bank targets-slice
+.PHONY: test-targets targets-bank targets-slice test-views
 
 # Good cases pass. Each bad case fails on its own figure alone, and a case
 # that cannot be read fails outright.
@@ -123,6 +123,20 @@ targets_bank      = $(targets_cell_lefs) --region core \
 targets_slice     = $(targets_cell_lefs) --region top \
   --lef $(targets_lef_dir)/fakeram7_256x256.lef --lef $(targets_lef_dir)/fakeregfile_128x64.lef \
   --lef build/strand_bank/views/strand_bank.lef
+
+# The corner order of timing views, on good views and on a fast view with
+# the slow clock-to-output and a view without clock arcs
+views_case = python3 scripts/check_views.py --slow tests/cases/views_good/slow.lib \
+  --typical tests/cases/views_$(1).lib --fast tests/cases/views_$(2).lib
+
+test-views:
+	$(call views_case,good/typical,good/fast)
+	@output=$$($(call views_case,good/typical,bad/fast)); status=$$?; echo "$$output"; \
+	[ $$status -eq 1 ] && echo "$$output" | grep -q "FAIL pin q clock-to-output fast 300" \
+	  || { echo "test-views: a fast view with the slow clock-to-output was not rejected"; exit 1; }
+	@output=$$($(call views_case,bad/no_arcs,good/fast)); status=$$?; echo "$$output"; \
+	[ $$status -eq 1 ] && echo "$$output" | grep -q "^check_views: cannot run on .*no output pin" \
+	  || { echo "test-views: a view without clock arcs was not rejected"; exit 1; }
 
 # Utilization is taken at the floorplan, hold buffers and SLVT once routed.
 # Both runs report before the rule fails.

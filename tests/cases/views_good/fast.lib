@@ -1,0 +1,35 @@
+/* Test case of scripts/check_views.py: a two-output block, fast view */
+library (tiny_fast) {
+  time_unit : "1ps";
+  cell ("tiny") {
+    pin ("clk") {
+      direction : input;
+      clock : true;
+    }
+    pin ("q") {
+      direction : output;
+      timing () {
+        related_pin : "clk";
+        timing_type : rising_edge;
+        cell_rise (scalar) {
+          values ("190");
+        }
+        cell_fall (scalar) {
+          values ("192");
+        }
+      }
+    }
+    bus ("s") {
+      pin ("s[0]") {
+        direction : output;
+        timing () {
+          related_pin : "clk";
+          timing_type : rising_edge;
+          cell_rise (scalar) {
+            values ("200, 210");
+          }
+        }
+      }
+    }
+  }
+}
