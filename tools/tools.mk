@@ -193,7 +193,15 @@ corner_libs     = $(foreach vt,R L SL,$(foreach group,AO INVBUF OA SIMPLE SEQ, \
 VIEW_RUN        = ODB=$(ORFS_RESULTS)/6_final.odb SPEF=$(ORFS_RESULTS)/6_final.spef \
                   VIEW_SDC=$(VIEWS)/$(DESIGN).views.sdc
 
-views: $(VIEWS)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib)
+views: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).order.txt
+
+# The timing views must be in corner order, or the fast one holds the slow
+# clock-to-output
+$(VIEWS)/$(DESIGN).order.txt: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) scripts/check_views.py
+	python3 scripts/check_views.py $(foreach corner,$(VIEW_CORNERS),--$(corner) $(VIEWS)/$(DESIGN)_$(corner).lib) \
+	  > $@.tmp || { cat $@.tmp; rm -f $@.tmp; exit 1; }
+	mv $@.tmp $@
+	cat $@
 
 $(VIEWS)/$(DESIGN).views.sdc: $(BUILD)/final.def $(SDC)
 	mkdir -p $(VIEWS)
