@@ -508,7 +508,12 @@ The abstract (``strand_bank.lef``) and the timing views
 the routed bank. Each view comes from a session with one corner loaded, and
 from the functional SDC without its ``set_driving_cell`` lines, so that no
 driver delay enters the clock arcs. ``scan_en`` is left free in the views,
-which keeps the scan arcs, and the top level holds it per mode.
+which keeps the scan arcs, and the top level holds it per mode. A view
+written with several corners loaded takes the slow corner's
+clock-to-output at every corner, so ``scripts/check_views.py`` holds every
+output pin's earliest clock-to-output to the order FF < TT < SS, and the
+bank's views are not finished until it passes (521 pins in the views of run
+bank-e4, the narrowest spread at ``scan_out[2]`` with 190.5, 229.3 and 299.1 ps).
 
 The abstract draws the drawn shapes within 2 um of the edge and closes the
 rest. Each M5 pin is 0.084 um long, and 1138 of them are continued on M5 by
