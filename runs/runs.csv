@@ -138,3 +138,9 @@ bank-e4,2026-12-21,797bbd6,bank,final,2.1,0.0,5.2,,0,2753.3,20892,release 1.1: m
 bank-so11,2026-12-21,797bbd6,bank,signoff,2.6,,1.4,,0,2753.3,14109,release 1.1: whole run on bank-e4 within make signoff in 10 min at -j 8: SIGNOFF PASS with 28 checks passed; power 141.93 mW
 top-s8,2026-12-21,797bbd6,top,final,-157.5,-46592.6,7.6,,0,14384.5,83947,release 1.1: make signoff from a clean checkout; synthesis to GDS with the ECO in 12.5 min; every stage summary equal to run top-s7's; flat timing SS setup -157.7 ps; insertion 616.4 ps; skew 153.7 ps; bank taps 8.8 ps apart; hold buffers 7.19%; SLVT 16.76%; scan flush of 21 chains and the four-state reset check passed; see release_1_1.rst
 top-so10,2026-12-21,797bbd6,top,signoff,-188.7,-39580.0,5.69,,0,14384.5,83947,release 1.1: whole run on top-s8 within make signoff in 1 h 20 min at -j 8: SIGNOFF OPEN with 25 checks passed; record passed on 19 figures; the figures of run top-so9 on every check; drc passed on 550 of 2747 windows; see release_1_1.rst
+top-t4a,2026-12-22,e3b60fb,top,cts,-82.0,-124.5,9.9,,,13820.2,77486,trial in a working tree from the placement of run top-s8: the write bus registers' gate cut every 25 um (12 clones) so that they launch earlier; setup at FF after the tree -10.8 ps; SLVT 10.82%; not kept; see top_bus_trials.rst
+top-t4a,2026-12-22,e3b60fb,top,grt,-341.9,-299145.3,-86.2,,,13820.2,77486,bank taps 10.5 ps apart; insertion 597.7 ps
+top-t4a,2026-12-22,e3b60fb,top,final,-158.5,-54539.9,7.3,,0,14349.1,84570,routed ECO extraction; setup at FF -36.8 ps; flat timing SS worst -156.9 ps (u_bank_2 to u_egress.out_data) with the write bus registers' clock 45 ps earlier; write bus worst -152.9 ps; 1983 failing ends; insertion 621.4 ps; not kept; see top_bus_trials.rst
+top-t4b,2026-12-22,e3b60fb,top,cts,-79.7,-123.1,10.0,,,13815.9,77565,trial as top-t4a with two delay buffers on the bank taps instead of three; not kept; see top_bus_trials.rst
+top-t4b,2026-12-22,e3b60fb,top,grt,-215.7,-113152.9,-53.7,,,13815.9,77565,bank taps 25.6 ps apart; insertion 586.2 ps
+top-t4b,2026-12-22,e3b60fb,top,final,-195.8,-36897.4,8.0,,0,14416.7,85568,routed ECO extraction; setup at FF -36.1 ps; flat timing SS worst -195.8 ps (tag SRAM 2 to u_tag_pipe.d_double); write bus worst -84.6 ps; read bus worst -88.7 ps; 1321 failing ends; insertion 652.3 ps; not kept; see top_bus_trials.rst

@@ -126,10 +126,103 @@ Global routing left 43 gcell edges over, the clock's insertion on the
 global routes grew by 100 ps, and the routed slack fell by 138 ps. The ECO
 was stopped.
 
-4 Not done
+4 Earlier launch of the write bus
+================================
+
+4.1 Change
+----------
+
+On run top-s8 (release 1.1, commit 797bbd6) the flat timing at SS gave the
+write bus registers ``u_tag_pipe.p_wr_data`` and ``p_wr_be`` their clock at
+571 to 603 ps, the east banks' input registers at 583 to 594 ps, and the
+write bus's worst end -157.7 ps (``p_wr_be[43]`` to ``u_bank_1``), while
+the inputs of the same registers had 93 ps or more to spare. The gate of
+these registers (``u_tag_pipe.u_p_data_gate``) had three clones with about
+190 registers each and a tree of four levels below each clone. Two trials,
+made in working trees on commit e3b60fb from the placement of run top-s8,
+cut that gate every 25 um instead of every 100 um (12 clones of about 50
+registers), so that each clone has a shallower tree and the registers
+launch earlier:
+
+* run top-t4a: the finer clones alone;
+* run top-t4b: the finer clones, and two delay buffers on the bank taps
+  instead of three, so that the banks' output registers, which launch the
+  read buses, also come about 20 ps earlier.
+
+4.2 Result
+----------
+
+The figures at SS are listed below; the routed figures are the routed
+ECO's own extraction and a flat timing session on it.
+
+=================================== ============ ============ ============ ======
+Figure                              top-s8       top-t4a      top-t4b      Unit
+=================================== ============ ============ ============ ======
+Setup after the tree                -32.6        -82.0        -79.7        ps
+Setup at FF after the tree          24.7         -10.8        -11.5        ps
+Setup on the global routes          -230.5       -341.9       -215.7       ps
+Bank taps apart, global routes      5.0          10.5         25.6         ps
+Setup, routed ECO                   -157.5       -158.5       -195.8       ps
+Total negative slack, routed        -46.6        -54.5        -36.9        ns
+Setup at FF, routed                 17.1         -36.8        -36.1        ps
+Write bus clock, mean (flat)        583.4        538.0        546.5        ps
+Write bus worst end (flat)          -157.7       -152.9       -84.6        ps
+Read bus worst end (flat)           -110.2       -156.9       -88.7        ps
+Worst end (flat)                    -157.7       -156.9       -195.8       ps
+Failing ends (flat)                 1906         1983         1321
+Insertion, latest flop (flat)       616.4        621.4        652.3        ps
+=================================== ============ ============ ============ ======
+
+The write bus registers launched 37 to 60 ps earlier in both trials, and
+their inputs kept their slack. The routes changed with the tree, though:
+in run top-t4a the write bus's wires grew by about as much as the launch
+gained, and a read bus path from ``u_bank_2`` lost 47 ps; in run top-t4b
+both bus classes gained 20 to 73 ps, but the read path of tag SRAM 2
+(``rd_out[5]`` through seven wire-length buffers to ``u_tag_pipe.d_double``)
+came to -195.8 ps, and in both the feed-through from ``out_crd_link`` to
+``out_valid`` missed its two port budgets at FF by 36 ps (flat timing at
+FF of run top-t4b: -34.8 ps), where run top-s8 met them by 17.1 ps at
+the end of the flow. Neither layout is better than run top-s8 on the
+worst slack, so the flow stays as it is. The trials show that the write
+bus class moves with its launch clock, and that the figure of a single
+layout moves by tens of ps with any change to the tree (as in
+``runs/top_port_gate_hold.rst``, section 2).
+
+5 Feed-through repeaters
+========================
+
+The next design named for the long buses is a set of feed-through ports in
+``strand_bank``: the west banks would carry the east banks' write bus, and
+the east banks the west banks' read bus, each with repeaters on the bank's
+own cell rows. The bank is hardened once, so every instance would carry
+both sets, and its routing stops at M5 so that the top level keeps M6 and
+M7 over it. The count across the bank's interface band beside pair 2
+(section 5.2 of the specification: 210 nets on 917 tracks) then becomes:
+
+=============================================== ====== ======= =====
+Nets across the band beside pair 2              Nets   Tracks  Use
+=============================================== ====== ======= =====
+Today                                           210    917     23%
+With the write bus feed-through (576)           786    917     86%
+With both feed-throughs (576 and 512)           1298   917     142%
+Both, with the bank's own buses brought to the  2386   917     260%
+ends of the band so that the top's wires are
+short
+=============================================== ====== ======= =====
+
+Both feed-throughs do not fit the band. At the 70% use that the bank's
+track count allows for, they need a band of about 53 um instead of 26.3
+um, which makes the bank 222 um tall and about 61,000 um2, over its goal
+of 53,540 um2, or bank routing on M6, which the top uses over the banks
+for the buses themselves and for its M6 supply straps. With the feed-
+through ending at the west bank's east edge and the east banks' pins still
+under their pairs, the top would also still drive up to 250 um of wire
+across each east bank unrepeated. The design was therefore not built.
+
+6 Not done
 ==========
 
 The M8 trial was not routed, since its worst slack on the global routes
 was no better than the flow's. The drop analysis was not run on the narrower
-M8 straps. The feed-through repeaters inside ``strand_bank``, which would
-give the buses repeater sites over the banks, were not tried.
+M8 straps. The feed-through repeaters were counted and not built (section
+5). The trials of section 4 were not run through the sign-off command.

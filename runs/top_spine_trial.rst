@@ -104,7 +104,8 @@ floorplan laid out on the same RTL, bank abstract and H-tree routing (run
 top-s4a), and the spine's ideal figure of -281.0 ps (run top-sp3) stood
 against -259.0 ps, so the column floorplan was kept. The next design
 considered, feed-through repeaters inside the bank for the other column's
-buses, was not tried.
+buses, was counted later and not built, since its nets do not fit the
+bank's interface band (``runs/top_bus_trials.rst``, section 5).
 
 3 What would be needed
 ======================
