@@ -63,7 +63,12 @@ foreach inst [$block getInsts] {
 }
 set fillers [lsort -unique $fillers]
 
-repair_routed_timing -rounds $::env(ECO_ROUNDS) -hold_margin $::env(ECO_HOLD_MARGIN) \
+# -more_rounds adds rounds on top of ECO_ROUNDS while they gain, and
+# -all_gains routes a round for any gain. With the three rounds alone the
+# repair ended where the routes began (-157.5 ps, run top-s8), since a round
+# had to close timing or gain 0.2% of the period; with both it took setup
+# to -72.6 ps and the slew misses from 779 to 519 in 15 rounds (run top-t6).
+repair_routed_timing -rounds $::env(ECO_ROUNDS) -more_rounds -all_gains -hold_margin $::env(ECO_HOLD_MARGIN) \
   -extract_args [list -ext_model_file $rules] \
   -route_args [list -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1]
 
