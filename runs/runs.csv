@@ -144,3 +144,13 @@ top-t4a,2026-12-22,e3b60fb,top,final,-158.5,-54539.9,7.3,,0,14349.1,84570,routed
 top-t4b,2026-12-22,e3b60fb,top,cts,-79.7,-123.1,10.0,,,13815.9,77565,trial as top-t4a with two delay buffers on the bank taps instead of three; not kept; see top_bus_trials.rst
 top-t4b,2026-12-22,e3b60fb,top,grt,-215.7,-113152.9,-53.7,,,13815.9,77565,bank taps 25.6 ps apart; insertion 586.2 ps
 top-t4b,2026-12-22,e3b60fb,top,final,-195.8,-36897.4,8.0,,0,14416.7,85568,routed ECO extraction; setup at FF -36.1 ps; flat timing SS worst -195.8 ps (tag SRAM 2 to u_tag_pipe.d_double); write bus worst -84.6 ps; read bus worst -88.7 ps; 1321 failing ends; insertion 652.3 ps; not kept; see top_bus_trials.rst
+top-t5a,2026-12-22,2617e07,top,cts,-28.8,-72.0,9.9,,,13814.3,76907,trial in a working tree from the floorplan of run top-s8: the layout tool at its higher effort in every step after the floorplan (tools/README.rst); placement equal to run top-s8's; SLVT 9.48%; not kept; see top_bus_trials.rst
+top-t5a,2026-12-22,2617e07,top,grt,-196.6,-172481.2,-3.3,,,13814.3,76907,bank taps 3.3 ps apart; insertion 528.6 ps
+top-t5a,2026-12-22,2617e07,top,final,-188.2,-52547.1,8.0,,0,14350.7,84097,routed ECO extraction; routed -157.1 ps before the ECO; 652 slew misses; not kept; see top_bus_trials.rst
+top-t5b,2026-12-22,2617e07,top,place,-525.8,-27452.2,,,,13170.2,69298,trial in a working tree: every step aims at the layout tool's reading of a sign-off with crosstalk (tools/README.rst); 2069 more cells at placement; stopped in detailed routing; see top_bus_trials.rst
+top-t5b,2026-12-22,2617e07,top,grt,-1174.3,-4853698.7,-92.8,,,15055.6,87238,hold buffers 16367; SLVT 19.00%; stopped
+top-t6,2026-12-22,2617e07,top,final,-70.8,-13869.8,8.0,,,14747.9,87045,trial in a working tree on the routed layout of run top-s8: the routed ECO in further rounds while they gain and routing a round for any gain (commit a93bf29); 15 rounds; the ECO's own extraction -72.6 ps and 519 slew misses; hold buffers 7.00%; SLVT 20.30%; scan flush of 21 chains and the four-state reset check passed; flat timing SS setup -80.0 ps on 740 ends; insertion 616.9 ps; skew 153.9 ps; bank taps 8.3 ps apart; signoff slack and electrical alone: setup -95.6 ps on 548 ends and 474 slew pins at SS; kept; see top_bus_trials.rst
+top-t7,2026-12-22,2617e07,top,place,0.0,0.0,,,,12893.1,67413,trial in a working tree: the layout tool prices 1% of period at 30% of area and closes the reachable ends (tools/README.rst); not kept; see top_bus_trials.rst
+top-t7,2026-12-22,2617e07,top,grt,-229.6,-97453.0,-22.1,,,13772.7,76347,bank taps 6.3 ps apart
+top-t7,2026-12-22,2617e07,top,final,-164.0,-59651.7,4.3,,0,14495.0,86013,routed ECO extraction (three rounds); routed -137.4 ps before the ECO; 836 slew misses; hold buffers 8.51%; not kept
+top-t8,2026-12-22,2617e07,top,final,-78.4,-35896.3,5.8,,,14244.5,82035,trial in a working tree on the routed layout of run top-t7 with the routed ECO of commit a93bf29: the ECO's own extraction -78.4 ps (TNS -35.9 ns) and 779 slew and 1 capacitance misses; not kept; see top_bus_trials.rst

@@ -219,7 +219,92 @@ through ending at the west bank's east edge and the east banks' pins still
 under their pairs, the top would also still drive up to 250 um of wire
 across each east bank unrepeated. The design was therefore not built.
 
-6 Not done
+6 Where the bus paths lose their time
+=====================================
+
+The router's failing-path report (the layout tool's own, see
+``tools/README.rst``) splits each late path of the routed top of run top-s8
+into launch, logic, buffers and wire, and gives what a repeated wire of the
+best kind would take over the same distance. For the worst registers at SS
+on the flow's extraction it reads:
+
+============================== ======= ======= ======== ========== ========
+End (register)                 Slack   Buffers Distance Buffers    Best
+                                               (um)     and wire   wire
+============================== ======= ======= ======== ========== ========
+``u_bank_1/wr_be``             -157.5  5       562.8    622.5      187.8
+``u_bank_1/wr_data``           -127.8  5       721.6    651.6      239.1
+``u_egress.out_data``          -110.8  5       699.4    649.3      231.6
+``u_egress.g_queue[5].data``   -101.7  5       704.8    648.8      233.3
+``u_tag_pipe.d_double``        -94.7   8       221.0    403.3      70.2
+``u_csr.access_read_data``     -93.3   4       590.1    448.9      195.5
+``u_bank_1/cmd_row``           -55.3   4       455.1    577.0      152.2
+============================== ======= ======= ======== ========== ========
+
+The buses take 2.6 to 3.3 times the time of the best repeated wire, 900 to
+1100 ps per mm against 330. Their stages are 80 to 130 um long, the
+repeaters stand in the horizontal channel, and each stage leaves the
+channel for a free M6 track over a bank and comes back to it. The last
+stage of ``p_wr_be[43]`` spans 105 um from its buffer to the pins of
+``u_bank_1`` and ``u_bank_3`` and is routed as 104.6 um of M6 and 136.1
+um of M7, down to y = 134 um over ``u_bank_3`` and back. Over all 5047
+signal nets of 150 um or more, the routes hold 532.5 mm of M6 and 375.2
+mm of M7, the vertical layer. Up to about 1,670 bus bits cross the east
+half of the array (the write bus, both merged read buses and the bank
+commands), which at the M6 pitch of 0.064 um need a band of some 107 um,
+while the repeaters and pins lie in a channel of 11.88 um. The repeaters
+of the read path of tag SRAM 2 are eight buffers a wire-length repair
+strung every 28 um.
+
+7 Settings of the layout tool
+=============================
+
+The repairs of the layout tool priced the miss by its size: its messages
+on run top-s8 say that a miss of over 4% of the period is not closed at
+higher prices, and its routed ECO ended after its three rounds at the
+routed figure (-157.5 ps), since a round had to close timing or gain 0.2%
+of the period. Five trials, made in working trees on commit 2617e07, tried
+the tool's own settings for this (``tools/README.rst`` names them):
+
+* run top-t5a: its higher effort in every step from placement on;
+* run top-t5b: every step aiming at the tool's reading of a sign-off with
+  crosstalk;
+* run top-t6: the routed ECO of run top-s8 again, with further rounds
+  while they gain and a round routed for any gain;
+* run top-t7: area priced at 30% for each 1% of the period, with the
+  reachable ends closed, from placement on;
+* run top-t8: the ECO of run top-t6 on the routed layout of run top-t7.
+
+The figures at SS are listed below, from each run's stage reports and,
+after the ECO, its own extraction.
+
+=================================== ========= ========= ========= ========= ========= ========= ======
+Figure                              top-s8    top-t5a   top-t5b   top-t6    top-t7    top-t8    Unit
+=================================== ========= ========= ========= ========= ========= ========= ======
+Setup at placement                  -38.8     -38.8     -525.8    -38.8     0.0       0.0       ps
+Setup on the global routes          -230.5    -196.6    -1174.3   -230.5    -229.6    -229.6    ps
+Setup, routed, before the ECO       -157.5    -157.1    -         -157.5    -137.4    -137.4    ps
+Setup after the ECO                 -157.5    -188.2    -         -72.6     -164.0    -78.4     ps
+Total negative slack after the ECO  -46.6     -52.8     -         -14.0     -59.6     -35.9     ns
+Slew misses after the ECO           774       652       -         519       836       779
+Cells                               83947     84097     -         87045     86013     82035
+=================================== ========= ========= ========= ========= ========= ========= ======
+
+The higher effort changed neither the placement nor the routed figure,
+and its ECO lost 31 ps. Aiming at the crosstalk reading took 2,069 more
+cells at placement and read -1174.3 ps on the global routes, where the
+trial was stopped. The price of area closed the estimate at placement but
+not the routes. The ECO's further rounds gave the only gain: on the
+layout of run top-s8, round 3 of 15 took setup to -115.3 ps with 1,862
+repeaters put where wires went round, round 6 traded 10 ps of it for total
+slack, and round 8 took it to -72.5 ps by resizing five cells on the worst
+paths; the slew misses fell from 779 to 519. The flow keeps that
+ECO (commit a93bf29) and the settings of run top-s8 before it. On run
+top-t6 the sign-off command's slack and electrical checks read setup
+-95.6 ps on 548 ends (14.49 ns in all), hold met by 6.5 ps and 474 slew
+pins at SS, against -188.7 ps, 1219 ends and 660 pins on run top-s8.
+
+8 Not done
 ==========
 
 The M8 trial was not routed, since its worst slack on the global routes
