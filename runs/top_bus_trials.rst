@@ -302,7 +302,11 @@ paths; the slew misses fell from 779 to 519. The flow keeps that
 ECO (commit a93bf29) and the settings of run top-s8 before it. On run
 top-t6 the sign-off command's slack and electrical checks read setup
 -95.6 ps on 548 ends (14.49 ns in all), hold met by 6.5 ps and 474 slew
-pins at SS, against -188.7 ps, 1219 ends and 660 pins on run top-s8.
+pins at SS, against -188.7 ps, 1219 ends and 660 pins on run top-s8. Its
+whole run (run top-so11) read SIGNOFF OPEN with the same four checks open
+as before (slack, electrical, drop and clocks), and release 1.2 rebuilt
+the layout from a clean checkout (runs top-s9 and top-so12,
+``runs/release_1_2.rst``).
 
 8 Not done
 ==========
