@@ -91,8 +91,8 @@ registers of the slice, not from the pin. The chip clock tree must
 therefore deliver the rising edge to ``clk`` earlier than to the registers
 of the neighbouring stops by the mean insertion of the slice. The
 specification limits the insertion to 595 ps at SS. The mean register
-arrival of the routed slice is 571.8 ps at SS and 374.3 ps at FF (final
-report of run top-s7, estimate).
+arrival of the routed slice is 571.4 ps at SS and 374.1 ps at FF (final
+report of run top-s9, estimate).
 
 ``ring_clk`` (5 ns, asynchronous to ``clk``) enters on the west edge and
 reaches the ring node and scan chain 20 through a separate tree. The
@@ -109,11 +109,11 @@ all of them are estimates.
 ============================== ======== ======== ========== ================
 Figure                         SS (ps)  FF (ps)  Limit (ps) Run
 ============================== ======== ======== ========== ================
-Earliest register              462.7    314.6    -          top-s7
-Latest register                616.4    407.2    595        top-s7
-Skew across the slice          153.7    92.6     100        top-s7
-Latest SRAM clock pin          597.5    381.3    -          top-s7
-Spread of the four bank taps   8.8      -        15         top-s7
+Earliest register              463.0    314.8    -          top-s9
+Latest register                616.9    406.8    595        top-s9
+Skew across the slice          153.9    92.0     100        top-s9
+Latest SRAM clock pin          597.3    381.3    -          top-s9
+Spread of the four bank taps   8.3      -        15         top-s9
 ============================== ======== ======== ========== ================
 
 The insertion at a bank register is the H-tree to the bank clock pin plus
@@ -236,7 +236,7 @@ sign-off are listed below.
 ============== ========= ============================ ==========
 Level          Share     Measured                     Run
 ============== ========= ============================ ==========
-Top level      2.0%      2.38% VDD, 2.33% VSS at the  top-so9
+Top level      2.0%      2.38% VDD, 2.33% VSS at the  top-so12
                          top's own cells
 Bank           1.0%      0.77%                        bank-so10
 Sum            3.0%      3.15% VDD, 3.10% VSS
@@ -246,14 +246,15 @@ The sum adds the one figure of the bank to each rail of the top level.
 Both rails are over the limit of 3%. The top's drop analysis draws the
 banks' power too, feeding each bank's current into the middle of each of
 its M5 supply straps, where it reads 13.39% on VDD and 13.47% on VSS. The
-figures above are those of the top's own cells, whose worst lie beside
-tag SRAM 0 in the west column and in the vertical channel between the
-banks. The age SRAMs stand under the column of VDD bumps at x = 30 um, and
-the worst SRAM drops 0.48% on VDD and 0.98% on VSS (run top-so9).
+figures above are those of the top's own cells, whose worst lie in the
+east column and in the vertical channel between the banks, beside the
+lines where the analysis feeds the banks' current. The age SRAMs stand
+under the column of VDD bumps at x = 30 um, and the worst SRAM drops 0.48%
+on VDD and 0.98% on VSS (run top-so12).
 
 The power on the sign-off workload is 141.9 mW for each bank (run bank-so10)
-and 632.4 mW for the slice with its four banks, so about 64.8 mW for the top
-level's own cells and SRAMs (run top-so9). All of them are estimates,
+and 633.0 mW for the slice with its four banks, so about 65.3 mW for the top
+level's own cells and SRAMs (run top-so12). All of them are estimates,
 since the SRAM power comes from typical views and the
 macro figures of the specification.
 
@@ -355,33 +356,30 @@ bank abstract rather than the bank layout.
 =============
 
 The slice is not signed off. The misses of its sign-off checks and of the
-flat timing on the current layout (runs top-s7 and top-so9) are listed
+flat timing on the current layout (runs top-s9 and top-so12) are listed
 below. The best figure of any earlier layout is given where it differs.
 
 =========================== ======================= ============ ========== ================
 Item                        Figure                  Limit        Run        Best earlier
 =========================== ======================= ============ ========== ================
-Setup at SS                 -188.7 ps, 1219 ends    0            top-so9    -131.7 ps
-Setup at SS, flat           -157.7 ps               0            top-s7     -120.0 ps (1)
-Slew at SS                  660 pins over           320 ps       top-so9    496 pins
-Static drop, top's cells    2.38% VDD, 2.33% VSS    2.0%         top-so9
-Static drop at the banks    13.39% VDD, 13.47% VSS  2.0%         top-so9
-Clock insertion at SS       616.4 ps                595 ps       top-s7     608.8 ps
-Clock skew at SS            153.7 ps                100 ps       top-s7     131.4 ps
-Port register skew at SS    107.8 ps                44.45 ps     top-so9    48.2 ps
+Setup at SS                 -95.6 ps, 548 ends      0            top-so12
+Setup at SS, flat           -80.0 ps                0            top-s9
+Slew at SS                  474 pins over           320 ps       top-so12
+Static drop, top's cells    2.38% VDD, 2.33% VSS    2.0%         top-so12
+Static drop at the banks    13.39% VDD, 13.47% VSS  2.0%         top-so12
+Clock insertion at SS       616.9 ps                595 ps       top-s9     608.8 ps
+Clock skew at SS            153.9 ps                100 ps       top-s9     131.4 ps
+Port register skew at SS    106.7 ps                44.45 ps     top-so12   48.2 ps
 =========================== ======================= ============ ========== ================
 
-(1) On a trial layout whose clock reached the banks and the egress late
-(run top-t1, insertion 737.7 ps).
-
 Hold at FF, the output budgets (``out_valid`` among them), the capacitance
-limits, the router markers and the bank tap spread (8.8 ps) are met on this
+limits, the router markers and the bank tap spread (8.3 ps) are met on this
 layout. The drop at the banks is read where the analysis feeds each bank's
 current, into the middle of each of its supply straps. The egress's free
-registers in the east column arrive about 108 ps before the port registers'
+registers in the east column arrive about 107 ps before the port registers'
 mean, which is the port register skew.
 
 The SRAMs are models with an abstract and a typical Liberty view only, and
 their cells in both GDS files are empty. The chip must supply the real
 memories. DRC ran on 550 of the slice's 2747 windows of 10 um and passed
-there (run top-so9).
+there (run top-so12).

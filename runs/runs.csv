@@ -157,3 +157,5 @@ top-t8,2026-12-22,2617e07,top,final,-78.4,-35896.3,5.8,,,14244.5,82035,trial in 
 top-so11,2026-12-22,a93bf29,top,signoff,-95.6,-14490.0,6.47,,0,14747.9,87045,whole run on top-t6 with the record option in 1 h 31 min at -j 8 beside the release build: SIGNOFF OPEN with 24 passed; open slack (setup 548 ends worst u_tag_pipe.p_wr_data[497] to u_bank_1/wr_data[497]) electrical (474 slew pins at SS; no capacitance miss) ir (13.39% VDD 13.47% VSS at the bank nodes; 2.38% VDD 2.33% VSS at the top's cells) clocks (port skew 106.7 ps); hold and output budgets met; routing passed with no marker; drc passed on 550 of 2747 windows; power 632.98 mW with the banks; record wrote 17 figures to runs/signoff.csv
 bank-e5,2026-12-22,a93bf29,bank,final,2.1,0.0,5.2,,0,2753.3,20892,release 1.2: make signoff from a clean checkout at eight sign-off jobs; synthesis to GDS with the ECO in 4 min; the same final summary as runs bank-e2 to bank-e4; views in corner order (521 pins); hold buffers 8.35%; SLVT 11.15%; flat timing setup +2.2 ps hold +24.6 ps at SS; scan flush passed; see release_1_2.rst
 top-s9,2026-12-22,a93bf29,top,final,-70.8,-13869.8,8.0,,0,14747.9,87045,release 1.2: make signoff from a clean checkout; synthesis to GDS with the ECO in 34.5 min (the ECO 23 min in 15 rounds); placement tree and global routing summaries equal to run top-s8's and the ECO and final summaries equal to run top-t6's; flat timing SS setup -80.0 ps on 740 ends; insertion 616.9 ps; skew 153.9 ps; bank taps 8.3 ps apart; hold buffers 7.00%; SLVT 20.30%; scan flush of 21 chains and the four-state reset check passed; see release_1_2.rst
+bank-so12,2026-12-22,a93bf29,bank,signoff,2.6,,1.4,,0,2753.3,14109,release 1.2: whole run on bank-e5 within make signoff in 15 min at -j 8 beside the top's layout: SIGNOFF PASS with 28 checks passed; power 141.93 mW
+top-so12,2026-12-22,a93bf29,top,signoff,-95.6,-14490.0,6.47,,0,14747.9,87045,release 1.2: whole run on top-s9 within make signoff in 1 h 24 min at -j 8: SIGNOFF OPEN with 25 checks passed; record passed on 19 figures against run top-so11's; the figures of run top-so11 on every check; drc passed on 550 of 2747 windows; see release_1_2.rst
