@@ -222,8 +222,8 @@ across each east bank unrepeated. The design was therefore not built.
 6 Where the bus paths lose their time
 =====================================
 
-The router's failing-path report (the layout tool's own, see
-``tools/README.rst``) splits each late path of the routed top of run top-s8
+The layout tool's failing-path report (``tools/README.rst``, section 6)
+splits each late path of the routed top of run top-s8
 into launch, logic, buffers and wire, and gives what a repeated wire of the
 best kind would take over the same distance. For the worst registers at SS
 on the flow's extraction it reads:
@@ -290,8 +290,8 @@ Slew misses after the ECO           774       652       -         519       836 
 Cells                               83947     84097     -         87045     86013     82035
 =================================== ========= ========= ========= ========= ========= ========= ======
 
-The higher effort changed neither the placement nor the routed figure,
-and its ECO lost 31 ps. Aiming at the crosstalk reading took 2,069 more
+The higher effort left the placement as it was and the routed figure
+within 0.4 ps, and its ECO lost 31 ps. Aiming at the crosstalk reading took 2,069 more
 cells at placement and read -1174.3 ps on the global routes, where the
 trial was stopped. The price of area closed the estimate at placement but
 not the routes. The ECO's further rounds gave the only gain: on the
@@ -314,4 +314,5 @@ the layout from a clean checkout (runs top-s9 and top-so12,
 The M8 trial was not routed, since its worst slack on the global routes
 was no better than the flow's. The drop analysis was not run on the narrower
 M8 straps. The feed-through repeaters were counted and not built (section
-5). The trials of section 4 were not run through the sign-off command.
+5). The trials of section 4 and runs top-t5a, top-t5b, top-t7 and top-t8
+were not run through the sign-off command.
