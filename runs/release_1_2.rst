@@ -66,8 +66,9 @@ The top's record check passed on all 19 figures against
 top-t6, and every figure of run top-so12 equals run top-so11's. The clone
 took that file, and the runs table with the rows of runs bank-e5 and
 top-s9, from the records commit 1791d26 while the top's sign-off ran, so
-the hand-off manifest gives its commit as a93bf29 with local changes. Every check that fails is on the pending list. The lock check is
-not applicable in a clone without the lock folder beside it. The checks
+the hand-off manifest gives its commit as a93bf29 with local changes.
+Every check that fails is on the pending list. The lock check is not
+applicable in a clone without the lock folder beside it. The checks
 that the top level misses are listed below with their figures and those
 of version 1.1 (run top-so10). Each stands in ``signoff/pending`` with its
 cause.
@@ -88,8 +89,8 @@ Port register skew  106.7 ps at SS, 33 of 12,659           107.8 ps
 =================== ====================================== ==================
 
 Hold at FF (+6.5 ps), the output budgets, the capacitance limits and the
-router markers stay met. The power on the sign-off workload is 632.98 mW with the four
-banks, against 632.43 mW in version 1.1.
+router markers stay met. The power on the sign-off workload is 632.98 mW
+with the four banks, against 632.43 mW in version 1.1.
 
 3 Own checks
 ============
@@ -122,8 +123,8 @@ port budgets of a feed-through, so it reads hold at ``in_crd_req``,
 
 The README's targets table quoted runs top-s7 and top-so9 before this run.
 It now quotes runs top-s9 and top-so12 for the top level, and its release
-section names version 1.2. ``make handoff BANK_RUN=bank-e5 TOP_RUN=top-s9`` built all
-17 views and the manifest from this build.
+section names version 1.2. ``make handoff BANK_RUN=bank-e5
+TOP_RUN=top-s9`` built all 17 views and the manifest from this build.
 
 5 Not done
 ==========
@@ -131,5 +132,6 @@ section names version 1.2. ``make handoff BANK_RUN=bank-e5 TOP_RUN=top-s9`` buil
 The release bars of the sign-off command (``signoff run --release``) were
 not run at the top level, whose whole run does not pass; the bank's release
 run is run bank-rel1 on the same bank layout. The top's drop and clock
-figures did not move with the ECO, and no trial on them was made for this
-release.
+figures did not move with the ECO; the clock trials of this session (runs
+top-t4a and top-t4b, ``runs/top_bus_trials.rst``, section 4) were not
+kept.
