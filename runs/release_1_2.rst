@@ -132,6 +132,6 @@ TOP_RUN=top-s9`` built all 17 views and the manifest from this build.
 The release bars of the sign-off command (``signoff run --release``) were
 not run at the top level, whose whole run does not pass; the bank's release
 run is run bank-rel1 on the same bank layout. The top's drop and clock
-figures did not move with the ECO; the clock trials of this session (runs
+figures did not move with the ECO; the clock trials before it (runs
 top-t4a and top-t4b, ``runs/top_bus_trials.rst``, section 4) were not
 kept.
