@@ -22,7 +22,7 @@ help:
 # Tests run by CI
 # ----------------------------------------------------------------------------
 
-test: test-function test-flow test-early test-floorplan test-targets test-views
+test: test-function test-flow test-early test-floorplan test-targets test-views test-ir
 
 # Bench, mutants and the design description at both levels. The bank is
 # tested where it stands in the slice.
@@ -191,12 +191,68 @@ signoff:
 	  echo "$$check: $$(tail -1 $(SIGNOFF_OUT)/$$check.log)"; \
 	done; \
 	wait; \
+	$(MAKE) --no-print-directory ir-spread > $(SIGNOFF_OUT)/ir-spread.log 2>&1 || failed="$$failed ir-spread"; \
+	echo "ir-spread: $$(tail -1 $(SIGNOFF_OUT)/ir-spread.log)"; \
 	for level in bank slice; do \
 	  [ -s $(SIGNOFF_OUT)/strand_$$level.log ] && tail -1 $(SIGNOFF_OUT)/strand_$$level.log; \
 	  [ "$$(cat $(SIGNOFF_OUT)/strand_$$level.status 2>/dev/null)" = 0 ] || failed="$$failed signoff:$$level"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every level and check passed"
+
+# The static drop of the top with each bank's current spread along its
+# supply straps, where the sign-off command feeds it into the middle of each
+# strap (doc/spec.rst, power). It takes the powers of the top's sign-off run
+# and the bank's, so make signoff runs it after both. The drop is read at the
+# typical corner's supply, as sign-off reads it.
+IR_OUT     := build/ir_spread
+IR_VOLTS   := 0.7
+IR_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
+IR_LEFS    := $(IR_LEF_DIR)/asap7_tech_1x_201209.lef \
+              $(foreach vt,R L SL,$(IR_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+              $(IR_LEF_DIR)/fakeram7_256x256.lef $(IR_LEF_DIR)/fakeregfile_128x64.lef
+
+.PHONY: ir-spread test-ir
+
+ir-spread:
+	@rm -rf $(IR_OUT); mkdir -p $(IR_OUT)
+	python3 scripts/ir_spread.py inputs --lef build/strand_bank/views/strand_bank.lef \
+	  --powers $(SIGNOFF_OUT)/strand_slice/power/instances.tsv \
+	  --bank-report $(SIGNOFF_OUT)/strand_bank/report.json \
+	  --config signoff/strand_slice.toml --floorplan flow/strand_slice/floorplan.toml \
+	  --volts $(IR_VOLTS) --out $(IR_OUT)
+	@for net in VDD VSS; do \
+	  IR_DIR=$(IR_OUT) IR_LEFS="$(IR_LEFS)" IR_DEF=build/strand_slice/final.def \
+	  IR_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl IR_NET=$$net IR_VOLTS=$(IR_VOLTS) \
+	  timeout 1800 openroad -no_splash -no_init -threads 2 -exit scripts/ir_spread.tcl \
+	    > $(IR_OUT)/$$net.log 2>&1 & \
+	done; wait
+	python3 scripts/ir_spread.py check --dir $(IR_OUT) --limits signoff/strand_slice.limits.toml \
+	  --floorplan flow/strand_slice/floorplan.toml --volts $(IR_VOLTS)
+
+# The verdict on a good case, on a top cell over the limit, on an analysis
+# that did not finish and on a rail without an SRAM node; and the pieces
+# that the inputs step cuts a strap into
+ir_case = python3 scripts/ir_spread.py check --dir tests/cases/$(1) \
+  --limits tests/cases/ir_good/limits.toml --floorplan tests/cases/ir_good/floorplan.toml --volts 0.7
+ir_rejects = output=$$($(call ir_case,$(1))); status=$$?; echo "$$output"; \
+  [ $$status -eq 1 ] && echo "$$output" | grep -q "$(2)" \
+  || { echo "test-ir: $(1) was not rejected with '$(2)'"; exit 1; }
+
+test-ir:
+	$(call ir_case,ir_good)
+	@$(call ir_rejects,ir_bad/top_cell,^FAIL VSS top cells    2.14%)
+	@$(call ir_rejects,ir_bad/unfinished,^ir_spread: cannot run: .*the analysis of VSS did not finish)
+	@$(call ir_rejects,ir_bad/no_sram,^ir_spread: cannot run: VDD: no node of the SRAMs)
+	@rm -rf $(CI_OUT)/ir_inputs; \
+	output=$$(python3 scripts/ir_spread.py inputs --lef tests/cases/ir_inputs/bank_tiny.lef \
+	  --powers tests/cases/ir_inputs/instances.tsv --bank-report tests/cases/ir_inputs/report.json \
+	  --config tests/cases/ir_inputs/config.toml --floorplan tests/cases/ir_good/floorplan.toml \
+	  --volts 0.7 --out $(CI_OUT)/ir_inputs); echo "$$output"; \
+	echo "$$output" | grep -q "2 supply rectangles of bank_tiny cut into 8 pieces; 4 instances, 23.00 mW" \
+	  && [ $$(grep -c "RECT  2.000 .* 2.120 " $(CI_OUT)/ir_inputs/bank_tiny.lef) -eq 4 ] \
+	  && grep -q "RECT  10.000 0.000 10.024 10.800 ;" $(CI_OUT)/ir_inputs/bank_tiny.lef \
+	  || { echo "test-ir: the inputs step did not cut each strap into four pieces"; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Hand-off
