@@ -725,7 +725,8 @@ edge and are not counted. The top level's grid is listed below.
 Layer    Width (um)   Pitch     Use
 ======== ============ ========= ===========================================
 M1, M2   0.018        0.54      Rails on every row
-M5       0.12         10.8      Columns and channels
+M5       0.12         10.8      Columns and channels, and one pair more
+                                at x = 34.5 um beside the SRAMs
 M6       0.288        21.6      Whole die, onto the banks' M5 straps
 M7       0.544        21.6      Whole die
 M8       1.8          8         VDD and VSS alternate every 4 um, and
@@ -753,9 +754,35 @@ M7       0.544        4.32             4.32             M6, M8
 ======== ============ ================ ================ =======================
 
 The SRAM grids have no halo in y, so the rows next to an SRAM keep the core
-grid's straps up to its edge. M8 and M9 carry only power, and signals stay
+grid's straps up to its edge. In x their halos end at 34.25 um and cut the
+core grid's strap at 33.9 um beside the SRAMs, so the rows east of them
+began 10.4 um from their nearest M5 strap, and their first cells dropped
+2.40% on VDD and 2.29% on VSS (run top-ir2, below). One more M5 pair at
+34.5 um runs the whole height beside them. M8 and M9 carry only power, and signals stay
 on M7 and below. The vias between M6 and M7 use a cut pitch of 0.078 um and
 those between M8 and M9 0.114 um, as the rule deck needs.
+
+Each bank brings its supply up on 51 M5 straps a rail, 5.4 um apart, that
+run the bank's whole height, and the top's M6 straps cross them every 21.6
+um. The sign-off command's drop check feeds a hardened block's power, the
+bank's 141.9 mW from its own run, into the middle of each of its supply
+pins. Each strap then carries 4.0 mA from one point, up to 10.8 um from the
+nearest M6 crossing, through 0.12 um of M5 and a single V5 cut of 11.8 ohm,
+and the check reads 13.39% on VDD and 13.47% on VSS there on the layout of
+run top-s9. The bank draws its current along its straps, from the rails of
+every row. ``make ir-spread`` (``scripts/ir_spread.py`` and
+``scripts/ir_spread.tcl``) therefore analyses the same layout, powers,
+bumps and resistances with each bank strap cut into pieces of 2.7 um, over
+which the solver spreads the bank's current evenly. On the layout of run
+top-s9 the bank nodes then drop 1.12% on VDD and 1.06% on VSS, the top's
+own cells in the east column 1.18% on VDD where the check read 2.38%, and
+those of the vertical channel 0.90% on VSS where it read 2.33% (run
+top-ir2). This analysis judges the top's drop
+against its 2.0%, and the sign-off item stays open with its reason in
+``signoff/pending``. It takes each layer's resistance per square as the
+platform's resistance per micron times the layer's minimum width, and a
+layer that the platform leaves out (M8, M9, V9) that of the layer below;
+these are the values that the sign-off command used.
 
 6.6 Scan
 --------

@@ -23,6 +23,13 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 # M5 reaches only the columns, the channels and the SRAMs, since the banks
 # block M1 to M5.
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 10.8 -offset 1.5
+# The SRAMs' grids and halos end at x = 34.25 um, and cut the strap at
+# 33.9 um beside them, so the rows east of the SRAMs began 10.4 um from their
+# nearest strap. With each bank's current spread along its straps, their
+# first cells dropped 2.40% on VDD and 2.29% on VSS (run top-ir2). One pair
+# more runs the whole height just east of the halos.
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 10.8 -offset 34.5 \
+  -number_of_straps 1
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 21.6 -offset 5.4
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 21.6 -offset 5.4
 
