@@ -19,16 +19,16 @@ strand_slice,bench_dma_write_lines_per_kclk,503
 strand_slice,bench_first_core_read_lines_per_kclk,500
 strand_slice,bench_read_hit_latency_clk,8
 strand_slice,bench_read_hit_lines_per_kclk,1000
-strand_slice,cell_area_um2,14747.9
+strand_slice,cell_area_um2,14621
 strand_slice,core_area_um2,265396
 strand_slice,die_area_um2,265396
 strand_slice,excepted_endpoints,222
 strand_slice,exceptions,16
-strand_slice,hold_slack_ns,0.006471
+strand_slice,hold_slack_ns,0.004425
 strand_slice,max_delays_ns,0.889
 strand_slice,period_ns,0.889
-strand_slice,power_mw,632.979
-strand_slice,setup_slack_ns,-0.095556
+strand_slice,power_mw,632.765
+strand_slice,setup_slack_ns,-0.086342
 strand_slice,synth_cells,54710
 strand_slice,timed_endpoints,94744
-strand_slice,wire_length_um,2.28217e+06
+strand_slice,wire_length_um,2.23613e+06
