@@ -87,13 +87,18 @@ Total negative slack (ns)           -14.49         -15.95
 Drop check, bank nodes VDD, VSS     13.39, 13.47%  13.39, 13.47%
 Drop check, top's cells VDD, VSS    2.38, 2.33%    2.35, 2.33%
 Drop check, west column VDD, VSS    about 2.35%    1.47, 1.37%
-Spread drop, top's cells VDD, VSS   2.40, 2.29%    1.36, 1.29%
+Spread drop, top's cells VDD, VSS   2.40, 2.29%    1.49, 1.49%
 Spread drop, bank nodes VDD, VSS    1.12, 1.06%    1.12, 1.06%
 =================================== ============== ==============
 
-The new straps took the west column from 2.40% to 1.36% on VDD and from
-2.29% to 1.29% on VSS with the banks' current spread, and the check's own
-figure there from about 2.35% to 1.47%. Its bank nodes and the cells beside
+The new straps took the worst of the top's cells from 2.40% to 1.49% on
+VDD and from 2.29% to 1.49% on VSS with the banks' current spread, and the
+check's own figure in the west column from about 2.35% to 1.47%. With the
+new straps the worst VDD cell is the H-tree's west tap buffer at (40.6,
+261.6), and the worst VSS cell stands in the west column at (61.1, 363.4).
+``make ir-spread`` passed on the trial, with run top-so13's powers. A first
+reading of the trial with the release's powers, before run top-so13 had
+given its own, read 1.36% and 1.29%; the figures above replace it. Its bank nodes and the cells beside
 the feed lines stay where its model puts them. The worst setup end moved to
 ``out_crd_link`` into the enable of an egress queue's clock gate; the
 layout differs from the release's from placement on, by the tens of ps that
