@@ -159,3 +159,6 @@ bank-e5,2026-12-22,a93bf29,bank,final,2.1,0.0,5.2,,0,2753.3,20892,release 1.2: m
 top-s9,2026-12-22,a93bf29,top,final,-70.8,-13869.8,8.0,,0,14747.9,87045,release 1.2: make signoff from a clean checkout; synthesis to GDS with the ECO in 34.5 min (the ECO 23 min in 15 rounds); placement tree and global routing summaries equal to run top-s8's and the ECO and final summaries equal to run top-t6's; flat timing SS setup -80.0 ps on 740 ends; insertion 616.9 ps; skew 153.9 ps; bank taps 8.3 ps apart; hold buffers 7.00%; SLVT 20.30%; scan flush of 21 chains and the four-state reset check passed; see release_1_2.rst
 bank-so12,2026-12-22,a93bf29,bank,signoff,2.6,,1.4,,0,2753.3,14109,release 1.2: whole run on bank-e5 within make signoff in 15 min at -j 8 beside the top's layout: SIGNOFF PASS with 28 checks passed; power 141.93 mW
 top-so12,2026-12-22,a93bf29,top,signoff,-95.6,-14490.0,6.47,,0,14747.9,87045,release 1.2: whole run on top-s9 within make signoff in 1 h 24 min at -j 8: SIGNOFF OPEN with 25 checks passed; record passed on 19 figures against run top-so11's; the figures of run top-so11 on every check; drc passed on 550 of 2747 windows; see release_1_2.rst
+top-ir2,2026-12-22,d0c6efc,top,signoff,,,,,,,,drop analyses of the layout of run top-s9 outside the sign-off command in OpenROAD with its resistances powers and bumps: bank straps whole 13.39% VDD (the check's figure); each bank strap cut into 2.7 um pieces (make ir-spread): bank nodes 1.12% VDD 1.06% VSS; top's cells 2.40% VDD at (34.7 233.0) and 2.29% VSS at (34.5 34.6) beside the SRAMs; east column 1.18% VDD; vertical channel 0.90% VSS; the layout tool's analyzer 3.37% VDD either way; make ir-spread fails on this layout; see top_drop_spread.rst
+top-t9,2026-12-22,bf39ffd,top,final,-82.0,-18962.1,8.1,,0,14621.0,86215,trial in a working clone from the synthesis and bank of release 1.2 with one more M5 strap pair at x = 34.5 um beside the west column's SRAMs; placement -8.2 ps; global routes -234.1 ps (TNS -243.2 ns); routed ECO from -167.6 to -82.0 ps in 12 rounds with 442 pins past their limits as it counts them; latency 581.4 ps; bank taps 11.0 ps apart; hold buffers 6.76%; SLVT 17.29%; make ir-spread passed at 1.49% VDD and 1.49% VSS; see top_drop_spread.rst
+top-so13,2026-12-22,bf39ffd,top,signoff,-86.3,-15950.0,4.43,,0,14621.0,,placement slack power routing and ir checks alone on top-t9 with the record option in 45 min at -j 8: SIGNOFF PARTIAL; setup 690 ends worst out_crd_link to u_egress.g_queue[5].u_gate.u_icg/ENA; hold met; power 632.77 mW; routing passed with wire length 2.236 m; drop 13.39% VDD and 13.47% VSS at the bank nodes and 2.35% VDD and 2.33% VSS at the top's cells; record wrote 8 figures to runs/signoff.csv; see top_drop_spread.rst
