@@ -91,8 +91,8 @@ registers of the slice, not from the pin. The chip clock tree must
 therefore deliver the rising edge to ``clk`` earlier than to the registers
 of the neighbouring stops by the mean insertion of the slice. The
 specification limits the insertion to 595 ps at SS. The mean register
-arrival of the routed slice is 571.4 ps at SS and 374.1 ps at FF (final
-report of run top-s9, estimate).
+arrival of the routed slice is 581.4 ps at SS and 382.6 ps at FF (final
+report of run top-s10, estimate).
 
 ``ring_clk`` (5 ns, asynchronous to ``clk``) enters on the west edge and
 reaches the ring node and scan chain 20 through a separate tree. The
@@ -109,11 +109,11 @@ all of them are estimates.
 ============================== ======== ======== ========== ================
 Figure                         SS (ps)  FF (ps)  Limit (ps) Run
 ============================== ======== ======== ========== ================
-Earliest register              463.0    314.8    -          top-s9
-Latest register                616.9    406.8    595        top-s9
-Skew across the slice          153.9    92.0     100        top-s9
-Latest SRAM clock pin          597.3    381.3    -          top-s9
-Spread of the four bank taps   8.3      -        15         top-s9
+Earliest register              462.8    316.7    -          top-s10
+Latest register                653.1    431.1    595        top-s10
+Skew across the slice          190.3    114.4    100        top-s10
+Latest SRAM clock pin          602.8    393.5    -          top-s10
+Spread of the four bank taps   11.0     -        15         top-s10
 ============================== ======== ======== ========== ================
 
 The insertion at a bank register is the H-tree to the bank clock pin plus
@@ -121,13 +121,16 @@ the tree inside the bank, whose mean register arrival was 230 ps at SS and
 149 ps at FF on an earlier layout of the bank (run bank-so2). The router is
 given the H-tree's nets first, on M6 and M7 and with the two bank tap nets
 matched in length. The tap report of the flat timing reads the four bank
-taps 8.8 ps apart on the routed extraction, with late arrivals from 390.8
-to 399.6 ps (17.2 ps apart in run top-s5, whose trunk's east branch was
+taps 11.0 ps apart on the routed extraction, with late arrivals from
+394.4 to 405.4 ps (run top-s10; 17.2 ps apart in run top-s5, whose trunk's east branch was
 routed 48 um longer than its west branch). The global route of the trunk
 depends on the placement around it: in a trial on run top-s5's placement
 with one gate moved (run top-t1) the taps came 45.8 ps apart. The egress's
 free registers in the east column arrive first and the tag pipeline's
-registers last.
+registers last: the latest is ``u_tag_pipe.skid[637]``, below the skid
+registers' clock gate, whose tree has four levels of buffers on this
+layout (run top-s10) and had three on the layout of run top-s9, where the
+latest register came at 616.9 ps.
 
 4 Resets and link bring-up
 ==========================
@@ -230,31 +233,37 @@ joins the M9 strap of its rail under its centre along 16 um; the package
 must give at least that contact.
 
 Each rail may drop 3% of the supply in all, shared out between the levels
-because their drops add. The shares and the static drops measured by
-sign-off are listed below.
+because their drops add. The sign-off command's drop check feeds each
+bank's power into the middle of each of the bank's M5 supply straps, which
+run the bank's whole height, and reads 13.39% on VDD and 13.47% on VSS
+there and 2.35% and 2.33% at the top's own cells beside those feed lines
+(run top-so14). The bank draws its current along its straps, so the
+project's drop analysis (``make ir-spread``, specification section 6.5)
+spreads each bank's current along them, with the same grid, powers and
+bumps; the sign-off item stays open (section 10). The shares and the
+static drops of that analysis and of the bank's sign-off run are listed
+below.
 
-============== ========= ============================ ==========
-Level          Share     Measured                     Run
-============== ========= ============================ ==========
-Top level      2.0%      2.38% VDD, 2.33% VSS at the  top-so12
-                         top's own cells
-Bank           1.0%      0.77%                        bank-so10
-Sum            3.0%      3.15% VDD, 3.10% VSS
-============== ========= ============================ ==========
+============== ========= ================================ ==========
+Level          Share     Measured                         Run
+============== ========= ================================ ==========
+Top level      2.0%      1.49% VDD, 1.49% VSS at the      top-so14,
+                         top's own cells; 1.12% VDD,      spread
+                         1.06% VSS at the bank nodes
+Bank           1.0%      0.77%                            bank-so14
+Sum            3.0%      2.26% VDD, 2.26% VSS
+============== ========= ================================ ==========
 
-The sum adds the one figure of the bank to each rail of the top level.
-Both rails are over the limit of 3%. The top's drop analysis draws the
-banks' power too, feeding each bank's current into the middle of each of
-its M5 supply straps, where it reads 13.39% on VDD and 13.47% on VSS. The
-figures above are those of the top's own cells, whose worst lie in the
-east column and in the vertical channel between the banks, beside the
-lines where the analysis feeds the banks' current. The age SRAMs stand
-under the column of VDD bumps at x = 30 um, and the worst SRAM drops 0.48%
-on VDD and 0.98% on VSS (run top-so12).
+The sum adds the bank's figure to the worst figure of the top level on
+each rail, although a bank's own drop adds only to the drop at its nodes
+(1.89% VDD and 1.83% VSS). The worst cells of the top level stand in the
+west column, at the H-tree's west tap buffer on VDD and at (61.1, 363.4)
+on VSS. The age SRAMs stand under the column of VDD bumps at x = 30 um,
+and the worst SRAM drops 0.48% on VDD and 0.98% on VSS.
 
-The power on the sign-off workload is 141.9 mW for each bank (run bank-so10)
-and 633.0 mW for the slice with its four banks, so about 65.3 mW for the top
-level's own cells and SRAMs (run top-so12). All of them are estimates,
+The power on the sign-off workload is 141.9 mW for each bank (run bank-so14)
+and 632.8 mW for the slice with its four banks, so about 65.0 mW for the top
+level's own cells and SRAMs (run top-so14). All of them are estimates,
 since the SRAM power comes from typical views and the
 macro figures of the specification.
 
@@ -356,30 +365,35 @@ bank abstract rather than the bank layout.
 =============
 
 The slice is not signed off. The misses of its sign-off checks and of the
-flat timing on the current layout (runs top-s9 and top-so12) are listed
+flat timing on the current layout (runs top-s10 and top-so14) are listed
 below. The best figure of any earlier layout is given where it differs.
 
 =========================== ======================= ============ ========== ================
 Item                        Figure                  Limit        Run        Best earlier
 =========================== ======================= ============ ========== ================
-Setup at SS                 -95.6 ps, 548 ends      0            top-so12
-Setup at SS, flat           -80.0 ps                0            top-s9
-Slew at SS                  474 pins over           320 ps       top-so12
-Static drop, top's cells    2.38% VDD, 2.33% VSS    2.0%         top-so12
-Static drop at the banks    13.39% VDD, 13.47% VSS  2.0%         top-so12
-Clock insertion at SS       616.9 ps                595 ps       top-s9     608.8 ps
-Clock skew at SS            153.9 ps                100 ps       top-s9     131.4 ps
-Port register skew at SS    106.7 ps                44.45 ps     top-so12   48.2 ps
+Setup at SS                 -86.3 ps, 690 ends      0            top-so14
+Setup at SS, flat           -84.8 ps                0            top-s10    -80.0 ps
+Slew at SS                  403 pins over           320 ps       top-so14
+Static drop at the banks,   13.39% VDD, 13.47% VSS  2.0%         top-so14
+sign-off's check
+Static drop, top's cells,   2.35% VDD, 2.33% VSS    2.0%         top-so14
+sign-off's check
+Clock insertion at SS       653.1 ps                595 ps       top-s10    608.8 ps
+Clock skew at SS            190.3 ps                100 ps       top-s10    131.4 ps
+Port register skew at SS    118.7 ps                44.45 ps     top-so14   48.2 ps
 =========================== ======================= ============ ========== ================
 
 Hold at FF, the output budgets (``out_valid`` among them), the capacitance
-limits, the router markers and the bank tap spread (8.3 ps) are met on this
-layout. The drop at the banks is read where the analysis feeds each bank's
-current, into the middle of each of its supply straps. The egress's free
-registers in the east column arrive about 107 ps before the port registers'
-mean, which is the port register skew.
+limits, the router markers and the bank tap spread (11.0 ps) are met on
+this layout. The sign-off command's drop check feeds each bank's current
+into the middle of each of its supply straps, and its figures at the
+banks and at the top's cells beside them come from that model (section
+7); with each bank's current spread along its straps the top level drops
+1.49% on each rail, within its 2.0%. The egress's free registers in the
+east column arrive about 119 ps before the port registers' mean, which is
+the port register skew.
 
 The SRAMs are models with an abstract and a typical Liberty view only, and
 their cells in both GDS files are empty. The chip must supply the real
 memories. DRC ran on 550 of the slice's 2747 windows of 10 um and passed
-there (run top-so12).
+there (run top-so14).

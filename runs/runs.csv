@@ -162,3 +162,7 @@ top-so12,2026-12-22,a93bf29,top,signoff,-95.6,-14490.0,6.47,,0,14747.9,87045,rel
 top-ir2,2026-12-22,d0c6efc,top,signoff,,,,,,,,drop analyses of the layout of run top-s9 outside the sign-off command in OpenROAD with its resistances powers and bumps: bank straps whole 13.39% VDD (the check's figure); each bank strap cut into 2.7 um pieces (make ir-spread): bank nodes 1.12% VDD 1.06% VSS; top's cells 2.40% VDD at (34.7 233.0) and 2.29% VSS at (34.5 34.6) beside the SRAMs; east column 1.18% VDD; vertical channel 0.90% VSS; the layout tool's analyzer 3.37% VDD either way; make ir-spread fails on this layout; see top_drop_spread.rst
 top-t9,2026-12-22,bf39ffd,top,final,-82.0,-18962.1,8.1,,0,14621.0,86215,trial in a working clone from the synthesis and bank of release 1.2 with one more M5 strap pair at x = 34.5 um beside the west column's SRAMs; placement -8.2 ps; global routes -234.1 ps (TNS -243.2 ns); routed ECO from -167.6 to -82.0 ps in 12 rounds with 442 pins past their limits as it counts them; latency 581.4 ps; bank taps 11.0 ps apart; hold buffers 6.76%; SLVT 17.29%; make ir-spread passed at 1.49% VDD and 1.49% VSS; see top_drop_spread.rst
 top-so13,2026-12-22,bf39ffd,top,signoff,-86.3,-15950.0,4.43,,0,14621.0,,placement slack power routing and ir checks alone on top-t9 with the record option in 45 min at -j 8: SIGNOFF PARTIAL; setup 690 ends worst out_crd_link to u_egress.g_queue[5].u_gate.u_icg/ENA; hold met; power 632.77 mW; routing passed with wire length 2.236 m; drop 13.39% VDD and 13.47% VSS at the bank nodes and 2.35% VDD and 2.33% VSS at the top's cells; record wrote 8 figures to runs/signoff.csv; see top_drop_spread.rst
+bank-e6,2026-12-22,9dd9260,bank,final,2.1,0.0,5.2,,0,2753.3,20892,release 1.3: make signoff from a clean checkout at eight sign-off jobs; synthesis to GDS with the ECO in 4 min; the same final summary as run bank-e5; hold buffers 8.35%; SLVT 11.15%; flat timing setup +2.2 ps hold +24.6 ps at SS and +87.8 ps and +5.5 ps at FF; scan flush passed; see release_1_3.rst
+top-s10,2026-12-22,9dd9260,top,final,-82.0,-18962.1,8.1,,0,14621.0,86215,release 1.3: make signoff from a clean checkout; synthesis to GDS with the ECO in 23 min (the ECO 16 min in 12 rounds; rounds 1 2 3 and 5 kept); the same final summary as trial top-t9; flat timing SS setup -84.8 ps on 883 ends; hold -30.2 ps at SS and -27.1 ps at FF on 3 outputs; insertion 653.1 ps; skew 190.3 ps; bank taps 11.0 ps apart; hold buffers 6.76%; SLVT 17.29%; scan flush of 21 chains and the four-state reset check passed; make ir-spread passed at 1.49% VDD and 1.49% VSS; see release_1_3.rst
+bank-so14,2026-12-22,9dd9260,bank,signoff,2.6,,1.4,,0,2753.3,14109,release 1.3: whole run on bank-e6 within make signoff in 11 min at -j 8 beside the top's layout: SIGNOFF PASS with 28 checks passed; record passed on 18 figures; power 141.93 mW
+top-so14,2026-12-22,9dd9260,top,signoff,-86.3,-15950.0,4.43,,0,14621.0,86215,release 1.3: whole run on top-s10 within make signoff in 1 h 16 min at -j 8: SIGNOFF OPEN with 25 checks passed; open ir slack clocks electrical; setup 690 of 46770 ends worst out_crd_link to u_egress.g_queue[5].u_gate.u_icg/ENA; 403 slew pins at SS; port skew 118.7 ps; drop 13.389% VDD and 13.472% VSS at the bank nodes; power 632.76 mW; record passed on 19 figures against run top-so13's; drc passed on 550 of 2747 windows; see release_1_3.rst
