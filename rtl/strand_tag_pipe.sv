@@ -342,11 +342,11 @@ module strand_tag_pipe
   assign candidate_opcode[1] = request_opcode[request_index];
   assign candidate_line[1]   = request_line[request_index];
 
-  // Writes and fills ahead
+  // Writes and fills ahead. A join never needs a second bank cycle.
   always_comb begin
-    busy_valid[0] = c_valid && c_op.kind != KIND_READ && c_op.kind != KIND_TOKEN;
+    busy_valid[0] = c_valid && c_op.kind != KIND_READ && c_op.kind != KIND_TOKEN && c_op.kind != KIND_JOIN;
     busy_set[0]   = c_op.line[SET_BITS-1:0];
-    busy_valid[1] = d_valid && d_op.kind != KIND_READ && d_op.kind != KIND_TOKEN;
+    busy_valid[1] = d_valid && d_op.kind != KIND_READ && d_op.kind != KIND_TOKEN && d_op.kind != KIND_JOIN;
     busy_set[1]   = d_op.line[SET_BITS-1:0];
   end
 
@@ -856,12 +856,17 @@ module strand_tag_pipe
 
   assign hit = |entry_hit;
 
+  // A merged write dispatched in this cycle frees its way for this decision
+  logic [WAYS-1:0] decide_held;
+
+  assign decide_held = d_held_freed ? '0 : d_merge_held;
+
   strand_tag_victim u_victim (
     .valid   (entry_valid),
     .ages    (ages),
     .io      (d_op.io),
     .io_ways (io_ways),
-    .held    (d_merge_held),
+    .held    (decide_held),
     .victim  (victim),
     .aged    (aged)
   );
