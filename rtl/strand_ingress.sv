@@ -373,15 +373,17 @@ module strand_ingress
     end
   end
 
+  logic link_up;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      in_crd_link    <= 1'b0;
+      link_up        <= 1'b0;
       request_owed   <= 4'(REQ_ENTRIES);
       fill_owed      <= 4'(FILL_ENTRIES);
       request_credit <= 1'b0;
       fill_credit    <= 1'b0;
     end else begin
-      in_crd_link    <= ready;
+      link_up        <= ready;
       request_owed   <= request_owed_next;
       fill_owed      <= fill_owed_next;
       request_credit <= ready && (request_owed_next != '0);
@@ -389,9 +391,12 @@ module strand_ingress
     end
   end
 
-  // A credit goes out only in a cycle in which the loop is up, which needs
-  // the sender's link of this cycle.
-  assign in_crd_req  = request_credit && in_link;
-  assign in_crd_fill = fill_credit && in_link;
+  // The link and credits fall with the reset itself, because the flops
+  // that drive them clear only at the next edge. A credit goes out only in
+  // a cycle in which the loop is up, which needs the sender's link of this
+  // cycle.
+  assign in_crd_link = link_up && rst_n;
+  assign in_crd_req  = request_credit && in_link && rst_n;
+  assign in_crd_fill = fill_credit && in_link && rst_n;
 
 endmodule

@@ -247,13 +247,19 @@ module strand_ring_node
     end
   end
 
+  // The valid falls with the reset itself, as its flop clears only at the
+  // next edge
+  logic out_valid_q;
+
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
-      ring_out_valid <= 1'b0;
+      out_valid_q <= 1'b0;
     end else begin
-      ring_out_valid <= forward_header || forward_data || send_header || send_tail;
+      out_valid_q <= forward_header || forward_data || send_header || send_tail;
     end
   end
+
+  assign ring_out_valid = out_valid_q && ring_rst_n;
 
   always_ff @(posedge ring_clk) begin
     if (send_header) begin
