@@ -221,43 +221,38 @@ foreach {label selection} $crossings {
 # Clock insertion and skew
 # ----------------------------------------------------------------------------
 
-# Insertion at a flop is the mean of its early and late arrival, so the 5%
-# derates cancel. SRAM clock pins are listed but left out of the limits,
-# because the SRAMs are balanced through separate clock buffers.
+# Insertion at a sink is the mean of its early and late arrival, so the 5%
+# derates cancel. Flops and SRAM clock pins are held to the same limits.
 report_clock_latency -clock clk -digits 1 > $out/clock.rpt
 report_clock_skew -clock clk -digits 1 >> $out/clock.rpt
 report_clock_skew -hold -clock clk -digits 1 >> $out/clock.rpt
 
-set flops {}
-set rams  {}
+set sinks {}
+set rams  0
 foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
   set early [get_property $pin arrival_min_rise]
   set late  [get_property $pin arrival_max_rise]
-  set entry [list [expr {($early + $late) / 2}] [get_full_name $pin]]
+  lappend sinks [list [expr {($early + $late) / 2}] [get_full_name $pin]]
   set instance [get_property $pin instance]
   if {[get_property $instance is_memory] || [get_property $instance is_macro]} {
-    lappend rams $entry
-  } else {
-    lappend flops $entry
+    incr rams
   }
 }
-if {![llength $flops]} {
+if {[llength $sinks] == $rams} {
   error "flat_timing: no flop on the rising edge of clk"
 }
-set flops [lsort -real -index 0 $flops]
-set first [lindex $flops 0]
-set last  [lindex $flops end]
+if {!$rams} {
+  error "flat_timing: no SRAM clock pin on the rising edge of clk"
+}
+set sinks [lsort -real -index 0 $sinks]
+set first [lindex $sinks 0]
+set last  [lindex $sinks end]
 set skew  [expr {[lindex $last 0] - [lindex $first 0]}]
 figure insertion_min_ps [format %.1f [lindex $first 0]] - "" [lindex $first 1]
 figure insertion_max_ps [format %.1f [lindex $last 0]] "at most [format %g $insertion_max_ps]" \
   [expr {[lindex $last 0] <= $insertion_max_ps}] [lindex $last 1]
 figure skew_ps [format %.1f $skew] "at most [format %g $skew_max_ps]" [expr {$skew <= $skew_max_ps}] \
-  "[llength $flops] flops"
-if {[llength $rams]} {
-  set rams [lsort -real -index 0 $rams]
-  figure sram_insertion_max_ps [format %.1f [lindex $rams end 0]] - "" \
-    "[llength $rams] SRAM clock pins, earliest [format %.1f [lindex $rams 0 0]]"
-}
+  "[llength $sinks] sinks, $rams of them SRAM clock pins"
 
 # ----------------------------------------------------------------------------
 # Bank taps
