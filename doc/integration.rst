@@ -142,24 +142,34 @@ listed below.
 ============== ============ ========================= ==========================
 Reset          Domain       Assertion                 Shortest pulse
 ============== ============ ========================= ==========================
-``rst_n``      ``clk``      Active low, asynchronous  24 ``clk`` cycles (four
+``rst_n``      ``clk``      Active low, synchronized  24 ``clk`` cycles (four
                                                       ``ring_clk`` cycles)
-``ring_rst_n`` ``ring_clk`` Active low                4 ``ring_clk`` cycles
+``ring_rst_n`` ``ring_clk`` Active low, synchronized  4 ``ring_clk`` cycles
 ============== ============ ========================= ==========================
 
-The two resets are independent, and either may be given alone. At power-up
-both are asserted together and may be released in either order. After
-``rst_n`` is released, the slice comes up in this order:
+The two resets are independent, and either may be given alone. Each may
+fall at any time and is synchronized on assertion as on release. Counting
+the first ``clk`` edge that samples ``rst_n`` low as edge 1,
+``in_crd_link``, ``in_crd_req`` and ``in_crd_fill`` are low from edge 2 and
+``out_link`` from edge 3. Messages accepted before then are cleared with the
+queues. ``ring_out_valid`` is low from the second ``ring_clk`` edge that
+samples ``ring_rst_n`` low.
 
-1. The core reset leaves its synchronizer, and ``out_link`` rises, since it
-   is high while the core domain is out of reset.
-2. The banks leave reset one cycle later, through a register at the top
-   level.
-3. The tag pipeline writes an invalid row to each of the 256 sets and
-   clears the age rows, which takes 256 cycles.
-4. ``in_crd_link`` rises, and from the first cycle in which ``in_link`` is
-   also high the slice returns one credit per class per cycle until all
-   slots are granted.
+At power-up both resets are asserted together and may be released in
+either order. After ``rst_n`` is released, the slice comes up in this
+order:
+
+1. The core reset leaves its synchronizer, and the tag pipeline starts to
+   write an invalid row to each of the 256 sets and to clear the age rows,
+   which takes 256 cycles.
+2. The banks and the egress leave reset one cycle later, through registers
+   at the top level.
+3. ``out_link`` rises two cycles after the core reset leaves its
+   synchronizer, while the walk runs.
+4. ``in_crd_link`` rises 255 cycles after ``out_link``, once the walk has
+   finished, and from the first cycle in which ``in_link`` is also high the
+   slice returns one credit per class per cycle until all slots are
+   granted.
 
 After ``ring_rst_n`` is released, the ring node leaves reset two
 ``ring_clk`` cycles later, and a packet may start in the next cycle. While

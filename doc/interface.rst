@@ -32,7 +32,7 @@ The clock, reset and scan ports are listed below.
 Port            Dir   Width  Function
 =============== ===== ====== ===============================================
 ``clk``         in    1      Core clock, 889 ps
-``rst_n``       in    1      Core reset, active low, asynchronous to assert
+``rst_n``       in    1      Core reset, active low, synchronized
 ``ring_clk``    in    1      Ring clock, 5 ns, asynchronous to ``clk``
 ``ring_rst_n``  in    1      Ring reset, active low
 ``scan_en``     in    1      Scan shift enable, 0 in functional mode
@@ -40,7 +40,8 @@ Port            Dir   Width  Function
 ``scan_out``    out   21     Scan chain outputs
 =============== ===== ====== ===============================================
 
-Each reset passes a two-flop synchronizer in its own domain, and the clock
+Each reset may assert and release at any time. It passes a two-flop
+synchronizer in its own domain on assertion as on release, and the clock
 must run during reset. ``ring_rst_n`` must be held for at least four
 ``ring_clk`` cycles. ``rst_n`` must be held for at least 24 ``clk`` cycles,
 which is four ``ring_clk`` cycles, so that the ring node sees every core
@@ -100,7 +101,9 @@ Bits        Field   Meaning
 3:0         opcode  1 read, 2 full-line write, 3 partial write, 4 fill
 4           io      Requests: 1 for an I/O (DMA) request, 0 for a core
                     request. Ignored on fills
-51:8        addr    Byte address, bits 5:0 ignored
+51:8        addr    Byte address, bits 5:0 ignored. A fill must carry the
+                    line address of the request that its tag names, as
+                    the slice takes the fill's line from this field
 67:52       id      Requester ID, returned with read data
 73:68       tag     Fills only: the tag of the miss or ownership request
 =========== ======= =========================================================
@@ -168,10 +171,10 @@ The rules are these.
 The slice holds 8 request-class slots and 12 fill-class slots. The fill
 class has one slot for every miss-table entry (4) and every merge entry (2
 in each of the 4 banks), so every fill that the slice has asked for can
-always be accepted, whatever the state of the egress. ``in_crd_link`` rises
-only after the core reset has ended and the tag invalidation walk has
-finished (256 cycles). ``out_link`` is high while the core domain is out of
-reset.
+always be accepted, whatever the state of the egress. ``out_link`` rises
+two cycles after the core reset leaves its synchronizer, while the tag
+invalidation walk runs. ``in_crd_link`` rises 255 cycles after ``out_link``,
+once the walk has finished (256 cycles).
 
 The slice's ``out_valid`` is the AND of a registered valid and
 ``out_crd_link``, so a message leaves only while the loop is up.
@@ -255,9 +258,11 @@ the miss table                           second miss request
 write, or allocation, of a line in the   marks every miss-table entry of
 miss table                               that line
 fill of a marked miss-table entry        returns read data, allocates
-                                         nothing
+                                         nothing, and changes no age,
+                                         touched bit or entry
 fill of an unmarked entry, line present  returns read data, allocates
-                                         nothing
+                                         nothing, and changes no age,
+                                         touched bit or entry
 fill for ownership, line present         merges into the present line
 fill for ownership, line absent          allocates the merged line
 request to a set whose second bank       waits until that write is done
@@ -304,10 +309,10 @@ row of each age memory per cycle in which that memory's write port is free.
 A set allocated while the walk passes it may keep the increment of that
 allocation. The walk is counted in register ``WALKS``.
 
-A hit sets the line's age to 0, except that a DMA write that hits an
-I/O-allocated line which the core has never read sets its age to 3. A core
-read of an I/O-allocated line sets its core-touched bit. A line allocated by
-a core request is core-touched from the start.
+A hit sets the line's age to 0, except that a DMA full-line or partial
+write that hits an I/O-allocated line which the core has never read sets
+its age to 3. A core read of an I/O-allocated line sets its core-touched
+bit. A line allocated by a core request is core-touched from the start.
 
 4.4 Error handling
 ------------------
@@ -361,9 +366,14 @@ Register          Addr  Access Reset   Function
 kind XORs the mask into the check bits it stores (for the tag, those of the
 entry that it writes, and for data, the check byte of each word selected in
 ``INJECT_WORDS``), and bit 15 then clears. One bit gives a correctable error
-and two give an uncorrectable one.
+and two give an uncorrectable one. A tag entry has seven check bits, so mask
+bit 7 is ignored for a tag injection. A mask of three or more bits, and a
+data injection taken by a merged write that poisons a word, give undefined
+results.
 
-A register access takes effect in one core cycle. Counters and settings
+A write of a read-only register has no effect and is answered with status
+0 and the register's value. A register access takes effect in one core
+cycle. Counters and settings
 return their value after that cycle, with its events and its write, and an
 event in the cycle in which a write clears its counter is not counted.
 ``IO_WAYS``, ``IO_UNREAD`` and ``CORE_MISSES`` return their value in that
@@ -401,14 +411,15 @@ A node forwards a packet with a nonzero hop count, less one, two cycles
 after it arrives. A request with a hop count of 0 is for this node. The node
 removes it and later sends a response in its place. The response is the same
 header with ``resp`` set and the status, followed by a data flit that holds
-the register's value after the access. Responses pass every node unchanged.
+the register's value after the access, or 0 for status 1 and 2. Responses
+pass every node unchanged.
 Only one request may be on the ring at a time, so a response never meets
 another packet.
 
 A core-domain access crosses to ``clk`` by a request and acknowledge
 handshake. While the core domain is in reset, as seen through a synchronizer
-in the ring domain, a core-register access is answered at once with status
-1 and has no effect. An access that is waiting for the core domain when its
+in the ring domain, every access other than to ``SCRATCH`` is answered at
+once with status 1 and has no effect, also at an address with no register. An access that is waiting for the core domain when its
 reset asserts is answered with status 1, or completes normally if its
 acknowledge was already on its way.
 
@@ -416,14 +427,18 @@ acknowledge was already on its way.
 ========
 
 A core reset alone clears the cache contents, the queues, the counters and
-registers 1 to 14 to their reset values. While it lasts, ``in_crd_link`` and
-``out_link`` are low, so no message is accepted and none is sent. After it
+registers 1 to 14 to their reset values. Counting the first ``clk`` edge
+that samples ``rst_n`` low as edge 1, ``in_crd_link``, ``in_crd_req`` and
+``in_crd_fill`` are low from edge 2 and ``out_link`` from edge 3, and they
+stay low while the reset lasts, so no message is accepted and none is sent.
+Messages accepted before then are cleared with the queues. After it
 ends, the tag walk invalidates every line in 256 cycles, then
 ``in_crd_link`` rises and credits are granted. The ring keeps forwarding
 packets throughout.
 
 A ring reset alone clears the ring node and ``SCRATCH``. Packets on the ring
-are lost, and ``ring_out_valid`` is low while it lasts. The ring node's
+are lost, and ``ring_out_valid`` is low from the second ``ring_clk`` edge
+that samples ``ring_rst_n`` low until the reset ends. The ring node's
 synchronizer ends its reset two ``ring_clk`` cycles after ``ring_rst_n``
 rises, and a packet may start in the next cycle. The core domain keeps
 its state and its traffic. A handshake that the ring reset cuts completes in

@@ -985,7 +985,8 @@ write of that set.
 Three rules turned out to be stricter than needed. Victim choice with no
 skip of the merge-held way never changes a victim, because the merged
 write that frees the way is always dispatched before a later lookup of its
-set decides. New requests that pass a ready replay head keep per-line
+set decides, or in the cycle of that decision, and it then frees its way
+for that decision. New requests that pass a ready replay head keep per-line
 order, because a request never passes an entry of its own line, so the
 replay priority serves only fairness. A write needs no mark of its own in
 the miss table, because a line that a read missed is only present again
