@@ -80,14 +80,18 @@ Run              Drives                                    Checks               
                  bit stored as 0 and 1, 4000 cycles of     writebacks and ownership requests in the
                  mixed traffic                             mixed traffic
 ``merge``        Partial-write misses to one bank with     1 to 4 merge entries per bank within the  Req. Function;
-                 memory silent, read hits past them, slow  fill slots, read hits at full rate past   Intf. 4.2, 4.3;
-                 fills, a set held by another line, joins, waiting writes, per-line order, joins     Spec. 3.3
+                 memory silent, read hits past them, slow  fill slots, read hits at full rate past   Intf. 4.1, 4.2, 4.3;
+                 fills, a set held by another line, joins, waiting writes, per-line order, joins     Spec. 3.3, 7.3
                  all or no bytes enabled, back-to-back     release their slots, one read for
-                 partial-write hits, writes one cycle      ownership per miss, the held way never a
-                 before to three after an ownership fill,  victim
-                 reads behind a partial-write miss, an
-                 allocation right behind a partial-write
-                 hit
+                 partial-write hits, writes one cycle      ownership per miss, a read hit 8 clocks
+                 before to three after an ownership fill,  after it was presented behind a join,
+                 reads behind a partial-write miss, read   the merged line written back with its
+                 hits 1 to 3 cycles behind a write or      merged data when its merged write is
+                 partial write joining a waiting entry,    dispatched in the victim choice's cycle,
+                 allocations 1 to 4 cycles behind a        the other lines still present
+                 partial-write hit of a core and of an
+                 unread I/O line, DMA writes 1 to 4
+                 cycles behind an ownership fill
 ``misses``       Read misses into a dirty set, a           Writebacks, miss-table entries, no miss   Intf. 4.2, 4.3;
                  dirty-victim fill followed by a read or   request while the table is full, each     Spec. 3.3
                  write of its line, a stale fill after a   freed entry taken by the waiting read,

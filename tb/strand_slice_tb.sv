@@ -130,6 +130,7 @@ module strand_slice_tb;
   typedef struct packed {
     line_t       line;
     bit          err;
+    data_t       data;
     longint      cycle;
   } writeback_record_t;
 
@@ -535,7 +536,7 @@ module strand_slice_tb;
     line = out_hdr[41:4];
     if (out_hdr[47:42] != 0)
       error($sformatf("writeback of line %h has unused bits set", line));
-    record = '{line: line, err: out_hdr[3], cycle: cycle};
+    record = '{line: line, err: out_hdr[3], data: out_data, cycle: cycle};
     writeback_log.push_back(record);
     why = lines.writeback(line, out_data, out_hdr[3]);
     if (why != "")
@@ -1022,6 +1023,26 @@ module strand_slice_tb;
       if (writeback_log[index].line == line)
         return 1;
     return 0;
+  endfunction
+
+  // The writebacks since the logs were cleared must be these lines in this
+  // order, each with the newest data that the model holds for it.
+  function automatic void expect_writebacks(line_t expected[$], string where);
+    string why;
+    if (writeback_log.size() != expected.size())
+      error($sformatf("%s: %0d writebacks, expected %0d", where, writeback_log.size(), expected.size()));
+    foreach (writeback_log[index]) begin
+      if (index >= expected.size())
+        break;
+      if (writeback_log[index].line != expected[index]) begin
+        error($sformatf("%s: writeback %0d is of line %h, expected %h", where, index, writeback_log[index].line,
+                        expected[index]));
+        continue;
+      end
+      why = compare_version(lines.current(expected[index]), writeback_log[index].data, writeback_log[index].err);
+      if (why != "")
+        error($sformatf("%s: writeback of line %h is not its newest data: %s", where, expected[index], why));
+    end
   endfunction
 
   // --------------------------------------------------------------------------
@@ -1711,16 +1732,67 @@ module strand_slice_tb;
       settle(1000, "after reading the line behind the waiting read");
     end
 
-    // A partial-write hit on the lowest way of a set whose candidates are
-    // all newest, and right behind it an allocation in that set. The held
-    // way must not be the victim, so the next way is written back.
-    for (int round = 0; round < 2; round++) begin
+    // A write or partial write that joins a waiting entry, and 1 to 3 cycles
+    // behind it a read hit of another line of the set. A join never needs a
+    // second bank cycle, so it must not hold the read.
+    for (int round = 0; round < 6; round++) begin
+      line_t       line_z;
+      line_t       line_y;
+      int          offset;
+      int          latency;
+      string       where;
+      line_z = make_line(30'h03B0, 8'hD0 + 8'(4 * round));
+      line_y = make_line(30'h03B1, 8'hD0 + 8'(4 * round));
+      offset = round % 3 + 1;
+      where = $sformatf("read %0d cycles behind a %0s joining a waiting entry", offset, round < 3 ? "write" : "partial write");
+      write_line(line_y, 0, rng.line_data());
+      settle(1000, "before the read behind a join");
+      memory_hold = 1;
+      clear_logs();
+      partial_line(line_z, 0, rng.line_data(), rng.part_enables());
+      wait_ownership(line_z);
+      wait_cycles(20);
+      start_accept_log();
+      if (round < 3)
+        write_line(line_z, 0, rng.line_data());
+      else
+        partial_line(line_z, 0, rng.line_data(), rng.part_enables());
+      if (offset > 1)
+        gap(offset - 1);
+      id = read_line(line_y, 0, EXPECT_HIT);
+      wait_sent();
+      wait_read(id);
+      expect_offsets('{0, offset}, where);
+      latency = completed_at.exists(id) ? int'(completed_at[id] - sent_at[id]) : -1;
+      if (latency != HIT_LATENCY)
+        error($sformatf("%s: read data after %0d cycles, expected %0d", where, latency, HIT_LATENCY));
+      void'(release_line(line_z));
+      memory_hold = 0;
+      settle(1000, where);
+      if (ownership_count(line_z) != 1)
+        error($sformatf("%s: %0d reads for ownership", where, ownership_count(line_z)));
+      void'(read_line(line_z, 0, EXPECT_HIT));
+      settle(1000, "after reading the joined line");
+    end
+
+    // A partial-write hit on the lowest candidate of a set, which makes it
+    // the oldest, and an allocation in that set 1 to 4 cycles behind it. The
+    // allocation decides in the cycle in which the merged write is
+    // dispatched, which frees the way, so the merged line is the victim.
+    // Core residents were all read, and the hit leaves them all newest. I/O
+    // residents were read by DMA only, and the DMA hit demotes its line.
+    for (int round = 0; round < 8; round++) begin
       line_t   residents[$];
       line_t   incoming;
+      line_t   victims[$];
       bit      io;
+      int      offset;
       logic [7:0] set;
-      io = round[0];
-      set = io ? 8'hE6 : 8'hE1;
+      string   where;
+      io = round >= 4;
+      offset = round % 4 + 1;
+      set = (io ? 8'hF2 : 8'hE1) + 8'(4 * (round % 4));
+      where = $sformatf("allocation %0d cycles behind a partial-write hit of way %0d", offset, io ? 12 : 0);
       for (int index = 0; index < (io ? 4 : 12); index++) begin
         residents.push_back(make_line(30'h0390 + index, set));
         write_line(residents[index], io, rng.line_data());
@@ -1731,16 +1803,73 @@ module strand_slice_tb;
       settle(1000, "after making every candidate newest");
       clear_logs();
       incoming = make_line(30'h03A0, set);
+      start_accept_log();
       partial_line(residents[0], io, rng.line_data(), rng.part_enables());
+      if (offset > 1)
+        gap(offset - 1);
       write_line(incoming, io, rng.line_data());
-      settle(1000, "after an allocation behind a partial-write hit");
-      if (writeback_log.size() != 1 || writeback_log[0].line != residents[1])
-        error($sformatf("allocation behind a partial-write hit of way %0d wrote back %0d lines, the first %h, expected %h",
-                        io ? 12 : 0, writeback_log.size(), writeback_log.size() != 0 ? writeback_log[0].line : '0,
-                        residents[1]));
-      void'(read_line(residents[0], io, EXPECT_HIT));
+      wait_sent();
+      expect_offsets('{0, offset}, where);
+      settle(1000, where);
+      victims = '{residents[0]};
+      expect_writebacks(victims, where);
+      void'(read_line(residents[0], io, EXPECT_MISS));
       void'(read_line(incoming, io, EXPECT_HIT));
+      void'(read_line(residents[1], io, EXPECT_HIT));
       settle(1000, "after reading the merged and the allocated line");
+    end
+
+    // An ownership fill that writes back the oldest I/O line and takes its
+    // way, and a DMA write of a new line of the set 1 to 4 cycles behind the
+    // fill. The write decides in the cycle in which the fill's merged write
+    // is dispatched, and by then the merged line is the oldest.
+    for (int round = 0; round < 4; round++) begin
+      line_t   residents[$];
+      line_t   line_x;
+      line_t   line_y;
+      line_t   victims[$];
+      int      offset;
+      longint  fill_at;
+      logic [7:0] set;
+      string   where;
+      offset = round + 1;
+      set = 8'hC2 + 8'(4 * round);
+      where = $sformatf("DMA write %0d cycles behind an ownership fill", offset);
+      for (int index = 0; index < 4; index++) begin
+        residents.push_back(make_line(30'h03C0 + index, set));
+        write_line(residents[index], 1, rng.line_data());
+      end
+      settle(1000, "before the write behind an ownership fill");
+      for (int index = 1; index < 4; index++)
+        void'(read_line(residents[index], 1, EXPECT_HIT));
+      settle(1000, "after reading three I/O lines");
+      line_x = make_line(30'h03C8, set);
+      line_y = make_line(30'h03C9, set);
+      memory_hold = 1;
+      clear_logs();
+      partial_line(line_x, 1, rng.line_data(), rng.part_enables());
+      wait_ownership(line_x);
+      wait_cycles(20);
+      start_accept_log();
+      void'(release_line(line_x));
+      if (offset > 1)
+        gap(offset);
+      write_line(line_y, 1, rng.line_data());
+      memory_hold = 0;
+      wait_sent();
+      wait_cycles(4);
+      accept_logging = 0;
+      fill_at = fill_log.size() == 1 && accept_log.size() == 1 ? fill_log[0] : -100;
+      if (accept_log.size() != 1 || fill_log.size() != 1 || accept_log[0] - fill_at != offset)
+        error($sformatf("%s: the write was not taken %0d cycles from the fill", where, offset));
+      settle(1000, where);
+      victims = '{residents[0], line_x};
+      expect_writebacks(victims, where);
+      void'(read_line(line_y, 1, EXPECT_HIT));
+      for (int index = 1; index < 4; index++)
+        void'(read_line(residents[index], 1, EXPECT_HIT));
+      void'(read_line(line_x, 1, EXPECT_MISS));
+      settle(1000, "after reading the lines behind an ownership fill");
     end
     finish_run();
   endtask
