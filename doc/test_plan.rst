@@ -78,7 +78,8 @@ Run              Drives                                    Checks               
                  read hit, back-to-back read hits, lines   read hits at 1000 lines per kclk, no
                  in every way of 16 sets with every data   writeback while free ways fill, misses,
                  bit stored as 0 and 1, 4000 cycles of     writebacks and ownership requests in the
-                 mixed traffic                             mixed traffic
+                 mixed traffic over 42 lines in each of 16 mixed traffic (at least 100, 50 and 20)
+                 sets
 ``merge``        Partial-write misses to one bank with     1 to 4 merge entries per bank within the  Req. Function;
                  memory silent, read hits past them, slow  fill slots, read hits at full rate past   Intf. 4.1, 4.2, 4.3;
                  fills, a set held by another line, joins, waiting writes, per-line order, joins     Spec. 3.3, 7.3

@@ -1445,9 +1445,11 @@ module strand_slice_tb;
     if (writeback_log.size() != 0)
       error($sformatf("%0d writebacks while filling the free ways of 16 sets", writeback_log.size()));
 
-    // Sustained mixed traffic over more lines than the slice holds
+    // Sustained mixed traffic over more lines than the slice holds. With 42
+    // lines to each of 16 sets the sets overflow often enough that the
+    // writeback count does not hang on the timing of one draw.
     for (int index = 0; index < 672; index++)
-      pool.push_back(make_line(30'h0200 + index / 24, 8'h40 + index % 24));
+      pool.push_back(make_line(30'h0200 + index / 16, 8'h40 + index % 16));
     traffic(4000, pool, 50, 20, 30, 4, 48);
     settle(8000, "after the mixed workload");
     $display("workload: %0d messages, %0d writebacks, %0d misses, %0d ownership requests", messages_seen,
