@@ -115,9 +115,11 @@ Run              Drives                                    Checks               
                  data flit, a packet that passes a due     request, order of a passing packet and
                  response, a counter clear                 the response
 ``core_reset``   Core resets in mid-traffic and in read    Section 3                                 Req. Deliverable;
-                 streams, ring accesses around them                                                  Intf. 6, 7; Spec. 3.4
+                 streams, ring accesses around them,                                                 Intf. 6, 7; Spec. 3.4
+                 resets at four phases of ``clk``
 ``ring_reset``   Two ring resets under core traffic, each  Section 3                                 Req. Deliverable;
-                 cutting a register access                                                           Intf. 6, 7
+                 cutting a register access, resets at four                                           Intf. 6, 7
+                 phases of ``ring_clk`` under packets
 ``ecc``          Correctable and uncorrectable data and    Counters, read-hit latency of 9 clocks    Intf. 4.4, 5;
                  tag errors, every check bit of every word with a tag correction, issue offsets,     Spec. 3.3, 3.6
                  in every bank, tag errors beside fills    data and ``err``, poison counts
@@ -173,6 +175,13 @@ cutting a register read or write         lost, links up and core traffic complet
                                          write either done or not
 First packet in the first ring cycle     ``SCRATCH`` 0 and ``IO_GROW`` kept                      ``ring_reset``
 after the ring reset ends
+Core reset falling 0.1, 0.4, 0.6 and     ``in_crd_link``, ``in_crd_req`` and ``in_crd_fill`` low ``core_reset``
+0.9 of a period after a ``clk`` edge,    from the second edge that samples the reset and
+under traffic and in the credit ramp of  ``out_link`` from the third, seen at seven points of
+an ingress link-up                       each cycle, with link and credits high before
+Ring reset falling at the same phases of ``ring_out_valid`` low from the second edge that        ``ring_reset``
+a ``ring_clk`` period while a packet     samples the reset, seen at seven points of each cycle,
+stream passes the node                   and high before
 ======================================== ======================================================= ================
 
 The case in which a core reset cuts read data that leaves every cycle
@@ -181,6 +190,12 @@ cycle after ``out_link`` had fallen, because the egress registers take
 their reset one cycle after ``out_link`` falls, while the interface requires
 that a sender presents a message only while its loop is up. The egress's
 send now falls with its link, and the case passes.
+
+The cases of a reset falling at a phase of its clock failed on the RTL of
+release 1.3 at every phase. ``in_crd_link``, the credits and
+``ring_out_valid`` came from flops that the synchronized reset clears one
+edge late, so each stayed high for one cycle after the second edge. They
+now fall with the synchronized reset, and the cases pass.
 
 4 Mutants
 =========

@@ -1124,6 +1124,63 @@ module strand_slice_tb;
     core_release_at = cycle;
   endtask
 
+  // rst_n falls at the given fraction of a period after a rising edge of
+  // clk. The ingress is in reset from the second edge that samples it low,
+  // so from there the link and both credits must be low, and out_link from
+  // the edge after. Each cycle is sampled at seven points because the
+  // outputs may fall between edges.
+  task automatic core_reset_at_phase(real phase);
+    string where;
+    bit    link_failed;
+    bit    out_failed;
+    bit    link_before;
+    bit    credit_before;
+    where = $sformatf("core reset falling %0.2f of a period after an edge", phase);
+    @(posedge clk);
+    #(phase * period_ns);
+    if (in_link !== 1'b1 || in_crd_link !== 1'b1)
+      error($sformatf("%s: the ingress loop was down before the reset", where));
+    traffic_stop = 1;
+    rst_n_drive = 0;
+    rst_n = 1'b0;
+
+    // First edge that samples the reset
+    @(posedge clk);
+    core_reset_active = 1;
+    core_reset_at = cycle;
+    core_release_at = 0;
+    link_before = 0;
+    credit_before = 0;
+    repeat (7) begin
+      #(period_ns / 8.0);
+      link_before |= in_crd_link === 1'b1;
+      credit_before |= in_crd_req === 1'b1 || in_crd_fill === 1'b1;
+    end
+    if (!link_before || !credit_before)
+      error($sformatf("%s: link %b and credits %b before the second edge, the case needs both", where,
+                      link_before, credit_before));
+
+    // From the second edge on
+    link_failed = 0;
+    out_failed = 0;
+    for (int edge_count = 2; edge_count < 8; edge_count++) begin
+      @(posedge clk);
+      repeat (7) begin
+        #(period_ns / 8.0);
+        if (!link_failed && (in_crd_link !== 1'b0 || in_crd_req !== 1'b0 || in_crd_fill !== 1'b0)) begin
+          error($sformatf("%s: in_crd_link %b in_crd_req %b in_crd_fill %b after edge %0d", where, in_crd_link,
+                          in_crd_req, in_crd_fill, edge_count));
+          link_failed = 1;
+        end
+        if (!out_failed && edge_count >= 3 && out_link !== 1'b0) begin
+          error($sformatf("%s: out_link %b after edge %0d", where, out_link, edge_count));
+          out_failed = 1;
+        end
+      end
+    end
+    forget_core_state();
+  endtask
+
   // ==========================================================================
   // Register ring
   // ==========================================================================
@@ -2484,6 +2541,61 @@ module strand_slice_tb;
   // The reset must leave no trace in the data error counters, and the first
   // request after it must miss. The egress holds no credit, so that nine
   // reads reach the bank back to back and none leaves the slice.
+  // ring_rst_n falls at the given fraction of a ring period after a rising
+  // edge of ring_clk while the node forwards a packet stream. From the
+  // second edge that samples it low the node is in reset and
+  // ring_out_valid must be low.
+  task automatic ring_reset_at_phase(real phase);
+    string where;
+    bit    valid_before;
+    bit    failed;
+    where = $sformatf("ring reset falling %0.2f of a ring period after an edge", phase);
+    for (int index = 0; index < 12; index++) begin
+      ring_transmit.push_back({1'b1, ring_header(3, 1, 0, REG_IO_GROW, 0)});
+      ring_transmit.push_back({1'b1, 16'(index)});
+    end
+    while (ring_transmit.size() > 12)
+      @(ring_done);
+    @(posedge ring_clk);
+    #(phase * ring_period_ns);
+    ring_rst_n_drive = 0;
+    ring_rst_n = 1'b0;
+
+    // First edge that samples the reset
+    @(posedge ring_clk);
+    ring_reset_active = 1;
+    ring_reset_at = ring_cycle;
+    ring_transmit.delete();
+    valid_before = 0;
+    repeat (7) begin
+      #(ring_period_ns / 8.0);
+      valid_before |= ring_out_valid === 1'b1;
+    end
+    if (!valid_before)
+      error($sformatf("%s: ring_out_valid was low before the second edge, the case needs it high", where));
+
+    // From the second edge on
+    failed = 0;
+    for (int edge_count = 2; edge_count < 8; edge_count++) begin
+      @(posedge ring_clk);
+      repeat (7) begin
+        #(ring_period_ns / 8.0);
+        if (!failed && ring_out_valid !== 1'b0) begin
+          error($sformatf("%s: ring_out_valid %b after edge %0d", where, ring_out_valid, edge_count));
+          failed = 1;
+        end
+      end
+    end
+
+    wait_ring_cycles(2);
+    ring_rst_n_drive = 1;
+    @(ring_done);
+    ring_reset_active = 0;
+    registers.reset_ring();
+    wait_ring_cycles(4);
+    ring_received.delete();
+  endtask
+
   task automatic reset_during_read_stream(int subbank, logic [7:0] set);
     line_t       target;
     logic [15:0] id;
@@ -2536,10 +2648,12 @@ module strand_slice_tb;
     int     status;
     int     latency;
     int     offsets[4];
+    real    phases[4];
 
     start_up();
     memory_delay_min = 10;
     memory_delay_max = 60;
+    phases = '{0.1, 0.4, 0.6, 0.9};
     register_write(REG_SCRATCH, 16'h5A5A);
     register_write(REG_IO_GROW, 16'h0033);
     register_write(REG_IO_SHRINK, 16'h0044);
@@ -2693,6 +2807,26 @@ module strand_slice_tb;
       wait_read(id);
       settle(1000, "after the reset at full rate");
     end
+
+    // Resets at four phases of clk, under traffic and during the credit
+    // ramp of an ingress link-up, so that the link and credits are high
+    // when the reset reaches the ingress
+    foreach (phases[index]) begin
+      traffic_stop = 0;
+      fork
+        traffic(400, pool, 45, 25, 25, 4, 32);
+      join_none
+      wait_cycles(200);
+      in_link_drive = 0;
+      wait_cycles(4);
+      in_link_drive = 1;
+      wait_until_up(100, "before a reset at a phase of clk");
+      core_reset_at_phase(phases[index]);
+      wait_cycles(24);
+      core_reset_release();
+      wait_until_up(2000, "after a reset at a phase of clk");
+    end
+    settle(3000, "after the resets at phases of clk");
     finish_run();
   endtask
 
@@ -2704,10 +2838,12 @@ module strand_slice_tb;
     logic [15:0] value;
     int     status;
     int     latency;
+    real    phases[4];
 
     start_up();
     memory_delay_min = 10;
     memory_delay_max = 50;
+    phases = '{0.1, 0.4, 0.6, 0.9};
     register_write(REG_SCRATCH, 16'h1234);
     register_write(REG_IO_GROW, 16'h0021);
     for (int index = 0; index < 384; index++)
@@ -2717,6 +2853,12 @@ module strand_slice_tb;
       traffic(3000, pool, 45, 25, 25, 4, 32);
       begin
         wait_cycles(400);
+
+        // Resets at four phases of ring_clk while packets pass the node
+        foreach (phases[index])
+          ring_reset_at_phase(phases[index]);
+        register_write(REG_SCRATCH, 16'h1234);
+
         for (int round = 0; round < 2; round++) begin
           // Ring reset in the middle of an access, which may be lost
           fork
