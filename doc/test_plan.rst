@@ -219,21 +219,37 @@ Bank    102     ``read_select`` of word 0, sub-bank 1 is not  ``core_reset``, co
                                                               error)
 ======= ======= ============================================= ===================================
 
-The mutants runs before and after these tests gave the results below.
+The mutants runs before and after these tests gave the results below. The
+last column is the top's run on the RTL with the repairs of victim choice,
+joins and the reset of the ingress and ring node, in which the top mutant
+above is drawn as 106 and survives (section 4.2). The bank's RTL did not
+change, and its run was not repeated.
 
-======= ================= =============== ===============
-Level   Draw              Before          After
-======= ================= =============== ===============
-Top     All modules       29 of 30        29 of 30
-Top     Control logic     17 of 20        18 of 20
+======= ================= =============== =============== ===============
+Level   Draw              Before          After           Repaired RTL
+======= ================= =============== =============== ===============
+Top     All modules       29 of 30        29 of 30        29 of 30
+Top     Control logic     17 of 20        18 of 20        17 of 20
 Bank    All modules       27 of 30        27 of 30
 Bank    Control logic     17 of 20        18 of 20
-======= ================= =============== ===============
+======= ================= =============== =============== ===============
 
 4.2 Mutants shown equivalent
 ----------------------------
 
 The survivors below change no port of the slice under any input sequence.
+On the repaired RTL the draw numbers top 102 and 107 as 103 and 109.
+
+Top 106 (the merge table records the held way in every cycle without a
+resolving partial write, and never in one with it). The recorded way only
+feeds the held mask of victim choice, and that mask is never set when a
+lookup of the held set decides. Rule 6 of the specification and the slot of
+the tag write keep every later lookup of the set from deciding before the
+cycle in which the merged write is dispatched, and a merged write
+dispatched in the cycle of a decision frees its way (specification 7.3).
+A tag-error hold or a token that waits out a hold delays the lookup and
+the token alike. Before that repair the mask acted in the dispatch cycle,
+and the ``merge`` run caught the mutant through the wrong victim.
 
 Top 102 (``is_partial`` stuck at 1 in ``carries_data``). The signal is only
 the enable of the clock gate of the write-bus register, so the mutant loads
