@@ -78,16 +78,21 @@ Run              Drives                                    Checks               
                  read hit, back-to-back read hits, lines   read hits at 1000 lines per kclk, no
                  in every way of 16 sets with every data   writeback while free ways fill, misses,
                  bit stored as 0 and 1, 4000 cycles of     writebacks and ownership requests in the
-                 mixed traffic                             mixed traffic
+                 mixed traffic over 42 lines in each of 16 mixed traffic (at least 100, 50 and 20)
+                 sets
 ``merge``        Partial-write misses to one bank with     1 to 4 merge entries per bank within the  Req. Function;
-                 memory silent, read hits past them, slow  fill slots, read hits at full rate past   Intf. 4.2, 4.3;
-                 fills, a set held by another line, joins, waiting writes, per-line order, joins     Spec. 3.3
+                 memory silent, read hits past them, slow  fill slots, read hits at full rate past   Intf. 4.1, 4.2, 4.3;
+                 fills, a set held by another line, joins, waiting writes, per-line order, joins     Spec. 3.3, 7.3
                  all or no bytes enabled, back-to-back     release their slots, one read for
-                 partial-write hits, writes one cycle      ownership per miss, the held way never a
-                 before to three after an ownership fill,  victim
-                 reads behind a partial-write miss, an
-                 allocation right behind a partial-write
-                 hit
+                 partial-write hits, writes one cycle      ownership per miss, a read hit 8 clocks
+                 before to three after an ownership fill,  after it was presented behind a join,
+                 reads behind a partial-write miss, read   the merged line written back with its
+                 hits 1 to 3 cycles behind a write or      merged data when its merged write is
+                 partial write joining a waiting entry,    dispatched in the victim choice's cycle,
+                 allocations 1 to 4 cycles behind a        the other lines still present
+                 partial-write hit of a core and of an
+                 unread I/O line, DMA writes 1 to 4
+                 cycles behind an ownership fill
 ``misses``       Read misses into a dirty set, a           Writebacks, miss-table entries, no miss   Intf. 4.2, 4.3;
                  dirty-victim fill followed by a read or   request while the table is full, each     Spec. 3.3
                  write of its line, a stale fill after a   freed entry taken by the waiting read,
@@ -110,9 +115,11 @@ Run              Drives                                    Checks               
                  data flit, a packet that passes a due     request, order of a passing packet and
                  response, a counter clear                 the response
 ``core_reset``   Core resets in mid-traffic and in read    Section 3                                 Req. Deliverable;
-                 streams, ring accesses around them                                                  Intf. 6, 7; Spec. 3.4
+                 streams, ring accesses around them,                                                 Intf. 6, 7; Spec. 3.4
+                 resets at four phases of ``clk``
 ``ring_reset``   Two ring resets under core traffic, each  Section 3                                 Req. Deliverable;
-                 cutting a register access                                                           Intf. 6, 7
+                 cutting a register access, resets at four                                           Intf. 6, 7
+                 phases of ``ring_clk`` under packets
 ``ecc``          Correctable and uncorrectable data and    Counters, read-hit latency of 9 clocks    Intf. 4.4, 5;
                  tag errors, every check bit of every word with a tag correction, issue offsets,     Spec. 3.3, 3.6
                  in every bank, tag errors beside fills    data and ``err``, poison counts
@@ -168,6 +175,13 @@ cutting a register read or write         lost, links up and core traffic complet
                                          write either done or not
 First packet in the first ring cycle     ``SCRATCH`` 0 and ``IO_GROW`` kept                      ``ring_reset``
 after the ring reset ends
+Core reset falling 0.1, 0.4, 0.6 and     ``in_crd_link``, ``in_crd_req`` and ``in_crd_fill`` low ``core_reset``
+0.9 of a period after a ``clk`` edge,    from the second edge that samples the reset and
+under traffic and in the credit ramp of  ``out_link`` from the third, seen at seven points of
+an ingress link-up                       each cycle, with link and credits high before
+Ring reset falling at the same phases of ``ring_out_valid`` low from the second edge that        ``ring_reset``
+a ``ring_clk`` period while a packet     samples the reset, seen at seven points of each cycle,
+stream passes the node                   and high before
 ======================================== ======================================================= ================
 
 The case in which a core reset cuts read data that leaves every cycle
@@ -176,6 +190,12 @@ cycle after ``out_link`` had fallen, because the egress registers take
 their reset one cycle after ``out_link`` falls, while the interface requires
 that a sender presents a message only while its loop is up. The egress's
 send now falls with its link, and the case passes.
+
+The cases of a reset falling at a phase of its clock failed on the RTL of
+release 1.3 at every phase. ``in_crd_link``, the credits and
+``ring_out_valid`` came from flops that the synchronized reset clears one
+edge late, so each stayed high for one cycle after the second edge. They
+now fall with the synchronized reset, and the cases pass.
 
 4 Mutants
 =========
@@ -199,21 +219,37 @@ Bank    102     ``read_select`` of word 0, sub-bank 1 is not  ``core_reset``, co
                                                               error)
 ======= ======= ============================================= ===================================
 
-The mutants runs before and after these tests gave the results below.
+The mutants runs before and after these tests gave the results below. The
+last column is the top's run on the RTL with the repairs of victim choice,
+joins and the reset of the ingress and ring node, in which the top mutant
+above is drawn as 106 and survives (section 4.2). The bank's RTL did not
+change, and its run was not repeated.
 
-======= ================= =============== ===============
-Level   Draw              Before          After
-======= ================= =============== ===============
-Top     All modules       29 of 30        29 of 30
-Top     Control logic     17 of 20        18 of 20
+======= ================= =============== =============== ===============
+Level   Draw              Before          After           Repaired RTL
+======= ================= =============== =============== ===============
+Top     All modules       29 of 30        29 of 30        29 of 30
+Top     Control logic     17 of 20        18 of 20        17 of 20
 Bank    All modules       27 of 30        27 of 30
 Bank    Control logic     17 of 20        18 of 20
-======= ================= =============== ===============
+======= ================= =============== =============== ===============
 
 4.2 Mutants shown equivalent
 ----------------------------
 
 The survivors below change no port of the slice under any input sequence.
+On the repaired RTL the draw numbers top 102 and 107 as 103 and 109.
+
+Top 106 (the merge table records the held way in every cycle without a
+resolving partial write, and never in one with it). The recorded way only
+feeds the held mask of victim choice, and that mask is never set when a
+lookup of the held set decides. Rule 6 of the specification and the slot of
+the tag write keep every later lookup of the set from deciding before the
+cycle in which the merged write is dispatched, and a merged write
+dispatched in the cycle of a decision frees its way (specification 7.3).
+A tag-error hold or a token that waits out a hold delays the lookup and
+the token alike. Before that repair the mask acted in the dispatch cycle,
+and the ``merge`` run caught the mutant through the wrong victim.
 
 Top 102 (``is_partial`` stuck at 1 in ``carries_data``). The signal is only
 the enable of the clock gate of the write-bus register, so the mutant loads

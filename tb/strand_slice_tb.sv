@@ -130,6 +130,7 @@ module strand_slice_tb;
   typedef struct packed {
     line_t       line;
     bit          err;
+    data_t       data;
     longint      cycle;
   } writeback_record_t;
 
@@ -535,7 +536,7 @@ module strand_slice_tb;
     line = out_hdr[41:4];
     if (out_hdr[47:42] != 0)
       error($sformatf("writeback of line %h has unused bits set", line));
-    record = '{line: line, err: out_hdr[3], cycle: cycle};
+    record = '{line: line, err: out_hdr[3], data: out_data, cycle: cycle};
     writeback_log.push_back(record);
     why = lines.writeback(line, out_data, out_hdr[3]);
     if (why != "")
@@ -1024,6 +1025,26 @@ module strand_slice_tb;
     return 0;
   endfunction
 
+  // The writebacks since the logs were cleared must be these lines in this
+  // order, each with the newest data that the model holds for it.
+  function automatic void expect_writebacks(line_t expected[$], string where);
+    string why;
+    if (writeback_log.size() != expected.size())
+      error($sformatf("%s: %0d writebacks, expected %0d", where, writeback_log.size(), expected.size()));
+    foreach (writeback_log[index]) begin
+      if (index >= expected.size())
+        break;
+      if (writeback_log[index].line != expected[index]) begin
+        error($sformatf("%s: writeback %0d is of line %h, expected %h", where, index, writeback_log[index].line,
+                        expected[index]));
+        continue;
+      end
+      why = compare_version(lines.current(expected[index]), writeback_log[index].data, writeback_log[index].err);
+      if (why != "")
+        error($sformatf("%s: writeback of line %h is not its newest data: %s", where, expected[index], why));
+    end
+  endfunction
+
   // --------------------------------------------------------------------------
   // Resets
   // --------------------------------------------------------------------------
@@ -1101,6 +1122,63 @@ module strand_slice_tb;
     @(cycle_done);
     core_reset_active = 0;
     core_release_at = cycle;
+  endtask
+
+  // rst_n falls at the given fraction of a period after a rising edge of
+  // clk. The ingress is in reset from the second edge that samples it low,
+  // so from there the link and both credits must be low, and out_link from
+  // the edge after. Each cycle is sampled at seven points because the
+  // outputs may fall between edges.
+  task automatic core_reset_at_phase(real phase);
+    string where;
+    bit    link_failed;
+    bit    out_failed;
+    bit    link_before;
+    bit    credit_before;
+    where = $sformatf("core reset falling %0.2f of a period after an edge", phase);
+    @(posedge clk);
+    #(phase * period_ns);
+    if (in_link !== 1'b1 || in_crd_link !== 1'b1)
+      error($sformatf("%s: the ingress loop was down before the reset", where));
+    traffic_stop = 1;
+    rst_n_drive = 0;
+    rst_n = 1'b0;
+
+    // First edge that samples the reset
+    @(posedge clk);
+    core_reset_active = 1;
+    core_reset_at = cycle;
+    core_release_at = 0;
+    link_before = 0;
+    credit_before = 0;
+    repeat (7) begin
+      #(period_ns / 8.0);
+      link_before |= in_crd_link === 1'b1;
+      credit_before |= in_crd_req === 1'b1 || in_crd_fill === 1'b1;
+    end
+    if (!link_before || !credit_before)
+      error($sformatf("%s: link %b and credits %b before the second edge, the case needs both", where,
+                      link_before, credit_before));
+
+    // From the second edge on
+    link_failed = 0;
+    out_failed = 0;
+    for (int edge_count = 2; edge_count < 8; edge_count++) begin
+      @(posedge clk);
+      repeat (7) begin
+        #(period_ns / 8.0);
+        if (!link_failed && (in_crd_link !== 1'b0 || in_crd_req !== 1'b0 || in_crd_fill !== 1'b0)) begin
+          error($sformatf("%s: in_crd_link %b in_crd_req %b in_crd_fill %b after edge %0d", where, in_crd_link,
+                          in_crd_req, in_crd_fill, edge_count));
+          link_failed = 1;
+        end
+        if (!out_failed && edge_count >= 3 && out_link !== 1'b0) begin
+          error($sformatf("%s: out_link %b after edge %0d", where, out_link, edge_count));
+          out_failed = 1;
+        end
+      end
+    end
+    forget_core_state();
   endtask
 
   // ==========================================================================
@@ -1424,9 +1502,11 @@ module strand_slice_tb;
     if (writeback_log.size() != 0)
       error($sformatf("%0d writebacks while filling the free ways of 16 sets", writeback_log.size()));
 
-    // Sustained mixed traffic over more lines than the slice holds
+    // Sustained mixed traffic over more lines than the slice holds. With 42
+    // lines to each of 16 sets the sets overflow often enough that the
+    // writeback count does not hang on the timing of one draw.
     for (int index = 0; index < 672; index++)
-      pool.push_back(make_line(30'h0200 + index / 24, 8'h40 + index % 24));
+      pool.push_back(make_line(30'h0200 + index / 16, 8'h40 + index % 16));
     traffic(4000, pool, 50, 20, 30, 4, 48);
     settle(8000, "after the mixed workload");
     $display("workload: %0d messages, %0d writebacks, %0d misses, %0d ownership requests", messages_seen,
@@ -1711,16 +1791,67 @@ module strand_slice_tb;
       settle(1000, "after reading the line behind the waiting read");
     end
 
-    // A partial-write hit on the lowest way of a set whose candidates are
-    // all newest, and right behind it an allocation in that set. The held
-    // way must not be the victim, so the next way is written back.
-    for (int round = 0; round < 2; round++) begin
+    // A write or partial write that joins a waiting entry, and 1 to 3 cycles
+    // behind it a read hit of another line of the set. A join never needs a
+    // second bank cycle, so it must not hold the read.
+    for (int round = 0; round < 6; round++) begin
+      line_t       line_z;
+      line_t       line_y;
+      int          offset;
+      int          latency;
+      string       where;
+      line_z = make_line(30'h03B0, 8'hD0 + 8'(4 * round));
+      line_y = make_line(30'h03B1, 8'hD0 + 8'(4 * round));
+      offset = round % 3 + 1;
+      where = $sformatf("read %0d cycles behind a %0s joining a waiting entry", offset, round < 3 ? "write" : "partial write");
+      write_line(line_y, 0, rng.line_data());
+      settle(1000, "before the read behind a join");
+      memory_hold = 1;
+      clear_logs();
+      partial_line(line_z, 0, rng.line_data(), rng.part_enables());
+      wait_ownership(line_z);
+      wait_cycles(20);
+      start_accept_log();
+      if (round < 3)
+        write_line(line_z, 0, rng.line_data());
+      else
+        partial_line(line_z, 0, rng.line_data(), rng.part_enables());
+      if (offset > 1)
+        gap(offset - 1);
+      id = read_line(line_y, 0, EXPECT_HIT);
+      wait_sent();
+      wait_read(id);
+      expect_offsets('{0, offset}, where);
+      latency = completed_at.exists(id) ? int'(completed_at[id] - sent_at[id]) : -1;
+      if (latency != HIT_LATENCY)
+        error($sformatf("%s: read data after %0d cycles, expected %0d", where, latency, HIT_LATENCY));
+      void'(release_line(line_z));
+      memory_hold = 0;
+      settle(1000, where);
+      if (ownership_count(line_z) != 1)
+        error($sformatf("%s: %0d reads for ownership", where, ownership_count(line_z)));
+      void'(read_line(line_z, 0, EXPECT_HIT));
+      settle(1000, "after reading the joined line");
+    end
+
+    // A partial-write hit on the lowest candidate of a set, which makes it
+    // the oldest, and an allocation in that set 1 to 4 cycles behind it. The
+    // allocation decides in the cycle in which the merged write is
+    // dispatched, which frees the way, so the merged line is the victim.
+    // Core residents were all read, and the hit leaves them all newest. I/O
+    // residents were read by DMA only, and the DMA hit demotes its line.
+    for (int round = 0; round < 8; round++) begin
       line_t   residents[$];
       line_t   incoming;
+      line_t   victims[$];
       bit      io;
+      int      offset;
       logic [7:0] set;
-      io = round[0];
-      set = io ? 8'hE6 : 8'hE1;
+      string   where;
+      io = round >= 4;
+      offset = round % 4 + 1;
+      set = (io ? 8'hF2 : 8'hE1) + 8'(4 * (round % 4));
+      where = $sformatf("allocation %0d cycles behind a partial-write hit of way %0d", offset, io ? 12 : 0);
       for (int index = 0; index < (io ? 4 : 12); index++) begin
         residents.push_back(make_line(30'h0390 + index, set));
         write_line(residents[index], io, rng.line_data());
@@ -1731,16 +1862,73 @@ module strand_slice_tb;
       settle(1000, "after making every candidate newest");
       clear_logs();
       incoming = make_line(30'h03A0, set);
+      start_accept_log();
       partial_line(residents[0], io, rng.line_data(), rng.part_enables());
+      if (offset > 1)
+        gap(offset - 1);
       write_line(incoming, io, rng.line_data());
-      settle(1000, "after an allocation behind a partial-write hit");
-      if (writeback_log.size() != 1 || writeback_log[0].line != residents[1])
-        error($sformatf("allocation behind a partial-write hit of way %0d wrote back %0d lines, the first %h, expected %h",
-                        io ? 12 : 0, writeback_log.size(), writeback_log.size() != 0 ? writeback_log[0].line : '0,
-                        residents[1]));
-      void'(read_line(residents[0], io, EXPECT_HIT));
+      wait_sent();
+      expect_offsets('{0, offset}, where);
+      settle(1000, where);
+      victims = '{residents[0]};
+      expect_writebacks(victims, where);
+      void'(read_line(residents[0], io, EXPECT_MISS));
       void'(read_line(incoming, io, EXPECT_HIT));
+      void'(read_line(residents[1], io, EXPECT_HIT));
       settle(1000, "after reading the merged and the allocated line");
+    end
+
+    // An ownership fill that writes back the oldest I/O line and takes its
+    // way, and a DMA write of a new line of the set 1 to 4 cycles behind the
+    // fill. The write decides in the cycle in which the fill's merged write
+    // is dispatched, and by then the merged line is the oldest.
+    for (int round = 0; round < 4; round++) begin
+      line_t   residents[$];
+      line_t   line_x;
+      line_t   line_y;
+      line_t   victims[$];
+      int      offset;
+      longint  fill_at;
+      logic [7:0] set;
+      string   where;
+      offset = round + 1;
+      set = 8'hC2 + 8'(4 * round);
+      where = $sformatf("DMA write %0d cycles behind an ownership fill", offset);
+      for (int index = 0; index < 4; index++) begin
+        residents.push_back(make_line(30'h03C0 + index, set));
+        write_line(residents[index], 1, rng.line_data());
+      end
+      settle(1000, "before the write behind an ownership fill");
+      for (int index = 1; index < 4; index++)
+        void'(read_line(residents[index], 1, EXPECT_HIT));
+      settle(1000, "after reading three I/O lines");
+      line_x = make_line(30'h03C8, set);
+      line_y = make_line(30'h03C9, set);
+      memory_hold = 1;
+      clear_logs();
+      partial_line(line_x, 1, rng.line_data(), rng.part_enables());
+      wait_ownership(line_x);
+      wait_cycles(20);
+      start_accept_log();
+      void'(release_line(line_x));
+      if (offset > 1)
+        gap(offset);
+      write_line(line_y, 1, rng.line_data());
+      memory_hold = 0;
+      wait_sent();
+      wait_cycles(4);
+      accept_logging = 0;
+      fill_at = fill_log.size() == 1 && accept_log.size() == 1 ? fill_log[0] : -100;
+      if (accept_log.size() != 1 || fill_log.size() != 1 || accept_log[0] - fill_at != offset)
+        error($sformatf("%s: the write was not taken %0d cycles from the fill", where, offset));
+      settle(1000, where);
+      victims = '{residents[0], line_x};
+      expect_writebacks(victims, where);
+      void'(read_line(line_y, 1, EXPECT_HIT));
+      for (int index = 1; index < 4; index++)
+        void'(read_line(residents[index], 1, EXPECT_HIT));
+      void'(read_line(line_x, 1, EXPECT_MISS));
+      settle(1000, "after reading the lines behind an ownership fill");
     end
     finish_run();
   endtask
@@ -2353,6 +2541,61 @@ module strand_slice_tb;
   // The reset must leave no trace in the data error counters, and the first
   // request after it must miss. The egress holds no credit, so that nine
   // reads reach the bank back to back and none leaves the slice.
+  // ring_rst_n falls at the given fraction of a ring period after a rising
+  // edge of ring_clk while the node forwards a packet stream. From the
+  // second edge that samples it low the node is in reset and
+  // ring_out_valid must be low.
+  task automatic ring_reset_at_phase(real phase);
+    string where;
+    bit    valid_before;
+    bit    failed;
+    where = $sformatf("ring reset falling %0.2f of a ring period after an edge", phase);
+    for (int index = 0; index < 12; index++) begin
+      ring_transmit.push_back({1'b1, ring_header(3, 1, 0, REG_IO_GROW, 0)});
+      ring_transmit.push_back({1'b1, 16'(index)});
+    end
+    while (ring_transmit.size() > 12)
+      @(ring_done);
+    @(posedge ring_clk);
+    #(phase * ring_period_ns);
+    ring_rst_n_drive = 0;
+    ring_rst_n = 1'b0;
+
+    // First edge that samples the reset
+    @(posedge ring_clk);
+    ring_reset_active = 1;
+    ring_reset_at = ring_cycle;
+    ring_transmit.delete();
+    valid_before = 0;
+    repeat (7) begin
+      #(ring_period_ns / 8.0);
+      valid_before |= ring_out_valid === 1'b1;
+    end
+    if (!valid_before)
+      error($sformatf("%s: ring_out_valid was low before the second edge, the case needs it high", where));
+
+    // From the second edge on
+    failed = 0;
+    for (int edge_count = 2; edge_count < 8; edge_count++) begin
+      @(posedge ring_clk);
+      repeat (7) begin
+        #(ring_period_ns / 8.0);
+        if (!failed && ring_out_valid !== 1'b0) begin
+          error($sformatf("%s: ring_out_valid %b after edge %0d", where, ring_out_valid, edge_count));
+          failed = 1;
+        end
+      end
+    end
+
+    wait_ring_cycles(2);
+    ring_rst_n_drive = 1;
+    @(ring_done);
+    ring_reset_active = 0;
+    registers.reset_ring();
+    wait_ring_cycles(4);
+    ring_received.delete();
+  endtask
+
   task automatic reset_during_read_stream(int subbank, logic [7:0] set);
     line_t       target;
     logic [15:0] id;
@@ -2405,10 +2648,12 @@ module strand_slice_tb;
     int     status;
     int     latency;
     int     offsets[4];
+    real    phases[4];
 
     start_up();
     memory_delay_min = 10;
     memory_delay_max = 60;
+    phases = '{0.1, 0.4, 0.6, 0.9};
     register_write(REG_SCRATCH, 16'h5A5A);
     register_write(REG_IO_GROW, 16'h0033);
     register_write(REG_IO_SHRINK, 16'h0044);
@@ -2562,6 +2807,26 @@ module strand_slice_tb;
       wait_read(id);
       settle(1000, "after the reset at full rate");
     end
+
+    // Resets at four phases of clk, under traffic and during the credit
+    // ramp of an ingress link-up, so that the link and credits are high
+    // when the reset reaches the ingress
+    foreach (phases[index]) begin
+      traffic_stop = 0;
+      fork
+        traffic(400, pool, 45, 25, 25, 4, 32);
+      join_none
+      wait_cycles(200);
+      in_link_drive = 0;
+      wait_cycles(4);
+      in_link_drive = 1;
+      wait_until_up(100, "before a reset at a phase of clk");
+      core_reset_at_phase(phases[index]);
+      wait_cycles(24);
+      core_reset_release();
+      wait_until_up(2000, "after a reset at a phase of clk");
+    end
+    settle(3000, "after the resets at phases of clk");
     finish_run();
   endtask
 
@@ -2573,10 +2838,12 @@ module strand_slice_tb;
     logic [15:0] value;
     int     status;
     int     latency;
+    real    phases[4];
 
     start_up();
     memory_delay_min = 10;
     memory_delay_max = 50;
+    phases = '{0.1, 0.4, 0.6, 0.9};
     register_write(REG_SCRATCH, 16'h1234);
     register_write(REG_IO_GROW, 16'h0021);
     for (int index = 0; index < 384; index++)
@@ -2586,6 +2853,12 @@ module strand_slice_tb;
       traffic(3000, pool, 45, 25, 25, 4, 32);
       begin
         wait_cycles(400);
+
+        // Resets at four phases of ring_clk while packets pass the node
+        foreach (phases[index])
+          ring_reset_at_phase(phases[index]);
+        register_write(REG_SCRATCH, 16'h1234);
+
         for (int round = 0; round < 2; round++) begin
           // Ring reset in the middle of an access, which may be lost
           fork
