@@ -184,19 +184,6 @@ a ``ring_clk`` period while a packet     samples the reset, seen at seven points
 stream passes the node                   and high before
 ======================================== ======================================================= ================
 
-The case in which a core reset cuts read data that leaves every cycle
-failed on the frozen RTL. The slice presented a message in the
-cycle after ``out_link`` had fallen, because the egress registers take
-their reset one cycle after ``out_link`` falls, while the interface requires
-that a sender presents a message only while its loop is up. The egress's
-send now falls with its link, and the case passes.
-
-The cases of a reset falling at a phase of its clock failed on the RTL of
-release 1.3 at every phase. ``in_crd_link``, the credits and
-``ring_out_valid`` came from flops that the synchronized reset clears one
-edge late, so each stayed high for one cycle after the second edge. They
-now fall with the synchronized reset, and the cases pass.
-
 4 Mutants
 =========
 
@@ -248,8 +235,8 @@ the tag write keep every later lookup of the set from deciding before the
 cycle in which the merged write is dispatched, and a merged write
 dispatched in the cycle of a decision frees its way (specification 7.3).
 A tag-error hold or a token that waits out a hold delays the lookup and
-the token alike. Before that repair the mask acted in the dispatch cycle,
-and the ``merge`` run caught the mutant through the wrong victim.
+the token alike. This is an argument from the rules and the RTL, not a
+formal proof.
 
 Top 102 (``is_partial`` stuck at 1 in ``carries_data``). The signal is only
 the enable of the clock gate of the write-bus register, so the mutant loads
@@ -276,7 +263,7 @@ port of the slice.
 ----------------------------------------------
 
 The two survivors below change a port only for check-bit patterns whose
-outcome the interface does not define, so no test can judge them against
+outcome the interface leaves undefined, so no test can judge them against
 the specification.
 
 Top 19 (``stored[31]`` of way 4 stuck at 0 in the hit compare). Every entry
@@ -298,8 +285,9 @@ poisons, because the poison and the injection then flip three check bits.
 5 Open points
 =============
 
-The interface does not define an ``INJECT`` mask of three or more bits, nor
-a data injection on a merged write that poisons a word. In the second case
+The interface leaves the outcome of an ``INJECT`` mask of three or more
+bits undefined, and that of a data injection on a merged write that poisons
+a word. In the second case
 a later read finds a single error, so the poisoned word is returned as
 corrected, for some masks with a data bit changed, although a poisoned word
 must never be returned as good.
