@@ -51,28 +51,44 @@ test-early-slice:
 	signoff run signoff/strand_slice.toml --early build/strand_slice/synth.v \
 	  -j $(SIGNOFF_JOBS) --out $(CI_OUT)/strand_slice.early
 
-# Floorplan and scan targets, on the check's own good and bad cases. The
-# bad case must fail on every fault that was put into it.
-floorplan_faults = "bank u_bank_3" "sram" "keep-out" "pin sides" "bank routing layer" \
-  "signal layers" "chain 5"
+# Floorplan and scan targets, on the check's own good and bad cases and on
+# the placed bank. Each bad case must fail on every fault that was put into
+# it, and an input that cannot be read must stop the check.
+floorplan_faults_top  = "bank u_bank_3" "sram" "keep-out" "halo" "pin sides" "pin layers" \
+  "bank routing layer" "signal layers" "chain 5"
+floorplan_faults_bank = "outline" "sram" "closed area" "start utilization" "halo" "pin sides" \
+  "pin layers" "chain 0" "chain ends"
 
-test-floorplan:
-	python3 scripts/check_floorplan.py $(call floorplan_case,good)
-	@output=$$(python3 scripts/check_floorplan.py $(call floorplan_case,bad)); status=$$?; echo "$$output"; \
-	missed=""; \
-	for fault in $(floorplan_faults); do \
-	  echo "$$output" | grep -qF "$$(printf 'FAIL  %-22s ' "$$fault")" || missed="$$missed \"$$fault\""; \
-	done; \
-	if [ $$status -ne 1 ] || [ -n "$$missed" ]; then \
-	  echo "test-floorplan: floorplan_bad exited $$status, not rejected on:$$missed"; exit 1; \
-	fi
-
-floorplan_case = --def tests/cases/floorplan_$(1)/placed.def \
+floorplan_defaults = --defaults $(FLOW_HOME)/platforms/asap7/config.mk
+floorplan_case     = python3 scripts/check_floorplan.py --level $(2) --def tests/cases/floorplan_$(1)/$(3) \
   --targets tests/cases/floorplan_$(1)/targets.toml \
   --config tests/cases/floorplan_$(1)/config.mk \
-  --bank-config tests/cases/floorplan_$(1)/bank_config.mk \
+  --bank-config tests/cases/floorplan_$(1)/bank_config.mk $(floorplan_defaults) \
   --lef tests/cases/floorplan_$(1)/mini.lef \
   --lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef
+floorplan_rejects  = output=$$($(call floorplan_case,bad,$(1),$(2))); status=$$?; echo "$$output"; \
+  missed=""; \
+  for fault in $(floorplan_faults_$(1)); do \
+    echo "$$output" | grep -qF "$$(printf 'FAIL  %-22s ' "$$fault")" || missed="$$missed \"$$fault\""; \
+  done; \
+  if [ $$status -ne 1 ] || [ -n "$$missed" ]; then \
+    echo "test-floorplan: floorplan_bad/$(2) exited $$status, not rejected on:$$missed"; exit 1; \
+  fi
+floorplan_unreadable = output=$$($(call floorplan_case,good,bank,bank.def) $(1) 2>&1); status=$$?; echo "$$output"; \
+  [ $$status -eq 1 ] && echo "$$output" | grep -q "^check_floorplan: cannot run: .*$(2)" \
+  || { echo "test-floorplan: '$(1)' was not refused with '$(2)'"; exit 1; }
+
+test-floorplan: test-flow
+	$(call floorplan_case,good,top,placed.def)
+	$(call floorplan_case,good,bank,bank.def)
+	@$(call floorplan_rejects,top,placed.def)
+	@$(call floorplan_rejects,bank,bank.def)
+	@$(call floorplan_unreadable,--def tests/cases/floorplan_bad/missing.def,No such file)
+	@$(call floorplan_unreadable,--config tests/cases/floorplan_bad/unparsed.mk,unparsed line)
+	@$(call floorplan_unreadable,--def tests/cases/floorplan_bad/unparsed.def,unparsed statement)
+	@$(call floorplan_unreadable,--def tests/cases/floorplan_bad/no_nets.def,no NETS section)
+	@$(call floorplan_unreadable,--targets tests/cases/floorplan_bad/no_scan.toml,no \[bank.scan\] table)
+	$(MAKE) --no-print-directory floorplan-bank
 
 # ----------------------------------------------------------------------------
 # Models
@@ -124,6 +140,23 @@ targets_slice     = $(targets_cell_lefs) --region top \
   --lef $(targets_lef_dir)/fakeram7_256x256.lef --lef $(targets_lef_dir)/fakeregfile_128x64.lef \
   --lef build/strand_bank/views/strand_bank.lef
 
+# Floorplan and scan targets of the placed bank and top, against the flow
+# settings of both levels
+floorplan_level_bank  = bank
+floorplan_level_slice = top
+floorplan_lefs_bank   = $(targets_cell_lefs) \
+  --lef $(targets_lef_dir)/fakeram_256x128.lef --lef $(targets_lef_dir)/fakeram_256x64.lef
+floorplan_lefs_slice  = $(targets_cell_lefs) \
+  --lef $(targets_lef_dir)/fakeram7_256x256.lef --lef $(targets_lef_dir)/fakeregfile_128x64.lef \
+  --lef build/strand_bank/views/strand_bank.lef
+
+.PHONY: floorplan-bank floorplan-slice
+
+floorplan-bank floorplan-slice: floorplan-%:
+	python3 scripts/check_floorplan.py --level $(floorplan_level_$*) --def build/strand_$*/3_place.def \
+	  --targets flow/strand_slice/floorplan.toml --config flow/strand_slice/config.mk \
+	  --bank-config flow/strand_bank/config.mk $(floorplan_defaults) $(floorplan_lefs_$*)
+
 # The corner order of timing views, on good views and on a fast view with
 # the slow clock-to-output and a view without clock arcs
 views_case = python3 scripts/check_views.py --slow tests/cases/views_good/slow.lib \
@@ -159,8 +192,8 @@ targets-bank targets-slice: targets-%:
 SIGNOFF_OUT   := build/signoff_full
 BANK_RESULTS  := build/strand_bank/orfs/results/asap7/strand_bank/base
 SLICE_RESULTS := build/strand_slice/orfs/results/asap7/strand_slice/base
-SIGNOFF_CHECKS := targets-bank targets-slice flat-timing-bank flat-timing xcheck \
-                  bank-scan-shift slice-scan-shift
+SIGNOFF_CHECKS := targets-bank targets-slice floorplan-bank floorplan-slice flat-timing-bank \
+                  flat-timing xcheck bank-scan-shift slice-scan-shift
 
 # Every level from its RTL to GDS, the bank first, since the top reads its
 # views and GDS

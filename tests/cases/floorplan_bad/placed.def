@@ -1,5 +1,5 @@
 # ============================================================================
-# placed.def : small layout with seven faults for the floorplan check
+# placed.def : small layout with nine faults for the floorplan check
 # ============================================================================
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
@@ -14,7 +14,7 @@ COMPONENTS 25 ;
     - u_bank_3 mini_bank + FIXED ( 28000 0 ) N ;
     - u_sram_0 mini_sram + FIXED ( 0 26000 ) FN ;
     - u_sram_1 mini_sram + FIXED ( 0 0 ) N ;
-    - lg0 mini_logic + PLACED ( 324 6480 ) N ;
+    - lg0 mini_logic + PLACED ( 500 6480 ) N ;
     - lg1 mini_logic + PLACED ( 324 9180 ) N ;
     - lg2 mini_logic + PLACED ( 324 11880 ) N ;
     - lg3 mini_logic + PLACED ( 324 14580 ) N ;
@@ -105,7 +105,7 @@ PINS 20 ;
         + PLACED ( 52000 15500 ) N ;
     - scan_out[6] + NET scan_out[6] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
-        + LAYER M4 ( -42 -12 ) ( 42 12 )
+        + LAYER M5 ( -42 -12 ) ( 42 12 )
         + PLACED ( 52000 16000 ) N ;
     - clk + NET clk + DIRECTION INPUT + USE SIGNAL
       + PORT
