@@ -166,3 +166,7 @@ bank-e6,2026-12-22,9dd9260,bank,final,2.1,0.0,5.2,,0,2753.3,20892,release 1.3: m
 top-s10,2026-12-22,9dd9260,top,final,-82.0,-18962.1,8.1,,0,14621.0,86215,release 1.3: make signoff from a clean checkout; synthesis to GDS with the ECO in 23 min (the ECO 16 min in 12 rounds; rounds 1 2 3 and 5 kept); the same final summary as trial top-t9; flat timing SS setup -84.8 ps on 883 ends; hold -30.2 ps at SS and -27.1 ps at FF on 3 outputs; insertion 653.1 ps; skew 190.3 ps; bank taps 11.0 ps apart; hold buffers 6.76%; SLVT 17.29%; scan flush of 21 chains and the four-state reset check passed; make ir-spread passed at 1.49% VDD and 1.49% VSS; see release_1_3.rst
 bank-so14,2026-12-22,9dd9260,bank,signoff,2.6,,1.4,,0,2753.3,14109,release 1.3: whole run on bank-e6 within make signoff in 11 min at -j 8 beside the top's layout: SIGNOFF PASS with 28 checks passed; record passed on 18 figures; power 141.93 mW
 top-so14,2026-12-22,9dd9260,top,signoff,-86.3,-15950.0,4.43,,0,14621.0,86215,release 1.3: whole run on top-s10 within make signoff in 1 h 16 min at -j 8: SIGNOFF OPEN with 25 checks passed; open ir slack clocks electrical; setup 690 of 46770 ends worst out_crd_link to u_egress.g_queue[5].u_gate.u_icg/ENA; 403 slew pins at SS; port skew 118.7 ps; drop 13.389% VDD and 13.472% VSS at the bank nodes; power 632.76 mW; record passed on 19 figures against run top-so13's; drc passed on 550 of 2747 windows; see release_1_3.rst
+bank-e7,2026-12-23,454950a,bank,final,2.1,0.0,5.2,,0,2753.3,20892,release 1.4: make signoff from a clean checkout at eight sign-off jobs; synthesis to GDS with the ECO in 7 min beside a trial of the top; the same final summary as run bank-e6; hold buffers 8.35%; SLVT 11.15%; flat timing setup +2.2 ps hold +24.6 ps at SS and +87.8 ps and +5.5 ps at FF with the SRAM clock pins among the sinks; floorplan check passed; scan flush passed; see release_1_4.rst
+top-t10,2026-12-23,a405d17,top,eco,-56.6,-15800.0,8.1,,,,,trial in a clean clone with the repaired RTL ahead of the release; the same placement and tree and routes and ECO rounds as run top-s11; stopped after its ECO once the release had started; see release_1_4.rst
+top-s11,2026-12-23,454950a,top,final,-57.0,-15817.8,8.1,,,14588.2,84644,release 1.4: make signoff from a clean checkout; synthesis to GDS with the ECO in 66 min beside trial top-t10 (the ECO 21 rounds; rounds 1 to 5 7 9 11 14 and 19 kept); flat timing SS setup -61.8 ps; hold -38.2 ps at SS and -27.8 ps at FF on 3 outputs; insertion 633.5 ps and skew 179.2 ps over flops and SRAM clock pins; FF skew 102.5 ps; bank taps 0.8 ps apart; hold buffers 6.47%; SLVT 17.36%; floorplan check failed on chain balance alone (5467 5467 5466 5138); scan flush of 21 chains and the four-state reset check passed; make ir-spread passed at 1.53% VDD and 1.54% VSS; see release_1_4.rst
+bank-so15,2026-12-23,454950a,bank,signoff,2.6,,1.4,,0,2753.3,14109,release 1.4: whole run on bank-e7 within make signoff in 22 min at -j 8 beside the top's layout: SIGNOFF PASS with 28 checks passed; record passed on 18 figures; power 141.88 mW
