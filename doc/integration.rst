@@ -91,8 +91,8 @@ registers of the slice, not from the pin. The chip clock tree must
 therefore deliver the rising edge to ``clk`` earlier than to the registers
 of the neighbouring stops by the mean insertion of the slice. The
 specification limits the insertion to 595 ps at SS. The mean register
-arrival of the routed slice is 581.4 ps at SS and 382.6 ps at FF (final
-report of run top-s10, estimate).
+arrival of the routed slice is 569.3 ps at SS and 377.5 ps at FF (final
+report of run top-s11, estimate).
 
 ``ring_clk`` (5 ns, asynchronous to ``clk``) enters on the west edge and
 reaches the ring node and scan chain 20 through a separate tree. The
@@ -103,34 +103,31 @@ the same way.
 ----------------------
 
 The clock figures of the slice are listed below. They come from the flat
-timing of the routed top level with the bank netlists and parasitics, and
-all of them are estimates.
+timing of the routed top level with the bank netlists and parasitics, over
+every sink of ``clk``: the flops and the 85 SRAM clock pins. All of them
+are estimates.
 
 ============================== ======== ======== ========== ================
 Figure                         SS (ps)  FF (ps)  Limit (ps) Run
 ============================== ======== ======== ========== ================
-Earliest register              462.8    316.7    -          top-s10
-Latest register                653.1    431.1    595        top-s10
-Skew across the slice          190.3    114.4    100        top-s10
-Latest SRAM clock pin          602.8    393.5    -          top-s10
-Spread of the four bank taps   11.0     -        15         top-s10
+Earliest sink                  454.2    316.6    -          top-s11
+Latest sink                    633.5    419.1    595        top-s11
+Skew across the slice          179.2    102.5    100        top-s11
+Spread of the four bank taps   0.8      -        15         top-s11
 ============================== ======== ======== ========== ================
 
 The insertion at a bank register is the H-tree to the bank clock pin plus
-the tree inside the bank, whose mean register arrival was 230 ps at SS and
-149 ps at FF on an earlier layout of the bank (run bank-so2). The router is
-given the H-tree's nets first, on M6 and M7 and with the two bank tap nets
-matched in length. The tap report of the flat timing reads the four bank
-taps 11.0 ps apart on the routed extraction, with late arrivals from
-394.4 to 405.4 ps (run top-s10; 17.2 ps apart in run top-s5, whose trunk's east branch was
-routed 48 um longer than its west branch). The global route of the trunk
-depends on the placement around it: in a trial on run top-s5's placement
-with one gate moved (run top-t1) the taps came 45.8 ps apart. The egress's
-free registers in the east column arrive first and the tag pipeline's
-registers last: the latest is ``u_tag_pipe.skid[637]``, below the skid
-registers' clock gate, whose tree has four levels of buffers on this
-layout (run top-s10) and had three on the layout of run top-s9, where the
-latest register came at 616.9 ps.
+the tree inside the bank, whose registers and SRAMs arrive 220.5 to 236.4
+ps after the bank's clock pin at SS and 140.5 to 156.3 ps at FF (run
+bank-e7). The router is given the H-tree's nets first, on M6 and M7 and
+with the two bank tap nets matched in length. The tap report of the flat
+timing reads the four bank taps 0.8 ps apart on the routed extraction,
+with late arrivals from 387.9 to 388.7 ps (run top-s11). The global route
+of the trunk depends on the placement around it: in a trial on run
+top-s5's placement with one gate moved (run top-t1) the taps came 45.8 ps
+apart. The egress's free registers in the east column arrive first and the
+tag pipeline's gated registers last. The latest is ``u_tag_pipe.skid[3]``,
+below the skid registers' clock gate.
 
 4 Resets and link bring-up
 ==========================
@@ -245,9 +242,9 @@ must give at least that contact.
 Each rail may drop 3% of the supply in all, shared out between the levels
 because their drops add. The sign-off command's drop check feeds each
 bank's power into the middle of each of the bank's M5 supply straps, which
-run the bank's whole height, and reads 13.39% on VDD and 13.47% on VSS
-there and 2.35% and 2.33% at the top's own cells beside those feed lines
-(run top-so14). The bank draws its current along its straps, so the
+run the bank's whole height, and reads 13.38% on VDD and 13.47% on VSS
+there and 2.36% and 2.33% at the top's own cells beside those feed lines
+(run top-so15). The bank draws its current along its straps, so the
 project's drop analysis (``make ir-spread``, specification section 6.5)
 spreads each bank's current along them, with the same grid, powers and
 bumps; the sign-off item stays open (section 10). The shares and the
@@ -257,25 +254,25 @@ below.
 ============== ========= ================================ ==========
 Level          Share     Measured                         Run
 ============== ========= ================================ ==========
-Top level      2.0%      1.49% VDD, 1.49% VSS at the      top-so14,
+Top level      2.0%      1.53% VDD, 1.54% VSS at the      top-so15,
                          top's own cells; 1.12% VDD,      spread
                          1.06% VSS at the bank nodes
-Bank           1.0%      0.77%                            bank-so14
-Sum            3.0%      2.26% VDD, 2.26% VSS
+Bank           1.0%      0.77%                            bank-so15
+Sum            3.0%      2.30% VDD, 2.31% VSS
 ============== ========= ================================ ==========
 
 The sum adds the bank's figure to the worst figure of the top level on
 each rail, although a bank's own drop adds only to the drop at its nodes
 (1.89% VDD and 1.83% VSS). The worst cells of the top level stand in the
-west column, at the H-tree's west tap buffer on VDD and at (61.1, 363.4)
+west column, at (48.8, 229.2) on VDD and at the H-tree's west tap buffer
 on VSS. The age SRAMs stand under the column of VDD bumps at x = 30 um,
 and the worst SRAM drops 0.48% on VDD and 0.98% on VSS.
 
-The power on the sign-off workload is 141.9 mW for each bank (run bank-so14)
-and 632.8 mW for the slice with its four banks, so about 65.0 mW for the top
-level's own cells and SRAMs (run top-so14). All of them are estimates,
-since the SRAM power comes from typical views and the
-macro figures of the specification.
+The power on the sign-off workload is 141.9 mW for each bank (run
+bank-so15) and 632.3 mW for the slice with its four banks, so about 64.8 mW
+for the top level's own cells and SRAMs (run top-so15). All of them are
+estimates, since the SRAM power comes from typical views and the macro
+figures of the specification.
 
 8 Constraints and budgets
 =========================
@@ -374,36 +371,41 @@ bank abstract rather than the bank layout.
 10 Open items
 =============
 
-The slice is not signed off. The misses of its sign-off checks and of the
-flat timing on the current layout (runs top-s10 and top-so14) are listed
-below. The best figure of any earlier layout is given where it differs.
+The slice is not signed off. The misses of its sign-off checks, of the
+flat timing and of the floorplan check on the current layout (runs top-s11
+and top-so15) are listed below. The best figure of any earlier layout is
+given where it differs.
 
 =========================== ======================= ============ ========== ================
 Item                        Figure                  Limit        Run        Best earlier
 =========================== ======================= ============ ========== ================
-Setup at SS                 -86.3 ps, 690 ends      0            top-so14
-Setup at SS, flat           -84.8 ps                0            top-s10    -80.0 ps
-Slew at SS                  403 pins over           320 ps       top-so14
-Static drop at the banks,   13.39% VDD, 13.47% VSS  2.0%         top-so14
+Setup at SS                 -67.0 ps, 1193 ends     0            top-so15
+Setup at SS, flat           -61.8 ps                0            top-s11
+Slew at SS                  380 pins over           320 ps       top-so15
+Static drop at the banks,   13.38% VDD, 13.47% VSS  2.0%         top-so15
 sign-off's check
-Static drop, top's cells,   2.35% VDD, 2.33% VSS    2.0%         top-so14
+Static drop, top's cells,   2.36% VDD, 2.33% VSS    2.0%         top-so15
 sign-off's check
-Clock insertion at SS       653.1 ps                595 ps       top-s10    608.8 ps
-Clock skew at SS            190.3 ps                100 ps       top-s10    131.4 ps
-Port register skew at SS    118.7 ps                44.45 ps     top-so14   48.2 ps
+Clock insertion at SS       633.5 ps                595 ps       top-s11    608.8 ps
+Clock skew at SS            179.2 ps                100 ps       top-s11    131.4 ps
+Clock skew at FF            102.5 ps                100 ps       top-s11
+Port register skew at SS    120.3 ps                44.45 ps     top-so15   48.2 ps
+Scan chain balance          5467 to 5138 flops      2 flops      top-s11
 =========================== ======================= ============ ========== ================
 
 Hold at FF, the output budgets (``out_valid`` among them), the capacitance
-limits, the router markers and the bank tap spread (11.0 ps) are met on
+limits, the router markers and the bank tap spread (0.8 ps) are met on
 this layout. The sign-off command's drop check feeds each bank's current
 into the middle of each of its supply straps, and its figures at the
 banks and at the top's cells beside them come from that model (section
-7); with each bank's current spread along its straps the top level drops
-1.49% on each rail, within its 2.0%. The egress's free registers in the
-east column arrive about 119 ps before the port registers' mean, which is
-the port register skew.
+7). With each bank's current spread along its straps the top level drops
+1.53% on VDD and 1.54% on VSS, within its 2.0%. The egress's free
+registers in the east column arrive about 120 ps before the port
+registers' mean, which is the port register skew. Scan chain 19 takes the
+east half of the top alone, since a chain from one column to the other
+would take a 550 um hop between two flops.
 
 The SRAMs are models with an abstract and a typical Liberty view only, and
 their cells in both GDS files are empty. The chip must supply the real
 memories. DRC ran on 550 of the slice's 2747 windows of 10 um and passed
-there (run top-so14).
+there (run top-so15).
