@@ -170,3 +170,5 @@ bank-e7,2026-12-23,454950a,bank,final,2.1,0.0,5.2,,0,2753.3,20892,release 1.4: m
 top-t10,2026-12-23,a405d17,top,eco,-56.6,-15800.0,8.1,,,,,trial in a clean clone with the repaired RTL ahead of the release; the same placement and tree and routes and ECO rounds as run top-s11; stopped after its ECO once the release had started; see release_1_4.rst
 top-s11,2026-12-23,454950a,top,final,-57.0,-15817.8,8.1,,,14588.2,84644,release 1.4: make signoff from a clean checkout; synthesis to GDS with the ECO in 66 min beside trial top-t10 (the ECO 21 rounds; rounds 1 to 5 7 9 11 14 and 19 kept); flat timing SS setup -61.8 ps; hold -38.2 ps at SS and -27.8 ps at FF on 3 outputs; insertion 633.5 ps and skew 179.2 ps over flops and SRAM clock pins; FF skew 102.5 ps; bank taps 0.8 ps apart; hold buffers 6.47%; SLVT 17.36%; floorplan check failed on chain balance alone (5467 5467 5466 5138); scan flush of 21 chains and the four-state reset check passed; make ir-spread passed at 1.53% VDD and 1.54% VSS; see release_1_4.rst
 bank-so15,2026-12-23,454950a,bank,signoff,2.6,,1.4,,0,2753.3,14109,release 1.4: whole run on bank-e7 within make signoff in 22 min at -j 8 beside the top's layout: SIGNOFF PASS with 28 checks passed; record passed on 18 figures; power 141.88 mW
+top-so15,2026-12-23,454950a,top,signoff,-67.0,-19680.0,5.13,,0,14588.2,84644,release 1.4: whole run on top-s11 within make signoff in 3 h 12 min at -j 8 (the routing check 2 h 16 min and DRC at four jobs beside it): SIGNOFF FAIL with 24 checks passed; failed record (setup slack -66.98 ps against the recorded -86.34 ps); open ir slack clocks electrical; setup 1193 of 46770 ends worst out_crd_link to u_egress.g_queue[5].u_gate.u_icg/ENA; 380 slew pins at SS; port skew 120.3 ps; drop 13.384% VDD and 13.467% VSS at the bank nodes; power 632.3 mW; routing passed with no marker; drc passed on 550 of 2747 windows; mutants survivors 19 103 106 109; see release_1_4.rst
+top-so16,2026-12-23,454950a,top,signoff,-67.0,,5.13,,,14588.2,84644,release 1.4: the slack check again on top-s11 with the record option after run top-so15's record check failed on the setup slack; the same figures; runs/signoff.csv takes its setup and hold slack; see release_1_4.rst

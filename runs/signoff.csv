@@ -24,11 +24,11 @@ strand_slice,core_area_um2,265396
 strand_slice,die_area_um2,265396
 strand_slice,excepted_endpoints,222
 strand_slice,exceptions,16
-strand_slice,hold_slack_ns,0.004425
+strand_slice,hold_slack_ns,0.005133
 strand_slice,max_delays_ns,0.889
 strand_slice,period_ns,0.889
 strand_slice,power_mw,632.765
-strand_slice,setup_slack_ns,-0.086342
+strand_slice,setup_slack_ns,-0.06698
 strand_slice,synth_cells,54710
 strand_slice,timed_endpoints,94744
 strand_slice,wire_length_um,2.23613e+06
